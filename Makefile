@@ -177,10 +177,19 @@ signoff-function:
 
 ci: cases-check signoff-function own-checks place reports check-placed check-floorplan early vt-share stitch check-chains scan-shift
 
-signoff: place reports
-	signoff run signoff/demod.toml --out build/signoff/demod
+# The whole sign-off: every stage to GDS, then the command, then the
+# project's own checks on the same build. An own check runs even when the
+# command fails, and the target fails if either did.
+signoff: pnr reports
+	@status=0; \
+	signoff run signoff/demod.toml --out build/signoff/demod || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAILED (see above)"; fi; \
+	exit $$status
 
-.PHONY: check-placed check-chains vt-share unit own-checks cases-check signoff-function ci signoff
+signoff-own: own-checks vt-share check-chains scan-shift
+
+.PHONY: check-placed check-chains vt-share unit own-checks cases-check signoff-function ci signoff signoff-own
 
 # The picture is drawn by KLayout from a DEF of the placed database, since
 # the OpenROAD GUI needs a display.

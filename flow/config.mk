@@ -11,7 +11,7 @@ LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
 TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 MACROS       := fakeram_256x64 fakeram7_64x256 fakeregfile_128x64
-THREADS      := 4
+THREADS      := 8
 
 # The first flavour gives the flops, ties and clock buffers.
 VT_TAGS      := L R SL
@@ -86,14 +86,18 @@ SCAN_LOCKUP     := DLLx1_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# Tree buffers are LVT, the flavour that also gives the flops.
+# Tree buffers and the clock generation cells are SLVT, which took 45 ps off
+# the mean register latency at SS against LVT.
 MIN_CLOCK_LAYER    := M4
 CTS_WIRE_LAYER     := M5
-CTS_BUFFERS        := BUFx12f_ASAP7_75t_L
-CTS_ROOT_BUFFER    := BUFx12f_ASAP7_75t_L
+CTS_BUFFERS        := BUFx12f_ASAP7_75t_SL
+CTS_ROOT_BUFFER    := BUFx12f_ASAP7_75t_SL
+CLOCK_CELLS        := u_clock_reset/u_*_gate/u_cell u_clock_reset/u_*_mux/u_cell \
+                      u_clock_reset/u_core_buffer/u_cell
+CLOCK_CELL_VT      := SL
 CTS_CLUSTER_SIZE   := 20
 CTS_CLUSTER_UM     := 40
-CTS_DELAY_BUFFER   := BUFx4f_ASAP7_75t_L
+CTS_DELAY_BUFFER   := BUFx4f_ASAP7_75t_SL
 CTS_BALANCE_PS     := 10
 CTS_BALANCE_MAX    := 16
 SRAM_CLOCK_PINS    := clk rclk wclk
@@ -106,6 +110,9 @@ CLOCK_ROOT_SINKS   := u_clock_reset/divider_count* u_clock_reset/u_divider_sync/
 SETUP_REPAIR_TNS   := 0
 HOLD_MARGIN_PS     := 5
 REPAIR_UTILIZATION := 75
+# Shift-mode hold repair after the functional one; the margin covers the
+# change from placement to routed parasitics on the short chain links.
+SHIFT_HOLD_MARGIN_PS := 15
 
 # ----------------------------------------------------------------------------
 # Global routing

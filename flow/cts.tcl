@@ -17,6 +17,23 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 # ----------------------------------------------------------------------------
+# Clock generation cells
+# ----------------------------------------------------------------------------
+# The RTL instantiates the clock buffer, gates and muxes in RVT. They are
+# swapped to their SLVT twins, since every tree's insertion runs through
+# one of them.
+foreach cell [get_cells $::env(CLOCK_CELLS)] {
+  set inst   [sta::sta_to_db_inst $cell]
+  set name   [[$inst getMaster] getName]
+  set faster [[ord::get_db] findMaster [regsub {_[A-Z]+$} $name _$::env(CLOCK_CELL_VT)]]
+  if {$faster eq "NULL"} {
+    error "cts: no $::env(CLOCK_CELL_VT) twin of $name"
+  }
+  $inst swapMaster $faster
+  puts "cts: [$inst getName] $name -> [$faster getName]"
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 # The tree builder gives macros a tree of their own and clocks them well
@@ -190,7 +207,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 global_connect
-write_db $stage_dir/cts.odb
+write_db $stage_dir/func_repaired.odb
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -12,8 +12,15 @@ set east  [expr {double([$core xMax]) / $dbu}]
 set north [expr {double([$core yMax]) / $dbu}]
 set halo  $::env(MACRO_HALO_UM)
 
-# Macro corners go on the row and site grid, rounded toward the south-west
-# corner so that a macro on the north or east edge stays inside the core.
+# Macro corners go on the site grid in x and, in y, on a grid of 2.16 um,
+# which is eight rows and 45 M4 tracks. The SRAM signal pins stand on every
+# M4 track of the west face, 12 nm above a multiple of the 48 nm pitch from
+# the macro's origin, as the M4 tracks do from the die's. A macro between
+# those steps puts every pin off its track, and the detailed router then
+# finds no path to some of them (DRT-0255). Corners are rounded toward the
+# south-west so that a macro on the north or east edge stays inside the core.
+set macro_step_y 2.16
+
 proc snap {value origin step} {
   return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
 }
@@ -33,9 +40,9 @@ proc size {inst} {
 }
 
 proc place {inst x y} {
-  global west south
+  global west south macro_step_y
   place_macro -macro_name [$inst getName] -orientation R0 -exact \
-    -location [list [snap $x $west 0.054] [snap $y $south 0.27]]
+    -location [list [snap $x $west 0.054] [snap $y $south $macro_step_y]]
 }
 
 # ----------------------------------------------------------------------------
@@ -54,9 +61,9 @@ set east_column [expr {$east - $bank_width}]
 set west_column [expr {$east_column - $::env(BANK_CHANNEL_UM) - $bank_width}]
 set bank_base   [expr {$south + ceil($::env(BANK_SOUTH_UM) / 0.27) * 0.27}]
 
-# 42 um is no whole number of rows, so each bank starts on the first row
+# 42 um is no whole number of steps, so each bank starts on the first step
 # above the one below it.
-set bank_pitch [expr {ceil($bank_height / 0.27) * 0.27}]
+set bank_pitch [expr {ceil($bank_height / $macro_step_y - 1e-6) * $macro_step_y}]
 for {set bank 0} {$bank < 6} {incr bank} {
   set x [expr {$bank < 3 ? $west_column : $east_column}]
   set y [expr {$bank_base + ($bank % 3) * $bank_pitch}]
@@ -80,6 +87,54 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
   }
+}
+
+# ----------------------------------------------------------------------------
+# Pins on tracks
+# ----------------------------------------------------------------------------
+# Every horizontal signal pin of every macro must be centred on a track of
+# its layer. The stage stops otherwise.
+proc track_offsets {layer} {
+  foreach grid [[ord::get_db_block] getTrackGrids] {
+    if {[[$grid getTechLayer] getName] ne $layer} continue
+    set patterns {}
+    for {set i 0} {$i < [$grid getNumGridPatternsY]} {incr i} {
+      lappend patterns [$grid getGridPatternY $i]
+    }
+    return $patterns
+  }
+  error "macros: no track grid on $layer"
+}
+
+set off_track 0
+set checked 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [[$geometry getTechLayer] getName]
+        if {$layer ni {M2 M4 M6}} continue
+        set centre [expr {[lindex [$inst getLocation] 1] + ([$geometry yMin] + [$geometry yMax]) / 2}]
+        set on 0
+        foreach pattern [track_offsets $layer] {
+          lassign $pattern origin count step
+          if {($centre - $origin) % $step == 0} {
+            set on 1
+          }
+        }
+        incr checked
+        if {!$on} {
+          incr off_track
+        }
+      }
+    }
+  }
+}
+puts "macros: $checked horizontal macro pin shapes checked, $off_track off their tracks"
+if {$checked == 0 || $off_track > 0} {
+  error "macros: macro pins off the routing tracks"
 }
 
 # ----------------------------------------------------------------------------

@@ -128,6 +128,19 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
   -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis leaves one tie cell of each kind for the whole netlist, and the
+# low one drove 66 flop inputs and the constant ports at a slew of 2.84 ns.
+# Each load now gets a tie cell of its own beside it.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  if {![llength [get_cells -quiet -filter "ref_name == $cell" *]]} continue
+  set lib_cell [lindex [get_lib_cells */$cell] 0]
+  set library  [get_name [get_property $lib_cell library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
+# ----------------------------------------------------------------------------
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/demod/synth/demod.v"
-odb = "build/demod/place/placed.odb"
+odb = "build/demod/final/final.odb"
+gds = "build/demod/final/final.gds"
 
 [[mode]]
 name = "func"
