@@ -156,7 +156,12 @@ estimate_parasitics -placement
 # clk_core, clk_half and clk_quarter leave one group at the clk_core pin and
 # are timed single-cycle against each other, so the smaller trees are
 # delayed at their roots until their mean register latency at SS meets the
-# largest tree's. One buffer is tried first to learn its delay.
+# largest tree's. One buffer is tried first to learn its delay. aclk is
+# balanced too: in shift mode scan_clk clocks its registers and the modem
+# registers alike, and its short tree failed hold by 155 ps on 1,126 paths
+# into the configuration registers.
+set related [concat $related aclk]
+dict set root_nets aclk axi_clk
 set means  [mean_latencies $related ss]
 set target [tcl::mathfunc::max {*}[dict values $means]]
 puts [format "cts: mean latency at SS %s, target %.1f ps" $means $target]
