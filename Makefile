@@ -165,6 +165,7 @@ own-checks:
 	bash scripts/divider_phase.sh
 	bash scripts/reset_xcheck.sh
 	bash scripts/scan_exit.sh
+	python3 scripts/handoff_latency.py
 
 cases-check:
 	python3 model/make_cases.py --check
@@ -173,7 +174,7 @@ cases-check:
 # Sign-off
 # ----------------------------------------------------------------------------
 signoff-function:
-	signoff run signoff/demod.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/demod.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 ci: cases-check signoff-function own-checks place reports check-placed check-floorplan early vt-share stitch check-chains scan-shift
 
@@ -187,9 +188,21 @@ signoff: pnr reports
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED (see above)"; fi; \
 	exit $$status
 
-signoff-own: own-checks vt-share check-chains scan-shift
+signoff-own: own-checks check-chains scan-shift-final divider-phase-final vt-share-final \
+             slack-pairs clock-figures utilization
+
+divider-phase-final: $(BUILD)/final/final.odb
+	sh scripts/divider_phase_netlist.sh $(BUILD)/final/final.odb
+
+vt-share-final: $(BUILD)/final/final.odb
+	INPUT=$(BUILD)/final/final.odb SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	  $(OPENROAD) scripts/vt_share.tcl
+
+scan-shift-final: $(BUILD)/final/final.odb
+	bash scripts/scan_shift.sh $(BUILD)/final/final.odb $(BUILD)/stitch/chains.rpt
 
 .PHONY: check-placed check-chains vt-share unit own-checks cases-check signoff-function ci signoff signoff-own
+.PHONY: vt-share-final scan-shift-final divider-phase-final
 
 # The picture is drawn by KLayout from a DEF of the placed database, since
 # the OpenROAD GUI needs a display.
@@ -203,3 +216,4 @@ picture: $(BUILD)/place/placed.odb
 .PHONY: picture
 include flow/pnr.mk
 include flow/scan_shift.mk
+include flow/signoff_own.mk

@@ -1,0 +1,256 @@
+# ============================================================================
+# clock_figures.tcl : clock insertion and skew by domain and crossing
+# ============================================================================
+
+set out_dir $::env(OUT_DIR)
+set parts   $out_dir/parts
+set clocks  {clk_core clk_half clk_quarter aclk}
+set related {clk_core clk_half clk_quarter}
+set crossings {{clk_core clk_half} {clk_core clk_quarter} {clk_half clk_quarter}}
+
+proc fail {reason} {
+  puts "clock_figures: $reason"
+  puts "CLOCK FIGURES FAIL"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Session: func mode at one corner
+# ----------------------------------------------------------------------------
+# A call with CORNER set measures one corner and writes its part. A call
+# without it merges the parts below.
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+  if {$corner ni {ss ff}} {
+    fail "corner '$corner' is neither ss nor ff"
+  }
+  foreach path [concat $::env(INPUT) $::env(SDC_FILE) $::env(SPEF)] {
+    if {![file exists $path]} {
+      fail "$path not found"
+    }
+  }
+
+  set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  define_corners $corner
+  foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+  read_db $::env(INPUT)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+
+  # A SPEF written from another netlist annotates almost nothing, and the
+  # nets left bare would time without wires. More than 1% of the drivers
+  # left bare therefore stops the session.
+  sta::with_output_to_variable bare { report_parasitic_annotation }
+  if {$::env(SPEF) eq ""} {
+    estimate_parasitics -global_routing
+  } else {
+    read_spef $::env(SPEF)
+  }
+  sta::with_output_to_variable left { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers} $bare -> drivers] ||
+      ![regexp {Found (\d+) unannotated drivers} $left -> unannotated]} {
+    fail "no parasitic annotation count"
+  }
+  if {$unannotated > 0.01 * $drivers} {
+    fail "$unannotated of $drivers drivers without parasitics"
+  }
+  puts "clock_figures: $unannotated of $drivers drivers without parasitics"
+
+  if {[info procs ::clock_arrival::latencies] eq ""} {
+    fail "$::env(SDC_FILE) did not load the clock arrival procedures"
+  }
+
+  # Latencies are taken as sign-off takes them, midway between early and
+  # late. The divider and its synchronizer hang on the clk_core root ahead
+  # of the trees and are left out.
+  set flops      {}
+  set rows       {}
+  set root_sinks 0
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set name [sta::get_full_name $pin]
+      set time [expr {[dict get $corners $corner] * 1e12}]
+      set is_root 0
+      foreach pattern $::env(CLOCK_ROOT_SINKS) {
+        if {[string match $pattern $name]} {
+          set is_root 1
+        }
+      }
+      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        lappend rows [list sram $clock $name [format %.1f $time]]
+      } elseif {$is_root} {
+        incr root_sinks
+      } else {
+        dict lappend flops $clock $time
+      }
+    }
+  }
+
+  dict for {clock times} $flops {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend rows [list domain $clock [llength $times] [format %.1f [tcl::mathfunc::min {*}$times]] \
+      [format %.1f $mean] [format %.1f [tcl::mathfunc::max {*}$times]]]
+  }
+  lappend rows [list root_sinks $root_sinks]
+
+  file mkdir $parts
+  set part $parts/clock_$corner.txt
+  set file [open $part.new w]
+  puts $file [join $rows \n]
+  close $file
+  file rename -force $part.new $part
+  puts "clock_figures: $corner written to $part"
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Merge
+# ----------------------------------------------------------------------------
+set insertion_limits $::env(CLOCK_INSERTION_PS)
+set skew_limit       $::env(CLOCK_SKEW_PS)
+set problems {}
+set domains  {}
+set srams    {}
+set root_sinks {}
+
+foreach corner {ss ff} {
+  set part $parts/clock_$corner.txt
+  if {![file exists $part]} {
+    lappend problems "no results at $corner (see its session log)"
+    continue
+  }
+  set file [open $part]
+  foreach row [split [string trim [read $file]] \n] {
+    switch -- [lindex $row 0] {
+      domain {
+        lassign $row - clock count low mean high
+        dict set domains $corner $clock [list $count $low $mean $high]
+      }
+      sram {
+        lassign $row - clock name time
+        dict set srams $name clock $clock
+        dict set srams $name $corner $time
+      }
+      root_sinks {
+        dict set root_sinks $corner [lindex $row 1]
+      }
+    }
+  }
+  close $file
+
+  foreach clock $clocks {
+    if {![dict exists $domains $corner $clock]} {
+      lappend problems "$clock reaches no register at $corner"
+      continue
+    }
+    foreach value [dict get $domains $corner $clock] {
+      if {![string is double -strict $value]} {
+        lappend problems "$clock at $corner: figure '$value' not understood"
+      }
+    }
+  }
+}
+if {![dict size $srams]} {
+  lappend problems "no SRAM clock pin found"
+}
+
+proc judge {value limit what} {
+  if {$limit eq "" } {
+    return "-"
+  }
+  if {![string is double -strict $value] || $value > $limit} {
+    lappend ::problems "$what $value ps over $limit ps"
+    return FAIL
+  }
+  return pass
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set report [open $out_dir/clock_figures.rpt w]
+puts $report "Clock insertion and skew, func mode, ps"
+puts $report [format "%-12s %s" input $::env(INPUT)]
+puts $report [format "%-12s %s" parasitics \
+  [expr {$::env(SPEF) eq "" ? "global-route estimate" : $::env(SPEF)}]]
+puts $report ""
+puts $report "Insertion is the latest register clock-pin latency of a domain and skew the"
+puts $report "spread over its registers. The SRAM clock pins are listed apart, and the"
+puts $report [format "divider and its synchronizer (%s clock pins at SS, %s at FF) are left out." \
+  [expr {[dict exists $root_sinks ss] ? [dict get $root_sinks ss] : "-"}] \
+  [expr {[dict exists $root_sinks ff] ? [dict get $root_sinks ff] : "-"}]]
+puts $report ""
+
+puts $report "Domains are given in the next table."
+puts $report ""
+puts $report [format "%-12s %-6s %9s %8s %8s %10s %6s %8s %6s  %s" clock corner registers \
+  min mean insertion limit skew limit result]
+foreach clock $clocks {
+  foreach corner {ss ff} {
+    if {![dict exists $domains $corner $clock]} continue
+    lassign [dict get $domains $corner $clock] count low mean high
+    set skew [format %.1f [expr {$high - $low}]]
+    set insertion_limit [expr {[dict exists $insertion_limits $clock] ? [dict get $insertion_limits $clock] : ""}]
+    set domain_limit [expr {$clock in $related ? $skew_limit : ""}]
+    set results [list [judge $high $insertion_limit "$clock insertion at $corner"] \
+      [judge $skew $domain_limit "$clock skew at $corner"]]
+    set result [expr {"FAIL" in $results ? "FAIL" : ("pass" in $results ? "pass" : "-")}]
+    puts $report [format "%-12s %-6s %9s %8s %8s %10s %6s %8s %6s  %s" $clock $corner $count \
+      $low $mean $high [expr {$insertion_limit eq "" ? "-" : $insertion_limit}] $skew \
+      [expr {$domain_limit eq "" ? "-" : $domain_limit}] $result]
+  }
+}
+puts $report ""
+
+puts $report "Crossings are given in the next table. Their skew is the spread over the"
+puts $report "registers of both clocks."
+puts $report ""
+puts $report [format "%-26s %-6s %8s %8s %8s %6s  %s" crossing corner min max skew limit result]
+foreach crossing $crossings {
+  lassign $crossing first second
+  foreach corner {ss ff} {
+    if {![dict exists $domains $corner $first] || ![dict exists $domains $corner $second]} continue
+    lassign [dict get $domains $corner $first] - low_first - high_first
+    lassign [dict get $domains $corner $second] - low_second - high_second
+    set low  [expr {min($low_first, $low_second)}]
+    set high [expr {max($high_first, $high_second)}]
+    set skew [format %.1f [expr {$high - $low}]]
+    set result [judge $skew $skew_limit "$first - $second skew at $corner"]
+    puts $report [format "%-26s %-6s %8.1f %8.1f %8s %6s  %s" "$first - $second" $corner \
+      $low $high $skew $skew_limit $result]
+  }
+}
+puts $report ""
+
+puts $report "SRAM clock pins are given in the next table."
+puts $report ""
+puts $report [format "%-44s %-12s %8s %8s" "SRAM clock pin" clock ss ff]
+foreach name [lsort -dictionary [dict keys $srams]] {
+  set pin [dict get $srams $name]
+  puts $report [format "%-44s %-12s %8s %8s" $name [dict get $pin clock] \
+    [expr {[dict exists $pin ss] ? [dict get $pin ss] : "-"}] \
+    [expr {[dict exists $pin ff] ? [dict get $pin ff] : "-"}]]
+}
+
+puts $report ""
+foreach problem $problems {
+  puts $report "FAIL  $problem"
+}
+puts $report [expr {[llength $problems] ? "CLOCK FIGURES FAIL" : "CLOCK FIGURES PASS"}]
+close $report
+
+set file [open $out_dir/clock_figures.rpt]
+puts -nonewline [read $file]
+close $file
+puts "clock_figures: report in $out_dir/clock_figures.rpt"
+if {[llength $problems]} {
+  puts "CLOCK FIGURES FAIL"
+  exit 1
+}
+puts "CLOCK FIGURES PASS"
