@@ -128,96 +128,18 @@ foreach entry $sram_pins {
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / $dbu}]]
 }
 
-detailed_placement
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 # ----------------------------------------------------------------------------
-# Root drive and balancing
+# Root drive
 # ----------------------------------------------------------------------------
 # Each scan clock mux (AO22x2) drives the wire from the clock group to its
 # tree root, about 120 um, so a tree buffer is put at every mux output.
-set related   {clk_core clk_half clk_quarter}
-set root_nets {clk_core core_clk clk_half half_clk clk_quarter quarter_clk}
-
-proc root_buffer {net_name cell name} {
-  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+foreach net_name {core_clk half_clk quarter_clk} {
   set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
   set inst   [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
-  insert_buffer -buffer_cell $cell -net $net_name -location $location -buffer_name $name
-}
-
-foreach clock $related {
-  root_buffer [dict get $root_nets $clock] $::env(CTS_ROOT_BUFFER) ${clock}_root_drive
-}
-estimate_parasitics -placement
-
-# clk_core, clk_half and clk_quarter leave one group at the clk_core pin and
-# are timed single-cycle against each other, so the smaller trees are
-# delayed at their roots until their mean register latency at SS meets the
-# largest tree's. One buffer is tried first to learn its delay. aclk is
-# balanced too: in shift mode scan_clk clocks its registers and the modem
-# registers alike, and its short tree failed hold by 155 ps on 1,126 paths
-# into the configuration registers.
-set related [concat $related aclk]
-dict set root_nets aclk axi_clk
-set means  [mean_latencies $related ss]
-set target [tcl::mathfunc::max {*}[dict values $means]]
-puts [format "cts: mean latency at SS %s, target %.1f ps" $means $target]
-
-foreach clock $related {
-  set net_name [dict get $root_nets $clock]
-  set short    [expr {$target - [dict get $means $clock]}]
-  if {$short <= $::env(CTS_BALANCE_PS)} continue
-  root_buffer $net_name $::env(CTS_DELAY_BUFFER) ${clock}_root_delay_0
-  estimate_parasitics -placement
-  set after [dict get [mean_latencies $related ss] $clock]
-  set step  [expr {max(1.0, $after - [dict get $means $clock])}]
-  set count [expr {min($::env(CTS_BALANCE_MAX), round($short / $step))}]
-  for {set index 1} {$index < $count} {incr index} {
-    root_buffer $net_name $::env(CTS_DELAY_BUFFER) ${clock}_root_delay_$index
-  }
-  puts [format "cts: %s %d root delay buffers of %.1f ps" $clock $count $step]
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net $net_name -location $location \
+    -buffer_name ${net_name}_root_drive
 }
 
 detailed_placement
-estimate_parasitics -placement
-puts [format "cts: mean latency at SS %s" [mean_latencies $related ss]]
 write_db $stage_dir/tree.odb
-
-# ----------------------------------------------------------------------------
-# Post-tree repair
-# ----------------------------------------------------------------------------
-# The SDC is read again with the tree in place, so the port delays count
-# from the mean register latency of each clock.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-clock_report $stage_dir/clocks_built.rpt {clk_core clk_half clk_quarter aclk} \
-  {{clk_core clk_half} {clk_core clk_quarter} {clk_half clk_quarter}}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) \
-  -max_utilization $::env(REPAIR_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
-  -max_utilization $::env(REPAIR_UTILIZATION)
-detailed_placement
-check_placement
-
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-global_connect
-write_db $stage_dir/func_repaired.odb
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-design_report $stage_dir/design.rpt
-clock_report $stage_dir/clocks.rpt {clk_core clk_half clk_quarter aclk} \
-  {{clk_core clk_half} {clk_core clk_quarter} {clk_half clk_quarter}}
-timing_report $stage_dir {clk_core clk_half clk_quarter aclk}

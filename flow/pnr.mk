@@ -22,10 +22,14 @@ CTS_SETTINGS = $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK
 # ----------------------------------------------------------------------------
 cts: $(BUILD)/cts/cts.odb
 $(BUILD)/cts/inputs.md5: $(BUILD)/stitch/stitched.odb FORCE
-	$(call stamp,$(BUILD)/stitch/stitched.odb $(FLOW_TCL) flow/cts.tcl flow/shift_hold.tcl flow/pnr_report.tcl $(FUNC_SDC) $(SHIFT_SDC),$(CTS_SETTINGS))
+	$(call stamp,$(BUILD)/stitch/stitched.odb $(FLOW_TCL) flow/cts.tcl flow/balance.tcl flow/cts_repair.tcl flow/shift_hold.tcl flow/pnr_report.tcl $(FUNC_SDC) $(SHIFT_SDC),$(CTS_SETTINGS))
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.md5
 	STAGE_DIR=$(@D) INPUT=$(BUILD)/stitch/stitched.odb SDC_FILE=$(FUNC_SDC) \
 	  $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl
+	STAGE_DIR=$(@D) INPUT=$(@D)/tree.odb SDC_FILE=$(FUNC_SDC) \
+	  $(OPENROAD) -log $(@D)/balance.log flow/balance.tcl
+	STAGE_DIR=$(@D) INPUT=$(@D)/balanced.odb SDC_FILE=$(FUNC_SDC) \
+	  $(OPENROAD) -log $(@D)/cts_repair.log flow/cts_repair.tcl
 	STAGE_DIR=$(@D) INPUT=$(@D)/func_repaired.odb SHIFT_SDC=$(SHIFT_SDC) \
 	  $(OPENROAD) -log $(@D)/shift_hold.log flow/shift_hold.tcl
 
