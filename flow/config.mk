@@ -95,6 +95,7 @@ CTS_ROOT_BUFFER    := BUFx12f_ASAP7_75t_SL
 CLOCK_CELLS        := u_clock_reset/u_*_gate/u_cell u_clock_reset/u_*_mux/u_cell \
                       u_clock_reset/u_core_buffer/u_cell
 CLOCK_CELL_VT      := SL
+CTS_NETS           := core_clk half_clk quarter_clk axi_clk
 CTS_CLUSTER_SIZE   := 20
 CTS_CLUSTER_UM     := 40
 CTS_DELAY_BUFFER   := BUFx4f_ASAP7_75t_SL

@@ -59,8 +59,11 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off their nets"
 # a tree with them stops at ODB-0445. The tree builder's own latency
 # balancing is off (-no_insertion_delay): on this clock group it chained 31
 # buffers ahead of the two clock gates. The trees are balanced at their
-# roots below instead.
+# roots below instead. Only the nets after the scan clock muxes get a
+# tree. The clk_core port net reaches the seven cells of the clock group
+# alone, where two tree levels took about 50 ps of every insertion.
 clock_tree_synthesis \
+  -clk_nets $::env(CTS_NETS) \
   -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable \
