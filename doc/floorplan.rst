@@ -46,8 +46,11 @@ back toward the planned size.
 The macros are found by instance name and placed by ``flow/macros.tcl``. All
 ten are in R0, which puts every SRAM pin on the macro's west edge (M4), facing
 the logic that uses it. Positions are given from the core's south-west
-corner, and every macro corner is snapped to the 0.27 um row and 0.054 um
-site grid.
+corner. Every macro corner is snapped to the 0.054 um site grid in x and,
+rounding down, to a 2.16 um grid in y. That step is eight rows and 45 M4
+tracks, and it puts the SRAM pins, which stand on every M4 track of the west
+face, exactly on the M4 tracks of the core. The macro stage stops if any
+macro pin is off its track.
 
 =========================  =================================  ============================
 Instances                  Place                              Reason
@@ -61,12 +64,14 @@ Instances                  Place                              Reason
 ``u_delay``                with an 8 um channel to its west   equalizer in the south centre
 =========================  =================================  ============================
 
-The banks stand three high from 55.08 um (the first row above 55 um) to
-181.32 um. A bank is 42 um high, which is no whole number of rows, so each
-bank starts on the first row above the one below it (42.12 um pitch). The
-channel between the columns is 12 um wide because the outer column's pins
-face into it. The south row leaves 21.5 um between its top (33.6 um) and the
-lowest bank for the coherent path's connections to the outer column.
+The banks stand three high from 54.00 um (the grid step at or below 55 um)
+to 182.40 um. A bank is 42 um high, which is no whole number of steps, so
+each bank starts on the first step above the one below it (43.2 um pitch).
+The history SRAM's north edge lies 1.53 um below the core edge for the same
+reason. The channel between the columns is 12 um wide because the outer
+column's pins face into it. The south row leaves 20.4 um between its top
+(33.6 um) and the lowest bank for the coherent path's connections to the
+outer column.
 
 3 Keep-outs
 ===========

@@ -20,16 +20,26 @@ detailed_route \
   -verbose 1
 
 check_antennas -report_file $stage_dir/antennas.rpt
+write_db $stage_dir/routed.odb
 
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-filler_placement $::env(FILL_CELLS)
+# Each threshold voltage has its own implant, and the filler placer fills a
+# gap only with cells of the implant beside it, so every filler and decap
+# is offered in each flavour of the netlist.
+set fill_cells {}
+foreach cell $::env(FILL_CELLS) {
+  foreach vt $::env(VT_TAGS) {
+    lappend fill_cells [regsub {_[A-Z]+$} $cell _$vt]
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement
 
 write_db $stage_dir/final.odb
-write_verilog -remove_cells $::env(FILL_CELLS) $stage_dir/final.v
+write_verilog -remove_cells $fill_cells $stage_dir/final.v
 write_def $stage_dir/final.def
 
 # ----------------------------------------------------------------------------

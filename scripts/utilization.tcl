@@ -25,7 +25,7 @@ proc contents {path} {
       set class macros
     } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
       set class taps
-    } elseif {[$master isFiller] || [$master getName] in $::env(FILL_CELLS)} {
+    } elseif {[$master isFiller] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
       set class fill
     } else {
       set class cells
