@@ -191,15 +191,15 @@ signoff: pnr reports
 signoff-own: own-checks check-chains scan-shift-final divider-phase-final vt-share-final \
              slack-pairs clock-figures utilization
 
-divider-phase-final: $(BUILD)/final/final.odb
-	sh scripts/divider_phase_netlist.sh $(BUILD)/final/final.odb
+divider-phase-final: $(BUILD)/eco/final.odb
+	sh scripts/divider_phase_netlist.sh $(BUILD)/eco/final.odb
 
-vt-share-final: $(BUILD)/final/final.odb
-	INPUT=$(BUILD)/final/final.odb SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+vt-share-final: $(BUILD)/eco/final.odb
+	INPUT=$(BUILD)/eco/final.odb SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
 	  $(OPENROAD) scripts/vt_share.tcl
 
-scan-shift-final: $(BUILD)/final/final.odb
-	bash scripts/scan_shift.sh $(BUILD)/final/final.odb $(BUILD)/stitch/chains.rpt
+scan-shift-final: $(BUILD)/eco/final.odb
+	bash scripts/scan_shift.sh $(BUILD)/eco/final.odb $(BUILD)/stitch/chains.rpt
 
 .PHONY: check-placed check-chains vt-share unit own-checks cases-check signoff-function ci signoff signoff-own
 .PHONY: vt-share-final scan-shift-final divider-phase-final

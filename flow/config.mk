@@ -130,6 +130,15 @@ FILL_CELLS        := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_
                      DECAPx10_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------------
+ECO_HOLD_MARGIN_PS := 5
+ECO_BUFFER_PORTS   := scan_mode
+ECO_PORT_BUFFER    := BUFx12f_ASAP7_75t_SL
+ECO_SWAP_ROUNDS    := 8
+ECO_HOLD_GUARD_PS  := 15
+
+# ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
 CELL_GDS          := $(foreach vt,$(VT_TAGS),asap7sc7p5t_28_$(vt)_220121a.gds)

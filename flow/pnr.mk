@@ -62,16 +62,31 @@ $(BUILD)/final/final.odb: $(BUILD)/final/inputs.md5
 	  $(OPENROAD) -log $(@D)/drt.log flow/drt.tcl
 
 # ----------------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------------
+# The last electrical and timing misses are repaired on extracted parasitics
+# and only the touched nets are routed again. Its outputs are the block's
+# final views.
+export ECO_HOLD_MARGIN_PS ECO_BUFFER_PORTS ECO_PORT_BUFFER ECO_SWAP_ROUNDS ECO_HOLD_GUARD_PS
+
+eco: $(BUILD)/eco/final.odb
+$(BUILD)/eco/inputs.md5: $(BUILD)/final/final.odb FORCE
+	$(call stamp,$(BUILD)/final/final.odb $(BUILD)/final/final.spef $(FLOW_TCL) flow/eco.tcl flow/vt_swap.tcl flow/pnr_report.tcl $(FUNC_SDC),$(DONT_USE) $(ECO_BUFFER_PORTS) $(ECO_PORT_BUFFER) $(ECO_SWAP_ROUNDS) $(ECO_HOLD_GUARD_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(SETUP_REPAIR_TNS) $(ECO_HOLD_MARGIN_PS) $(REPAIR_UTILIZATION) $(DRT_END_ITERATION) $(FILL_CELLS))
+$(BUILD)/eco/final.odb: $(BUILD)/eco/inputs.md5
+	STAGE_DIR=$(@D) INPUT=$(BUILD)/final/final.odb SPEF=$(BUILD)/final/final.spef SDC_FILE=$(FUNC_SDC) \
+	  $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
+
+# ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
 export CELL_GDS GDS_ALLOW_EMPTY
 
-gds: $(BUILD)/final/final.gds
-$(BUILD)/final/gds.md5: $(BUILD)/final/final.odb FORCE
-	$(call stamp,$(BUILD)/final/final.def flow/gds.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(CELL_GDS) $(GDS_ALLOW_EMPTY))
-$(BUILD)/final/final.gds: $(BUILD)/final/gds.md5
-	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/final.def $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+gds: $(BUILD)/eco/final.gds
+$(BUILD)/eco/gds.md5: $(BUILD)/eco/final.odb FORCE
+	$(call stamp,$(BUILD)/eco/final.def flow/gds.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(CELL_GDS) $(GDS_ALLOW_EMPTY))
+$(BUILD)/eco/final.gds: $(BUILD)/eco/gds.md5
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/eco/final.def $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
-pnr: $(BUILD)/final/final.gds
+pnr: $(BUILD)/eco/final.gds
 
-.PHONY: grt drt gds pnr
+.PHONY: grt drt eco gds pnr

@@ -9,8 +9,8 @@ SHIFT_SDC ?= constraints/demod_shift.sdc
 # ----------------------------------------------------------------------------
 # An empty SPEF means global-route parasitics, for a database that has not
 # been through detailed routing (INPUT=$(BUILD)/grt/grt.odb SPEF=).
-INPUT       ?= $(BUILD)/final/final.odb
-SPEF        ?= $(BUILD)/final/final.spef
+INPUT       ?= $(BUILD)/eco/final.odb
+SPEF        ?= $(BUILD)/eco/final.spef
 FLOORPLAN   ?= $(BUILD)/floorplan/floorplan.odb
 OWN_REPORTS ?= $(BUILD)/signoff_own
 

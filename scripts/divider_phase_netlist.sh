@@ -11,7 +11,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build="${OUTPUT_DIR:-$root/build/divider_phase_netlist}"
-database="$root/build/demod/final/final.odb"
+database="$root/build/demod/eco/final.odb"
 netlist=""
 plusargs=""
 

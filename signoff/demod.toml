@@ -1,10 +1,14 @@
 include = "signoff/demod.limits.toml"
 design = "design.json"
 
+# The build folder can be moved with -D build=FOLDER.
+[vars]
+build = "build/demod"
+
 [files]
-synth = "build/demod/synth/demod.v"
-odb = "build/demod/final/final.odb"
-gds = "build/demod/final/final.gds"
+synth = "$build/synth/demod.v"
+odb = "$build/eco/final.odb"
+gds = "$build/eco/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,178 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+source flow/load.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source flow/pnr_report.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+read_spef -corner ss $::env(SPEF)
+read_spef -corner ff $::env(SPEF)
+
+set summary [open $stage_dir/eco.rpt w]
+puts $summary "extracted parasitics (WNS ps, TNS ps, endpoints)"
+puts $summary "before  setup at SS [pair_slack * * max ss]  hold at FF [pair_slack * * min ff]"
+
+# ----------------------------------------------------------------------------
+# Snapshot
+# ----------------------------------------------------------------------------
+# Each standard cell's master, place and nets are noted, so that only the
+# nets of new, resized, moved or removed cells lose their wires below.
+set before {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} continue
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [$net getName]
+    }
+  }
+  dict set before [$inst getName] [list [$master getName] [$inst getLocation] $nets]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+remove_fillers
+global_route -start_incremental
+
+# scan_mode is held by case analysis, so no repair buffered its wire from
+# the south edge to the clock muxes (414 ps of slew at global route). A
+# strong buffer goes beside the pin.
+foreach port $::env(ECO_BUFFER_PORTS) {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 1.0}]]
+  insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net $port -location $location \
+    -buffer_name ${port}_port_buffer
+}
+
+# Setup and slew are left to the swaps after extraction. Repairs here see
+# only estimated wires for the nets that they change, and in a trial a
+# setup and electrical repair here took the worst setup from -40 to -93 ps.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
+  -max_utilization $::env(REPAIR_UTILIZATION)
+
+# Unchanged cells are locked, so legalization moves only new and resized ones.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ----------------------------------------------------------------------------
+# Wires of touched nets
+# ----------------------------------------------------------------------------
+set touched {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} continue
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] old_master old_location
+    if {$old_master eq [$master getName] && $old_location eq [$inst getLocation]} continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set removed_cells 0
+dict for {name entry} $before {
+  if {[$block findInst $name] ne "NULL"} continue
+  incr removed_cells
+  foreach net_name [lindex $entry 2] {
+    dict set touched $net_name 1
+  }
+}
+set destroyed 0
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $changed_cells new, resized or moved cells, $removed_cells removed, $destroyed nets unrouted"
+puts $summary "cells new, resized or moved $changed_cells, removed $removed_cells, nets rerouted $destroyed"
+
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+if {$destroyed > 0} {
+  detailed_route \
+    -droute_end_iter $::env(DRT_END_ITERATION) \
+    -output_drc $stage_dir/drc.rpt \
+    -verbose 1
+}
+check_antennas -report_file $stage_dir/antennas.rpt
+
+set fill_cells {}
+foreach cell $::env(FILL_CELLS) {
+  foreach vt $::env(VT_TAGS) {
+    lappend fill_cells [regsub {_[A-Z]+$} $cell _$vt]
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $stage_dir/final.odb
+write_verilog -remove_cells $fill_cells $stage_dir/final.v
+write_def $stage_dir/final.def
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $stage_dir/final.spef
+read_spef -corner ss $stage_dir/final.spef
+read_spef -corner ff $stage_dir/final.spef
+
+puts $summary "routed  setup at SS [pair_slack * * max ss]  hold at FF [pair_slack * * min ff]"
+
+# ----------------------------------------------------------------------------
+# Threshold-voltage swaps
+# ----------------------------------------------------------------------------
+source flow/vt_swap.tcl
+set setup_swaps [vt_swap $::env(ECO_SWAP_ROUNDS) $::env(ECO_HOLD_GUARD_PS)]
+set slew_swaps  [slew_swap]
+puts $summary "cells to SLVT for setup $setup_swaps, for slew $slew_swaps"
+puts $summary "after   setup at SS [pair_slack * * max ss]  hold at FF [pair_slack * * min ff]"
+close $summary
+
+write_db $stage_dir/final.odb
+write_verilog -remove_cells $fill_cells $stage_dir/final.v
+write_def $stage_dir/final.def
+
+design_report $stage_dir/design.rpt
+clock_report $stage_dir/clocks.rpt {clk_core clk_half clk_quarter aclk} \
+  {{clk_core clk_half} {clk_core clk_quarter} {clk_half clk_quarter}}
+timing_report $stage_dir {clk_core clk_half clk_quarter aclk}
