@@ -46,13 +46,32 @@ remove_fillers
 global_route -start_incremental
 
 # scan_mode is held by case analysis, so no repair buffered its wire from
-# the south edge to the clock muxes (414 ps of slew at global route). A
-# strong buffer goes beside the pin.
+# the south edge to the clock muxes (414 ps of slew at global route). One
+# strong buffer beside the pin left 463 ps after routing, so the wire gets
+# a repeater every 40 um, placed from the loads back to the pin.
+set repeater_spacing 40.0
 foreach port $::env(ECO_BUFFER_PORTS) {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 1.0}]]
-  insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net $port -location $location \
-    -buffer_name ${port}_port_buffer
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set load_x 0.0
+  set load_y 0.0
+  set loads [$block findNet $port]
+  foreach iterm [$loads getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set load_x [expr {$load_x + double($x) / $dbu / [llength [$loads getITerms]]}]
+    set load_y [expr {$load_y + double($y) / $dbu / [llength [$loads getITerms]]}]
+  }
+  set length [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]
+  set count  [expr {max(1, int(ceil($length / $repeater_spacing)))}]
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set fraction [expr {($index - 0.5) / $count}]
+    set location [list [expr {$pin_x + $fraction * ($load_x - $pin_x)}] \
+      [expr {$pin_y + $fraction * ($load_y - $pin_y)}]]
+    insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net $port -location $location \
+      -buffer_name ${port}_repeater_$index
+  }
+  puts [format "eco: %s %.0f um from pin to loads, %d repeaters" $port $length $count]
 }
 
 # Setup and slew are left to the swaps after extraction. Repairs here see

@@ -32,7 +32,8 @@ proc vt_swap {rounds hold_guard_ps} {
       set cell [get_cells $name]
       set inst [sta::sta_to_db_inst $cell]
       set master [$inst getMaster]
-      if {[$master isBlock] || [$master isSequential]} continue
+      if {[$master isBlock]} continue
+      if {[$master isSequential] && ![string match SDFH* [$master getName]]} continue
       set twin [faster_twin $master]
       if {$twin eq "NULL"} continue
       set safe 1
