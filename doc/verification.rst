@@ -579,3 +579,80 @@ flops and the exit from shift are not exercised. The netlist is that of the
 stitching stage. The clock tree and the repairs after it change the netlist,
 so the same run must be repeated on their databases (the script takes a
 database as its argument).
+
+10 Checks on the final layout
+=============================
+
+``make signoff`` runs the checks of the next table on the build of the same
+run, after ``signoff run``. Each prints a last line that ends in PASS or
+FAIL, and the target fails if any of them fails. A missing input, a
+session that stops, or a report that cannot be read counts as a failure.
+
+=========================== ============================================ =====================================
+Target                      Check                                        Limit
+=========================== ============================================ =====================================
+``own-checks``              divider phase, four-state reset and scan     as in sections 9 and the unit
+                            exit on the RTL, handoff latency             sections
+``check-chains``            chain structure from scan_in to scan_out     16 chains, one lockup latch
+``scan-shift-final``        shift simulation of every chain, final       length and inversion of the chain
+                            netlist                                      report
+``divider-phase-final``     divider phase after every reset and on       clk_half and clk_quarter rise on
+                            leaving shift, final netlist                 one clk_core edge
+``vt-share-final``          share of SLVT cells in the final database    at most 28%
+``slack-pairs``             worst slack, TNS and endpoints for each      no negative slack
+                            clock pair, func and shift, SS and FF
+``clock-figures``           insertion and skew by domain and crossing,   350 ps clk_core, 420 ps divided
+                            SS and FF                                    clocks, skew 80 ps
+``utilization``             starting and final utilization, cells,       starting 54% within one point
+                            outline
+=========================== ============================================ =====================================
+
+The timing checks load one corner in each OpenROAD session, because with
+both corners loaded a divided clock takes its SS latency at FF as well and
+its SS latency came out about 15 ps short. They read the extraction of the
+repair stage. The SDCs set no transition limit on clock paths, so no clock
+slew check is made.
+
+10.1 Handoff latency
+--------------------
+
+``scripts/handoff_latency.py`` runs the unit test of the handoff and the
+coherent path and reads, for every decision, the clk_core edges from
+``decision_valid`` to the first derotated sample. It passes only if there
+is at least one decision, every latency is the same and none exceeds 12.
+The run on the RTL gives 9 cycles over 89 decisions. It was seen to fail
+with a limit of 8, with two extra register stages in a copy of the handoff
+unit (13 cycles), and with one extra stage on odd channels only (9 and 11
+cycles). One extra stage (11 cycles) passes, as it should. The bench of the
+unit has stand-ins for ingest and sync, and the check does not run on the
+netlist.
+
+10.2 Divider phase on the netlist
+---------------------------------
+
+``scripts/divider_phase_netlist.sh`` runs the testbench of the RTL check
+on the netlist of a database, with a wrapper that presents the netlist's
+signals under the RTL names. The clocks are probed at the clock pins of
+``u_clock_reset/core_phase[0]_reg``, ``half_phase_reg`` and
+``quarter_probe[0]_reg``, at the leaves of the trees. Synthesis merges the
+modem resets into the per-unit reset copies, so the copies stand in for
+them, and the copies of one domain must agree.
+
+The reset copies and ``modem_hold`` are on the scan chains. After shift,
+and from a random power-up state, they hold arbitrary values until the
+first functional clk_core edges load them, so a copy can read deasserted
+for one cycle while ``rst_n`` is still low. The RTL run cannot show this,
+because it has no chains. The block specification (section 6) counts the
+minimum reset lengths from the first functional edge, and the scan-exit
+simulation shows that no unrequested response and no record comes out of
+that start. The wrapper therefore takes the copies as asserted until the
+fourth clk_core edge with ``rst_n`` low, counted from power-up or from
+leaving shift, and from that edge on requires every copy to be asserted
+until ``rst_n`` rises. This is a listed weakness, not a pass of the glitch.
+
+On the global-route netlist the check passed under Icarus in under two
+minutes (37 releases, each on clk_core edge 26). It was seen to fail with
+the divider's reset synchronizer stage tied high (5,866 errors) and with a
+divider flop input tied low (35 errors). The simulation has no delays, so
+insertion, skew and the clock gate's latch timing are left to the timing
+analysis.

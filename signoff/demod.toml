@@ -98,6 +98,63 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched by the flow's own odb scripts after synthesis"
 
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "DLLx1 lockup latch where scan chain 15 passes from clk_quarter to aclk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["report_data[21]", "report_data[22]", "report_data[23]", "report_data[24]",
+         "report_data[25]", "report_data[26]", "report_data[27]", "report_data[28]",
+         "report_data[29]", "report_data[30]", "report_data[31]"]
+reason = "bits 31:21 of the packet report are 0 by the interface specification"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words and byte address bits 1:0 are ignored"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.u_core_sync.first_stage_reg", "u_clock_reset.u_divider_sync.first_stage_reg"]
+reason = "the modem reset enters through two-flop reset synchronizers on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+to = ["u_clock_reset.u_axi_sync.first_stage_reg"]
+reason = "the AXI reset enters through a two-flop reset synchronizer on aclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi_regs.request_reg", "u_config_regs.acknowledge_reg", "u_clock_reset.core_copy[0].u_copy.reset_reg"]
+reason = "request toggle to clk_core, acknowledge toggle and modem reset back to aclk, each through sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi_regs.request_data[*]_reg", "u_axi_regs.request_strobe[*]_reg",
+        "u_axi_regs.request_address[*]_reg", "u_axi_regs.request_write_reg"]
+reason = "held from the request toggle until the acknowledge, and read on clk_core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_regs.response_data[*]_reg"]
+to = ["u_axi_regs.s_axi_rdata[*]_reg"]
+reason = "held from the acknowledge toggle, and read on aclk only after the synchronized acknowledge"
+
 [power]
 workload = "case=workload"
 from_ns = "window_start_ns"
