@@ -64,6 +64,14 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 load_ff = 10
 
+# In functional mode the scan ports are held or unread, but they keep the
+# tester's driver and load.
+[[timing.port]]
+name = "scan_*"
+driver = "BUFx2_ASAP7_75t_R"
+modes = ["func"]
+load_ff = 10
+
 [[timing.port]]
 name = "s_axi_*"
 modes = ["shift"]
