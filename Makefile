@@ -213,7 +213,11 @@ picture: $(BUILD)/place/placed.odb
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/placed.def doc/layout_placed.png \
 	  $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-.PHONY: picture
+picture-final: $(BUILD)/eco/final.odb
+	ROUTING=1 $(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/eco/final.def doc/layout_final.png \
+	  $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+.PHONY: picture picture-final
 include flow/pnr.mk
 include flow/scan_shift.mk
 include flow/signoff_own.mk

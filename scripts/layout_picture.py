@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # ============================================================================
-# layout_picture.py : PNG of a placed DEF for the README
+# layout_picture.py : PNG of a placed or routed DEF for the README
 # ============================================================================
+import os
 import sys
 
 import klayout.db as db
@@ -14,8 +15,10 @@ lefdef = options.lefdef_config
 lefdef.lef_files = lefs
 lefdef.macro_resolution_mode = 1
 lefdef.produce_cell_outlines = True
-lefdef.produce_routing = False
-lefdef.produce_special_routing = False
+# ROUTING=1 draws the signal and supply wires too, for a routed DEF.
+routing = os.environ.get("ROUTING", "0") == "1"
+lefdef.produce_routing = routing
+lefdef.produce_special_routing = routing
 options.lefdef_config = lefdef
 
 view = lay.LayoutView()
