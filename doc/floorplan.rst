@@ -180,14 +180,34 @@ Stage           Work                                           Database
 ``pdn``         power grid                                     ``pdn.odb``
 ``place``       clock group, timing-driven global placement,   ``placed.odb``
                 electrical repair, legalization
+``stitch``      16 scan chains by location, one lockup latch   ``stitched.odb``
+``cts``         SLVT trees after the scan clock muxes, root    ``cts.odb``
+                balancing at SS alone, repair, shift-mode hold
+``grt``         global route, repair on its parasitics         ``grt.odb``
+``drt``         detailed route, fill, extraction               ``final.odb``
+``eco``         port buffers, scan_mode repeaters, hold,       ``eco/final.odb``
+                reroute of touched nets, SLVT swaps
+``gds``         KLayout stream of the repaired DEF             ``eco/final.gds``
 ``reports``     setup at SS and hold at FF by clock pair       ``timing.rpt``
 ==============  =============================================  ======================
 
 The synthesis buffers (about 11,700) are removed ahead of timing-driven
 global placement, and the netlist is buffered again by one electrical repair
 on the final placement. The divider counter, the reset synchronizers and the
-first stage of every synchronizer stay off the scan chains. Until the chains are stitched each
-scan flop's SI is looped to its own QN.
+first stage of every synchronizer stay off the scan chains. Until the
+chains are stitched each scan flop's SI is looped to its own QN. Each tie
+load gets a tie cell of its own after global placement.
+
+The tree builder builds only the nets after the four scan clock muxes, with
+BUFx12f SLVT buffers, and the clock buffer, gates and muxes of the group are
+swapped to SLVT. The root delays that balance clk_half, clk_quarter and aclk
+to the largest mean register latency are set in a session with only the SS
+corner loaded, because with both corners loaded OpenSTA gave the divided
+clocks about 15 ps less latency at SS than sign-off reads. aclk is balanced
+too, because scan_clk clocks every register in shift mode. The repair stage
+after routing swaps cells on failing paths to SLVT, which keeps the wires and
+the extracted parasitics, and reroutes only the nets of the cells that it
+adds.
 
 ``make check-floorplan`` holds the placed database and the flow settings to
 the targets above: starting utilization within 2 points of 54%, the aspect

@@ -455,6 +455,12 @@ cell area, so its outline grows to about 175 um by 228 um at the same
 utilization, and its cell count is above the sign-off ceiling of 104,000.
 Its figures are given in the floorplan section.
 
+The RTL is frozen at this netlist (112,373 synthesized cells). The frozen
+outline is a core of 175.12 um by 227.61 um (39,860 um2, 53.9% starting
+utilization) inside a die of 179.44 um by 231.93 um (41,618 um2). From the
+freeze on, an RTL change needs a reason from a report, a review or a
+failing test.
+
 9.2 Fit of macros and pins
 --------------------------
 

@@ -11,3 +11,10 @@ date,rtl,stage,cells,cell_area_um2,core_um,utilization_pct,setup_wns_ps,setup_tn
 2026-12-24,reset copies (ABC target 600 ps),drt,,,175.12x227.61,,,,,,,2026-12-24-first-route.rst,stopped by DRT-0255 on five u_history M4 pins in the first iteration; no final database or GDS
 2026-12-24,reset copies (ABC target 600 ps),cts on the stitched database,,,175.12x227.61,60.0,-0.5,-1.0,4.7,,,2026-12-24-stitched-route.rst,16 scan chains in; skew at most 76 ps; insertion at SS 416 ps on clk_core and 438 ps on clk_half
 2026-12-24,reset copies (ABC target 600 ps),grt on the stitched database,117929,24307,175.12x227.61,61.0,-10.4,-19.4,4.7,0,,2026-12-24-stitched-route.rst,zero overflow; tie-low net over the slew limit (2.84 ns)
+2026-12-25,reset copies (ABC target 600 ps),macros (pins on tracks),,,175.12x227.61,,,,,,,2026-12-25-route-to-gds.rst,1072 of 1972 SRAM pin shapes off the M4 tracks on the 0.27 um grid; 0 on the 2.16 um grid
+2026-12-25,reset copies (ABC target 600 ps),place (one tie cell per load),108286,16334,175.12x227.61,57.6,-2.7,-13.5,-9.4,,,2026-12-25-route-to-gds.rst,clean clone of 0e82c93; check-floorplan 17 of 17 after the macro grid allowance
+2026-12-25,reset copies (ABC target 600 ps),drt on the 7d30887 tree,,,175.12x227.61,,,,,,0,2026-12-25-route-to-gds.rst,0 router violations after 6 iterations; fill stopped with DPL-0050 and nothing was kept
+2026-12-25,reset copies (ABC target 600 ps),cts (SS-only balancing; no tree on the port net),114740,17002,175.12x227.61,60.0,0.3,0.0,4.2,,,2026-12-25-route-to-gds.rst,means at SS 312/316/311/317 ps; shift hold -57.2 ps before repair
+2026-12-25,reset copies (ABC target 600 ps),grt,120519,17696,175.12x227.61,61.0,-0.4,-0.4,5.0,0,,2026-12-25-route-to-gds.rst,zero overflow; insertion at SS 352 ps on clk_core before extraction
+2026-12-25,reset copies (ABC target 600 ps),drt (extracted),120519,17696,175.12x227.61,61.0,-34.5,-503.7,-0.6,,0,2026-12-25-route-to-gds.rst,0 router violations after 7 iterations (29 min; 18.6 GB)
+2026-12-25,reset copies (ABC target 600 ps),eco (port buffers; hold; 225 SLVT swaps),120569,17705,175.12x227.61,61.0,8.7,0.0,5.2,,0,2026-12-25-route-to-gds.rst,own extraction with both corners; sign-off figures in the record

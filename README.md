@@ -12,85 +12,99 @@ hardened as one flat ASAP7 block (`demod`) at 1.125 GHz on `clk_core`, with
 specification, interface specification, floorplan and clocking,
 verification, design review, integration notes and one section per unit).
 
-![Placed database](doc/layout_placed.png)
+![Routed database](doc/layout_final.png)
 
-The picture is the placed database of the last run in the run record "placed
-timing within the 5% figures" (history SRAM at the north edge, two columns of three buffer banks on the
-east edge, the three delay and tap register files in a row at the south-east
-corner, pins on the west and south edges), drawn by `make picture`.
+The picture is the final, routed database of the sign-off run below (history
+SRAM at the north edge, two columns of three buffer banks on the east edge,
+the delay and tap register files at the south-east corner, pins on the west
+and south edges), drawn with its wires by `make picture-final`. The placed
+database is in doc/layout_placed.png.
 
 ## Status
 
-The figures below come from the RTL of commit 61d9dbe and the runs named in
-the last column. Placement figures are with ideal clocks, and the clock tree
-and global-route figures with propagated clocks and global-route
-parasitics.
+RTL freeze is declared. The frozen RTL is that of commit 61d9dbe, unchanged
+since, and a change to it now needs a reason from a report, a review or a
+failing test, named in its commit. Coverage is part of CI from the freeze
+on. At the frozen netlist the 54% starting utilization gives a core of
+175.12 um by 227.61 um and a die of 179.44 um by 231.93 um (die area
+41,618 um2, core area 39,860 um2).
 
-| Target | Limit | Measured | Run |
+The block is not signed off. The figures below come from one `make
+signoff` in a clean clone of main, started at commit 8f18f15 and brought to
+commit 0312c24 by `git pull` before its placement, repair stage and sign-off
+(run record "detailed route, repair and GDS"). The commits in between change
+only the stages after stitching, so the earlier stages equal those of a
+clean checkout of 0312c24. The verdict of that `signoff run` is SIGNOFF
+FAIL with 19 checks passed; every failed item is listed in signoff/pending
+with its figure and cause.
+
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench, 12 runs against the reference model | all pass | 17 of 17 items pass | `signoff run --only lock,design,bench`, commit 61d9dbe |
+| Bench, 12 runs against the reference model | all pass | 17 of 17 items pass | `signoff run`, bench |
 | Sustained throughput (`bench_msym_per_s`) | at least 32.0 | 32.0 | same |
-| Mutants caught, all modules | at least 85% | 83.3% (25 of 30), listed in tb/pending | `signoff run --only mutants`, commit 2e7e31b |
-| Mutants caught, control logic | at least 70% | 75% (15 of 20) | same |
-| Coverage of all runs together | 90% of lines and of branches | 96.7% lines, 93.9% branches | `signoff run --only coverage`, commit d87bd83 |
-| SLVT share | at most 28% of cells | 8.1% of 108,029 placed cells | `make vt-share`, run record "placed timing" |
-| Standard cells | about 52,000 (plan); 104,000 ceiling, 1.5 times allowed at synthesis | 112,373 at `MAC_ENGINES` = 3 | run record "placed timing" |
-| Starting utilization, outline | 54%, 1.3:1, long edge west | 53.9%, 175.1 um x 227.6 um core, 1.300 | `make check-floorplan`, same run |
-| Placed setup WNS, clk_core (SS, 5% OCV) | -44 ps or better | -4.2 ps | run record "placed timing" |
-| Placed setup WNS, clk_half | -89 ps or better | +61.0 ps | same |
-| Placed setup WNS, clk_quarter | -178 ps or better | +501.7 ps | same |
-| Placed setup WNS, aclk and the aclk to clk_core bound | -89 ps or better | +352.3 ps, +92.9 ps | same |
-| Hold at FF | 0 ps or better | -9.1 ps (ideal clocks, before the tree) | same |
-| Early sign-off on the placed database | no failure | SIGNOFF PARTIAL, 5 checks pass | `make early`, same run |
-| Clock insertion at SS | at most 350 ps clk_core, 420 ps clk_half and clk_quarter | 436 ps, 452 ps, 426 ps (misses on clk_core and clk_half) | run record "clock tree and global route with chains", commit 14e1d87 |
-| Clock skew in each domain and at each crossing, SS and FF | at most 80 ps | 76 ps worst (clk_core to clk_half at FF) | same |
-| Setup and hold after global route | 0 ps or better | setup -10.4 ps (clk_core), hold +4.7 ps | same |
-| Global-route overflow | 0 | 0 | same |
-| Detailed route, GDS, full sign-off | SIGNOFF PASS | not reached (detailed route stops on five history SRAM pins) | run record "first clock tree and route" |
-
-The figures of the placed database are repeated in runs/runs.csv with the
-run record of each row.
+| Gate-level simulation of the final netlist | all pass | 24 of 24 | `signoff run`, gatesim |
+| Equivalence, synthesized and final netlist | proved | 6 of 6 | `signoff run`, equiv |
+| Coverage of all runs together | 90% of lines and of branches | 96.7% lines, 93.9% branches | `signoff run`, coverage |
+| Mutants caught, all modules and control | at least 85% and 70% | 83.3% (25 of 30, listed miss) and 75% | `signoff run`, mutants |
+| Crossings and structure | every crossing and exception listed | 7 of 7 each | `signoff run` |
+| Setup, functional mode, SS, FF and TT | 0 ps or better | met | `signoff run`, slack |
+| Hold, functional mode, SS, FF and TT | 0 ps or better | met | same |
+| Hold, shift mode | 0 ps or better | -26.7 ps at SS on one scan input (listed miss) | same |
+| Per-pair slack, both modes, SS and FF | 0 ps or better | every functional pair met; shift hold -22.3 ps at SS (listed miss) | `make slack-pairs` |
+| Slew | at most 320 ps | 13 pins over at SS (326.5 ps), 18 at FF (340.9 ps), listed miss | `signoff run`, electrical |
+| Clock pin slew at TT | at most 60 ps | 24 of 16,588 pins over (104 ps), listed miss | `signoff run`, clocks |
+| Clock insertion at SS | at most 350 ps clk_core, 420 ps clk_half and clk_quarter | 313.7 ps clk_core, 333.1 ps clk_half, 304.8 ps clk_quarter | `make clock-figures` |
+| Clock skew in each domain and at each crossing, SS and FF | at most 80 ps | 60.2 ps worst (clk_half, and clk_core to clk_half, at SS) | same |
+| Static IR drop | at most 2% per rail | passes | `signoff run`, ir |
+| DRC | no class beyond a stock block's | four classes (28,118 V1.M2.EN.2 the largest), listed miss | `signoff run`, drc |
+| LVS (metal and vias traced to cell pins) | clean | 16 M2 shapes missing from the GDS, listed miss | `signoff run`, lvs |
+| SLVT share | at most 28% of cells | 8.6% of 120,282 cells | `make vt-share-final` |
+| Standard cells | 104,000 ceiling; 1.5 times allowed at synthesis | 112,373 synthesized, 120,569 final | `signoff run`, size (passes) |
+| Starting and final utilization | 54% starting | 53.9% starting, 61.0% final | `make utilization` |
+| Handoff latency | fixed, at most 12 clk_core cycles | 9 cycles over 89 decisions | `make own-checks` |
+| Divider phase, RTL and final netlist | same clk_core edge after every reset and on leaving shift | pass on both (37 releases each) | `make own-checks`, `make divider-phase-final` |
+| Scan shift, final netlist | every chain | 16 of 16 chains | `make scan-shift-final` |
 
 ### Closed
 
 - Specification, interface specification, design review table (DR-01 to
   DR-16), floorplan and clocking, integration notes and unit sections.
-- Bit-accurate reference model and case generator (model/), with the cases
-  committed in tests/cases and checked against the generator by
-  `make cases-check`.
-- The whole RTL at full size, with every unit, the ten macros and the
-  project's own simulation models of the three macro types (sim/).
-- The self-checking testbench (tb/demod_tb.sv, 12 runs) and the unit tests.
-- Constraints by mode (constraints/), and the flow from synthesis to a
-  placed, repaired database, within the 5% timing figures at placement.
-- Own checks: divider phase after every reset, four-state reset simulation,
-  leaving scan shift from random flop contents,
-  floorplan and scan-swap check, the placed-database gate, the SLVT share,
-  the scan chain structure and the scan shift simulation of every chain.
+- Reference model, case generator, RTL, testbench and unit tests, with
+  coverage in CI.
+- The flow from synthesis to GDS, driven by make: synthesis, floorplan, scan
+  swap, macros on the track grid, pins, power grid, placement, scan
+  stitching (16 chains, one lockup latch), clock trees balanced at SS alone,
+  shift-mode hold repair, global and detailed route, fill, extraction, a
+  repair stage on the routed database and the GDS.
+- Setup and hold in functional mode at every corner, IR drop, power,
+  crossings, structure, equivalence and gate-level simulation pass in
+  `signoff run`.
+- Own checks on the final layout (verification section 10).
 
 ### Open
 
+- Detailed routing reports no violation, but the sign-off DRC finds four
+  classes that stock blocks do not have (V1 enclosure by M2, M2 and M3
+  corner spacing, V1 corner spacing), and its database check finds corner
+  spacing and M2 minimum area. The cause has not been found. The LVS trace
+  misses 16 M2 shapes in the GDS.
+- One shift-mode hold path from a scan input, 13 to 18 slew misses on one
+  net of 90 loads, 24 clock pins over the 60 ps transition at TT, and the
+  four divider flops on the clk_core port net without a tree buffer.
+- The functional SDC sets no delay on the scan ports, and the RTL
+  comparison cannot pair the registers that synthesis renames.
+- runs/signoff.csv is not yet recorded.
 - The mutation test catches 25 of 30 mutants over all modules, one short of
-  the bar. The five survivors are argued as equivalent or unreachable at the
-  ports in the verification section (section 8), and the miss stands in
-  tb/pending.
+  the bar (signoff/pending).
 - The cell count is about 2.2 times the plan and above the locked ceiling of
-  104,000, though inside the 1.5 times that synthesis is allowed. The sync
-  unit's record flops and the equalizer's MAC engines are the largest parts.
-- Scan chains are stitched after placement (16 chains, one lockup latch)
-  and the shift simulation passes on the stitched netlist. The clock tree
-  and global route are built on the stitched database, but clock insertion
-  misses its limit on clk_core and clk_half, and clk_core misses setup by
-  10.4 ps after global route. Detailed routing stops in its first iteration
-  on five M4 pins of the history SRAM (DRT-0255), so there is no routed
-  database, no GDS and no full `signoff run`.
-- The single tie-low cell of synthesis drives 66 flop inputs and the
-  constant outputs, with a slew of 2.84 ns against the 320 ps limit.
-- Coverage is measured but not yet part of CI, and RTL freeze is not
-  declared.
+  104,000, though inside the 1.5 times that synthesis is allowed.
+- The reset copies and `modem_hold` are on the scan chains, so they can
+  read deasserted for one cycle after shift or power-up (verification
+  section 10.2).
 - The guard carrier-offset estimate is noisy, so the cases run at 36 dB SNR
   (verification section 7).
-- The SRAM views exist at the typical corner only and carry a 10% derate.
+- The SRAM views exist at the typical corner only and carry a 10% derate,
+  so every figure that involves an SRAM is an estimate.
 
 ## Tools
 
@@ -117,32 +131,45 @@ The test command, which CI runs from a clean checkout through .ci/run, is
     make ci
 
 It checks the committed cases against the generator, runs
-`signoff run signoff/demod.toml --only lock,design,bench,mutants`, the
-divider-phase, four-state reset and scan-exit simulations, the flow through
-placement and repair, the placed-database gate (unconstrained endpoints, SDC objects
-that match nothing, illegal macros, unconnected supply pins), the floorplan
-check, `signoff run --early` on the placed database, the SLVT share, and the
-scan stitching with its chain check and shift simulation. It takes about an
-hour on 4 threads.
+`signoff run signoff/demod.toml --only lock,design,bench,mutants,coverage`,
+the divider-phase, four-state reset, scan-exit and handoff-latency checks,
+the flow through placement and repair, the placed-database gate
+(unconstrained endpoints, SDC objects that match nothing, illegal macros,
+unconnected supply pins), the floorplan check, `signoff run --early` on the
+placed database, the SLVT share, and the scan stitching with its chain
+check and shift simulation. It takes about 40 minutes on 8 threads.
+
+The whole sign-off is
+
+    make signoff
+
+It builds every stage from synthesis to the GDS, runs
+`signoff run signoff/demod.toml`, and then the project's own checks on the
+same build (verification section 10). It takes about three hours on 8
+threads and needs about 18 GB of memory in detailed routing.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `scan`, `macros`, `pins`, `pdn`, `place` | one flow stage each, with its checkpoint under build/demod |
-| `make cts`, `grt` | clock tree on the stitched database, global route |
-| `make drt`, `gds` | detailed route, fill and GDS (stops at present in detailed route) |
+| `make stitch`, `make check-chains` | scan chains stitched by location, and their structure traced from scan_in to scan_out |
+| `make cts` | clock trees, root balancing at SS alone, repair, shift-mode hold repair |
+| `make grt`, `drt` | global route with repair, detailed route with fill and extraction |
+| `make eco` | repair on the routed database (port buffers, hold, threshold-voltage swaps); its outputs in build/demod/eco are the final views |
+| `make gds` | GDS of the final views, streamed by KLayout |
 | `make reports` | placed timing per clock pair (setup at SS, hold at FF) |
 | `make unit` | unit tests against the model |
-| `make own-checks` | divider-phase, four-state reset and scan-exit simulations |
-| `make vt-share` | share of SLVT cells in the placed database, at most 28% |
-| `make stitch`, `make check-chains` | scan chains stitched by location, and their structure traced from scan_in to scan_out |
-| `make scan-shift` | shift simulation of every chain on the stitched netlist |
-| `make picture` | doc/layout_placed.png from the placed database |
-| `make signoff` | the whole `signoff run`; fails until the block is routed |
+| `make own-checks` | divider-phase, four-state reset, scan-exit and handoff-latency checks on the RTL |
+| `make vt-share`, `vt-share-final` | share of SLVT cells, at most 28%, placed and final |
+| `make scan-shift`, `scan-shift-final` | shift simulation of every chain, stitched and final netlist |
+| `make divider-phase-final` | divider-phase simulation on the final netlist |
+| `make slack-pairs`, `clock-figures`, `utilization` | per-pair slack in both modes at SS and FF, insertion and skew, utilization |
+| `make picture`, `picture-final` | doc/layout_placed.png and doc/layout_final.png |
 
 A stage is redone only when the content of its inputs or its own settings
-change. build/ may be a link to a cache folder.
+change. build/ may be a link to a cache folder. `signoff run` takes
+`-D build=FOLDER` to read another build folder.
 
 The block is signed off flat as one level, so there is no hierarchy to time
 separately.
