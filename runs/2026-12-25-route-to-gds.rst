@@ -131,7 +131,9 @@ Setup and hold in functional mode pass at SS, TT and FF, as do IR drop,
 power, crossings, structure, equivalence, gate-level simulation, the SDC
 and port checks. The trial run had failed the structure, crossing, SDC
 and port-buffer checks, which the configuration and the repair stage then
-covered. The failed items and their causes stand in signoff/pending.
+covered. The failed items and their causes stand in signoff/pending. A
+second run on the same build with ``--record`` wrote runs/signoff.csv and
+showed every other failed check as open under its pending row.
 
 Not done or not checked
 =======================

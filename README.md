@@ -35,8 +35,11 @@ commit 0312c24 by `git pull` before its placement, repair stage and sign-off
 (run record "detailed route, repair and GDS"). The commits in between change
 only the stages after stitching, so the earlier stages equal those of a
 clean checkout of 0312c24. The verdict of that `signoff run` is SIGNOFF
-FAIL with 19 checks passed; every failed item is listed in signoff/pending
-with its figure and cause.
+FAIL with 19 checks passed. A second `signoff run --record` on the same
+build wrote runs/signoff.csv and, with every failed item listed in
+signoff/pending with its figure and cause, left only the record check
+failed, since its pending row was then removed. Sign-off reads 78.4 mW of
+power at the bench workload and 576 mm of wire.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -93,7 +96,6 @@ with its figure and cause.
   four divider flops on the clk_core port net without a tree buffer.
 - The functional SDC sets no delay on the scan ports, and the RTL
   comparison cannot pair the registers that synthesis renames.
-- runs/signoff.csv is not yet recorded.
 - The mutation test catches 25 of 30 mutants over all modules, one short of
   the bar (signoff/pending).
 - The cell count is about 2.2 times the plan and above the locked ceiling of
