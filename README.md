@@ -35,10 +35,11 @@ commit 0312c24 by `git pull` before its placement, repair stage and sign-off
 (run record "detailed route, repair and GDS"). The commits in between change
 only the stages after stitching, so the earlier stages equal those of a
 clean checkout of 0312c24. The verdict of that `signoff run` is SIGNOFF
-FAIL with 19 checks passed. A second `signoff run --record` on the same
-build wrote runs/signoff.csv and, with every failed item listed in
-signoff/pending with its figure and cause, left only the record check
-failed, since its pending row was then removed. Sign-off reads 78.4 mW of
+FAIL with 19 checks passed. Every failed item is listed in signoff/pending
+with its figure and cause. A second `signoff run --record` on the same
+build wrote runs/signoff.csv; in it every failed check was open under its
+pending row, and only the record check failed, because the file did not
+exist before. Sign-off reads 78.4 mW of
 power at the bench workload and 576 mm of wire.
 
 | Target | Limit | Measured | Source |
