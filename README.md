@@ -39,8 +39,9 @@ FAIL with 19 checks passed. Every failed item is listed in signoff/pending
 with its figure and cause. A second `signoff run --record` on the same
 build wrote runs/signoff.csv; in it every failed check was open under its
 pending row, and only the record check failed, because the file did not
-exist before. Sign-off reads 78.4 mW of
-power at the bench workload and 576 mm of wire.
+exist before. Sign-off reads 78.4 mW of power at the bench workload and
+576 mm of wire. The commits after 0312c24 change only documents, the
+picture script and the pending list.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
