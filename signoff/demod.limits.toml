@@ -1,7 +1,7 @@
 # Botevgrad-DEMOD sign-off limits, from the specification's targets
 kind = "block"
 kit = "asap7"
-cells = 104000                 # ceiling: twice the planned 52,000 standard cells
+cells = 104000                 # twice the estimate of 52,000 standard cells
 
 [limits]
 ir_drop_pct = 2                # static drop per rail
@@ -80,3 +80,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_msym_per_s"
 min = 32.0
+
+# Outline at RTL freeze: 54% starting utilization of the frozen netlist,
+# die 179.44 um by 231.93 um (about 1.3:1, long west edge)
+[[goal]]
+figure = "die_area_um2"
+max = 41618
