@@ -87,6 +87,19 @@ set_output_delay {*}$axi_outside -max 890 $axi_outputs
 set_output_delay {*}$axi_outside -min 0   $axi_outputs
 
 # ----------------------------------------------------------------------------
+# Scan ports (clk_core)
+# ----------------------------------------------------------------------------
+# In functional mode the tester holds scan_in and leaves scan_out unsampled,
+# so both get a zero budget on clk_core. The scan enable case keeps scan_in
+# off every capture path, and scan_out is only asked to settle in a period.
+set scan_inputs  [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay  {*}$core_outside -max 0 $scan_inputs
+set_input_delay  {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max 0 $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
+
+# ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 set_input_delay -clock clk_core 0 [get_ports rst_n]

@@ -36,10 +36,13 @@ SITE             := asap7sc7p5t
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# Divider, reset synchronizers and every synchronizer's first stage stay off
-# the chains.
+# Divider, reset synchronizers, every synchronizer's first stage and the
+# reset flops stay off the chains. Shift or power-up contents then never show
+# a unit reset released while rst_n is low.
 SCAN_EXCLUDE := u_clock_reset/divider_count* u_clock_reset/u_*_sync/* \
-                */u_*reset_sync/* */first_stage_reg
+                */u_*reset_sync/* */first_stage_reg \
+                u_clock_reset/modem_hold_reg u_clock_reset/*_reset_reg \
+                u_clock_reset/*u_copy/reset_reg
 
 # ----------------------------------------------------------------------------
 # Macros and taps
@@ -64,6 +67,8 @@ PIN_GROUP_GAP    := 4
 # Placement
 # ----------------------------------------------------------------------------
 PLACE_DENSITY    := 0.62
+MAX_FANOUT       := 40
+SLEW_MARGIN_PCT  := 20
 CLOCK_GROUP_UM   := 12
 CLOCK_GROUP      := u_clock_reset/u_*_gate/* u_clock_reset/u_*_mux/* \
                     u_clock_reset/u_core_buffer/* u_clock_reset/divider_count* \

@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 source flow/pnr_report.tcl
 
 set_dont_use $::env(DONT_USE)
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -19,7 +20,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # The case is lifted for one electrical repair and set again after it.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
@@ -48,7 +49,7 @@ close $summary
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
 repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) \
   -max_utilization $::env(REPAIR_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \

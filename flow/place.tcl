@@ -143,8 +143,11 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # ----------------------------------------------------------------------------
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
+# A 90-load net passed repair here and broke the slew limit by 7% once
+# routed, so wide nets are split and repair keeps a margin.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
 detailed_placement
 
 # Sizing and buffering on the worst paths, then legalize again
