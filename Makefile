@@ -30,8 +30,8 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_UM SITE
 export MACRO_HALO_UM BANK_SOUTH_UM BANK_CHANNEL_UM HISTORY_WEST_UM SOUTH_CHANNEL_UM
 export BUFFER_ROOM_UM TAP_DISTANCE_UM
 export PIN_ORDER PIN_LAYER_WEST PIN_LAYER_SOUTH PIN_GROUP_GAP
-export PLACE_DENSITY MAX_FANOUT SLEW_MARGIN_PCT CLOCK_GROUP_UM CLOCK_GROUP MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-export SCAN_CHAINS SCAN_STRIP_UM SCAN_OUT_BUFFER SCAN_LOCKUP
+export PLACE_DENSITY MAX_FANOUT SLEW_MARGIN_PCT PORT_BUFFER CLOCK_GROUP_UM CLOCK_GROUP MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export SCAN_CHAINS SCAN_STRIP_UM SCAN_PORT_BUFFER SCAN_LOCKUP
 
 .DELETE_ON_ERROR:
 
@@ -93,13 +93,13 @@ $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.md5
 
 place: $(BUILD)/place/placed.odb
 $(BUILD)/place/inputs.md5: $(BUILD)/pdn/pdn.odb FORCE
-	$(call stamp,$(BUILD)/pdn/pdn.odb $(FLOW_TCL) flow/place.tcl $(FUNC_SDC),$(PLACE_DENSITY) $(MAX_FANOUT) $(SLEW_MARGIN_PCT) $(CLOCK_GROUP_UM) $(CLOCK_GROUP) $(MACRO_HALO_UM) $(BUFFER_ROOM_UM) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,$(BUILD)/pdn/pdn.odb $(FLOW_TCL) flow/place.tcl flow/port_buffers.tcl $(FUNC_SDC),$(PLACE_DENSITY) $(MAX_FANOUT) $(SLEW_MARGIN_PCT) $(PORT_BUFFER) $(CLOCK_GROUP_UM) $(CLOCK_GROUP) $(MACRO_HALO_UM) $(BUFFER_ROOM_UM) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.md5
 	STAGE_DIR=$(@D) INPUT=$(BUILD)/pdn/pdn.odb SDC_FILE=$(FUNC_SDC) $(OPENROAD) -log $(@D)/place.log flow/place.tcl
 
 stitch: $(BUILD)/stitch/stitched.odb
 $(BUILD)/stitch/inputs.md5: $(BUILD)/place/placed.odb FORCE
-	$(call stamp,$(BUILD)/place/placed.odb $(FLOW_TCL) flow/stitch.tcl,$(SCAN_CHAINS) $(SCAN_STRIP_UM) $(SCAN_OUT_BUFFER) $(SCAN_LOCKUP))
+	$(call stamp,$(BUILD)/place/placed.odb $(FLOW_TCL) flow/stitch.tcl,$(SCAN_CHAINS) $(SCAN_STRIP_UM) $(SCAN_PORT_BUFFER) $(SCAN_LOCKUP))
 $(BUILD)/stitch/stitched.odb: $(BUILD)/stitch/inputs.md5
 	STAGE_DIR=$(@D) INPUT=$(BUILD)/place/placed.odb $(OPENROAD) -log $(@D)/stitch.log flow/stitch.tcl
 

@@ -68,6 +68,7 @@ PIN_GROUP_GAP    := 4
 # ----------------------------------------------------------------------------
 PLACE_DENSITY    := 0.62
 MAX_FANOUT       := 40
+PORT_BUFFER      := BUFx12f_ASAP7_75t_SL
 SLEW_MARGIN_PCT  := 20
 CLOCK_GROUP_UM   := 12
 CLOCK_GROUP      := u_clock_reset/u_*_gate/* u_clock_reset/u_*_mux/* \
@@ -85,7 +86,7 @@ MAX_ROUTING_LAYER := M7
 # ----------------------------------------------------------------------------
 SCAN_CHAINS     := 16
 SCAN_STRIP_UM   := 4
-SCAN_OUT_BUFFER := BUFx2_ASAP7_75t_R
+SCAN_PORT_BUFFER := BUFx2_ASAP7_75t_R
 SCAN_LOCKUP     := DLLx1_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
@@ -101,8 +102,10 @@ CLOCK_CELLS        := u_clock_reset/u_*_gate/u_cell u_clock_reset/u_*_mux/u_cell
                       u_clock_reset/u_core_buffer/u_cell
 CLOCK_CELL_VT      := SL
 CTS_NETS           := core_clk half_clk quarter_clk axi_clk
-CTS_CLUSTER_SIZE   := 20
-CTS_CLUSTER_UM     := 40
+# Leaves of 20 flops over 40 um reached 104 ps of clock slew at TT once
+# routed, against 60 allowed.
+CTS_CLUSTER_SIZE   := 16
+CTS_CLUSTER_UM     := 25
 CTS_DELAY_BUFFER   := BUFx4f_ASAP7_75t_SL
 CTS_BALANCE_PS     := 15
 CTS_BALANCE_MAX    := 16
@@ -139,7 +142,6 @@ FILL_CELLS        := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_
 # ----------------------------------------------------------------------------
 ECO_HOLD_MARGIN_PS := 5
 ECO_BUFFER_PORTS   := scan_mode
-ECO_PORT_BUFFER    := BUFx12f_ASAP7_75t_SL
 ECO_SWAP_ROUNDS    := 8
 ECO_HOLD_GUARD_PS  := 15
 

@@ -144,5 +144,23 @@ foreach net_name {core_clk half_clk quarter_clk} {
     -buffer_name ${net_name}_root_drive
 }
 
+# ----------------------------------------------------------------------------
+# Divider branch
+# ----------------------------------------------------------------------------
+# The divider and its synchronizer launch the clock gates' enables and must
+# stay ahead of the trees, so they get one buffer of their own on the
+# clk_core port net rather than a tree leaf.
+set divider_pins [get_pins -of_objects [get_cells $::env(CLOCK_ROOT_SINKS)] -filter "name == CLK"]
+set sum_x 0.0
+set sum_y 0.0
+foreach pin $divider_pins {
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  set sum_x [expr {$sum_x + double($x) / $dbu / [llength $divider_pins]}]
+  set sum_y [expr {$sum_y + double($y) / $dbu / [llength $divider_pins]}]
+}
+insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net clk_core -load_pins $divider_pins \
+  -location [list $sum_x $sum_y] -buffer_name divider_clock_drive -net_name divider_clk
+puts "cts: [llength $divider_pins] divider clock pins behind divider_clock_drive"
+
 detailed_placement
 write_db $stage_dir/tree.odb

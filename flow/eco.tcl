@@ -68,52 +68,21 @@ foreach port $::env(ECO_BUFFER_PORTS) {
     set fraction [expr {($index - 0.5) / $count}]
     set location [list [expr {$pin_x + $fraction * ($load_x - $pin_x)}] \
       [expr {$pin_y + $fraction * ($load_y - $pin_y)}]]
-    insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net $port -location $location \
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net $port -location $location \
       -buffer_name ${port}_repeater_$index
   }
   puts [format "eco: %s %.0f um from pin to loads, %d repeaters" $port $length $count]
 }
 
-# Every signal port that switches must meet a buffer or an inverter. An
-# input whose net reaches other cells directly gets a buffer beside its
-# pin, and an output driven straight from logic gets one in front of its
-# pin. Clock ports are left alone, and so are scan_en and scan_mode, which
-# case analysis holds in both modes.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set net  [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
-  if {$name in $clock_ports || $name in {scan_en scan_mode}} continue
-  set direction [$bterm getIoType]
-  set bare 0
-  foreach iterm [$net getITerms] {
-    set cell [[[$iterm getInst] getMaster] getName]
-    if {[string match TIE* $cell]} {
-      set bare 0
-      break
-    }
-    if {$direction eq "INPUT" || [$iterm getIoType] eq "OUTPUT"} {
-      if {![string match BUF* $cell] && ![string match INV* $cell]} {
-        set bare 1
-      }
-    }
-  }
-  if {!$bare} continue
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [$net getName] -location $location \
-    -buffer_name [regsub -all {[][]} $name _]port_buffer
-  incr port_buffers
-}
+# Port buffers are placed with the cells. Any port left bare by a later
+# repair gets one here, after which shift-mode hold is no longer repaired,
+# so the count must stay zero.
+source flow/port_buffers.tcl
+set port_buffers [buffer_bare_ports $::env(PORT_BUFFER)]
 puts "eco: $port_buffers port buffers"
+if {$port_buffers > 0} {
+  puts "eco: warning, $port_buffers ports were bare after placement"
+}
 
 # Setup and slew are left to the swaps after extraction. Repairs here see
 # only estimated wires for the nets that they change, and in a trial a

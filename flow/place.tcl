@@ -141,6 +141,14 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# They go in ahead of every hold repair, so that the shift-mode repair after
+# the tree sees the scan ports' final wiring.
+source flow/port_buffers.tcl
+puts "place: [buffer_bare_ports $::env(PORT_BUFFER)] port buffers"
+
+# ----------------------------------------------------------------------------
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
 # A 90-load net passed repair here and broke the slew limit by 7% once

@@ -88,7 +88,7 @@ if {[llength $plan] != $chains} {
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
-set buffer_master [$db findMaster $::env(SCAN_OUT_BUFFER)]
+set buffer_master [$db findMaster $::env(SCAN_PORT_BUFFER)]
 set latch_master  [$db findMaster $::env(SCAN_LOCKUP)]
 
 # The scan outputs share the constant-low net of the RTL until now.
@@ -107,8 +107,15 @@ set lockups 0
 
 for {set chain 0} {$chain < $chains} {incr chain} {
   set entry   [lindex $plan $chain]
-  set in_net  [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set source  $in_net
+  # Input buffer beside the pin, ahead of the shift-mode hold repair
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set in_box  [[lindex [$in_port getBPins] 0] getBBox]
+  set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  set source  [odb::dbNet_create $block scan_in_$chain]
+  [$in_buffer findITerm A] connect [$in_port getNet]
+  [$in_buffer findITerm Y] connect $source
+  $in_buffer setLocation [$in_box xMin] [$in_box yMin]
+  $in_buffer setPlacementStatus PLACED
   set flops   0
   set latches 0
   set names   {}

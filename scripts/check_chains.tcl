@@ -65,6 +65,12 @@ puts $report [format "%-6s %-14s %7s %8s" chain domains flops lockups]
 
 for {set chain 0} {$chain < $chains} {incr chain} {
   set net     [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set in_buffer [$block findInst scan_in_buffer_$chain]
+  if {$in_buffer eq "NULL" || [[$in_buffer findITerm A] getNet] ne $net} {
+    lappend failures "chain $chain: scan_in\[$chain\] does not drive its input buffer"
+    continue
+  }
+  set net [[$in_buffer findITerm Y] getNet]
   set flops   0
   set latches 0
   set domains {}
