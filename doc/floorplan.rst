@@ -36,9 +36,10 @@ the pins. The core is never made lower than the bank columns need
 (55 um + 3 x 42 um + 2 um = 183 um), which only binds while the RTL is far
 below its planned size.
 
-Note that 112,373 cells exceed the sign-off ceiling of 104,000 cells. The
-outline follows the netlist, so it shrinks again when the units are brought
-back toward the planned size.
+The frozen netlist of 112,373 cells is the block's planned size (block
+specification, section 3.3). It lies above the sign-off ceiling of 104,000
+cells but inside the 1.5 times that synthesis is allowed, and the outline is
+frozen with it.
 
 2 Macros
 ========

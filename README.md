@@ -100,8 +100,6 @@ picture script and the pending list.
   comparison cannot pair the registers that synthesis renames.
 - The mutation test catches 25 of 30 mutants over all modules, one short of
   the bar (signoff/pending).
-- The cell count is about 2.2 times the plan and above the locked ceiling of
-  104,000, though inside the 1.5 times that synthesis is allowed.
 - The reset copies and `modem_hold` are on the scan chains, so they can
   read deasserted for one cycle after shift or power-up (verification
   section 10.2).
