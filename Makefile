@@ -174,9 +174,19 @@ cases-check:
 # Sign-off
 # ----------------------------------------------------------------------------
 signoff-function:
-	signoff run signoff/demod.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
+	signoff run signoff/demod.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/function
 
-ci: cases-check signoff-function own-checks place reports check-placed check-floorplan early vt-share stitch check-chains scan-shift
+# CI runs the function checks beside the layout stages, which share no
+# file, and each side keeps its own order.
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-layout
+
+ci-function:
+	$(MAKE) --no-print-directory -j1 cases-check signoff-function own-checks
+
+ci-layout:
+	$(MAKE) --no-print-directory -j1 place reports check-placed check-floorplan early vt-share \
+	  stitch check-chains scan-shift
 
 # The whole sign-off: every stage to GDS, then the command, then the
 # project's own checks on the same build. An own check runs even when the
@@ -201,7 +211,8 @@ vt-share-final: $(BUILD)/eco/final.odb
 scan-shift-final: $(BUILD)/eco/final.odb
 	bash scripts/scan_shift.sh $(BUILD)/eco/final.odb $(BUILD)/stitch/chains.rpt
 
-.PHONY: check-placed check-chains vt-share unit own-checks cases-check signoff-function ci signoff signoff-own
+.PHONY: check-placed check-chains vt-share unit own-checks cases-check signoff-function ci ci-function ci-layout
+.PHONY: signoff signoff-own
 .PHONY: vt-share-final scan-shift-final divider-phase-final
 
 # The picture is drawn by KLayout from a DEF of the placed database, since
