@@ -228,7 +228,15 @@ picture-final: $(BUILD)/eco/final.odb
 	ROUTING=1 $(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/eco/final.def doc/layout_final.png \
 	  $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-.PHONY: picture picture-final
+# Synthesis leaves only the registers with their unit names, so every other
+# cell is given a unit by a walk over the netlist before it is drawn.
+picture-units: $(BUILD)/eco/final.odb
+	@mkdir -p $(BUILD)/picture
+	INPUT=$(BUILD)/eco/final.odb TABLE=$(BUILD)/picture/units.txt \
+	  $(OPENROAD) -log $(BUILD)/picture/units.log scripts/unit_table.tcl
+	$(PYTHON_EXE) scripts/unit_picture.py $(BUILD)/picture/units.txt doc/layout_units.png
+
+.PHONY: picture picture-final picture-units
 include flow/pnr.mk
 include flow/scan_shift.mk
 include flow/signoff_own.mk
