@@ -30,13 +30,33 @@ setattr -set keep 1 {*}[lmap macro $::env(MACROS) {string cat t: $macro}]
 # ----------------------------------------------------------------------------
 yosys proc
 
+# Map the register arrays before the memory passes. Those widen an array
+# into rows of several elements, and the flops then take row names that
+# pair with the wrong elements of the RTL.
+memory_collect
+memory_map
+opt_clean
+
 # The reset copies load the same signal on the same clock, and the merge
 # pass would fold them back into one flop driving a net across the die.
+# The three clock-domain reset flops stay apart from their copies as well,
+# so each keeps its own name and its own load.
 setattr -set keep 1 {reset_copy*/t:$dff}
+setattr -set keep 1 clock_reset*/w:core_reset clock_reset*/w:half_reset %u \
+  clock_reset*/w:quarter_reset %u {%ci1:+$dff[Q]} {clock_reset*/t:$dff} %i
+
+# Where a register also drives a port or a shifted copy, mark its own wire
+# so that the alias pass keeps the register's name on the flop output.
+setattr -set register_name 1 {t:$dff} {t:$adff} %u {t:$dffsr} %u {t:$aldff} %u \
+  {t:$dlatch} %u {%co:+[Q]} w:* %i
+
 flatten -separator /
 synth -top demod -noabc \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
+
+# Flop names
+splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 opt -purge
 
