@@ -653,9 +653,9 @@ netlist.
 on the netlist of a database, with a wrapper that presents the netlist's
 signals under the RTL names. The clocks are probed at the clock pins of
 ``u_clock_reset/core_phase[0]_reg``, ``half_phase_reg`` and
-``quarter_probe[0]_reg``, at the leaves of the trees. Synthesis merges the
-modem resets into the per-unit reset copies, so the copies stand in for
-them, and the copies of one domain must agree.
+``quarter_probe[0]_reg``, at the leaves of the trees. The units take the
+modem resets from their own reset copies, so the copies stand in for the
+resets, and the copies of one domain must agree.
 
 The reset copies and ``modem_hold`` are on the scan chains. After shift,
 and from a random power-up state, they hold arbitrary values until the

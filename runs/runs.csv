@@ -18,3 +18,4 @@ date,rtl,stage,cells,cell_area_um2,core_um,utilization_pct,setup_wns_ps,setup_tn
 2026-12-25,reset copies (ABC target 600 ps),grt,120519,17696,175.12x227.61,61.0,-0.4,-0.4,5.0,0,,2026-12-25-route-to-gds.rst,zero overflow; insertion at SS 352 ps on clk_core before extraction
 2026-12-25,reset copies (ABC target 600 ps),drt (extracted),120519,17696,175.12x227.61,61.0,-34.5,-503.7,-0.6,,0,2026-12-25-route-to-gds.rst,0 router violations after 7 iterations (29 min; 18.6 GB)
 2026-12-25,reset copies (ABC target 600 ps),eco (port buffers; hold; 225 SLVT swaps),120569,17705,175.12x227.61,61.0,8.7,0.0,5.2,,0,2026-12-25-route-to-gds.rst,own extraction with both corners; sign-off figures in the record
+2026-12-25,register names kept (commit 43f9d11),scan (RTL comparison),113607,,,,,,,,,2026-12-25-rtl-pairing.rst,rtl passes every item on the scan-stage database; 36 of 51419 points rest on the random runs

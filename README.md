@@ -96,8 +96,11 @@ picture script and the pending list.
 - One shift-mode hold path from a scan input, 13 to 18 slew misses on one
   net of 90 loads, 24 clock pins over the 60 ps transition at TT, and the
   four divider flops on the clk_core port net without a tree buffer.
-- The functional SDC sets no delay on the scan ports, and the RTL
-  comparison cannot pair the registers that synthesis renames.
+- The functional SDC sets no delay on the scan ports.
+- The sign-off layout predates the synthesis that keeps register names, so
+  its RTL comparison still fails. On the scan-stage database of the new
+  synthesis the comparison passes, with 36 of 51,419 points left to the
+  random runs.
 - The mutation test catches 25 of 30 mutants over all modules, one short of
   the bar (signoff/pending).
 - The cell count is about 2.2 times the plan and above the locked ceiling of
