@@ -82,6 +82,13 @@ product. The comparison also names ``u_equalizer.window_state[3][2]`` as
 present only in the RTL. The array has three entries, and the name comes
 from the widened rows of the comparison's own read of the RTL.
 
+A further note lists 94 macro inputs that stay X in the RTL during the
+random runs, among them the channel bits of the taps RAM addresses
+(``raddr_in[6:3]``, ``waddr_in[3]``). They come from ``pass_channel``,
+``row_channel`` and ``init_channel``, which have no reset and load only when
+a pass or a tap initialization starts. The X is resolved by synthesis and
+is not a difference, and all 1,153 macro inputs are proved equal.
+
 Not done or not checked
 =======================
 
