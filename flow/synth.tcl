@@ -39,8 +39,9 @@ opt_clean
 
 # The reset copies load the same signal on the same clock, and the merge
 # pass would fold them back into one flop driving a net across the die.
-# The three clock-domain reset flops stay apart from their copies as well,
-# so each keeps its own name and its own load.
+# The core and half reset flops stay apart from their copies as well, so
+# each keeps its own name and its own load. The quarter reset flop has no
+# load and is still removed.
 setattr -set keep 1 {reset_copy*/t:$dff}
 setattr -set keep 1 clock_reset*/w:core_reset clock_reset*/w:half_reset %u \
   clock_reset*/w:quarter_reset %u {%ci1:+$dff[Q]} {clock_reset*/t:$dff} %i

@@ -39,8 +39,8 @@ Fix
 ===
 
 Synthesis now maps the register arrays right after ``proc``, before the
-memory passes, so every element keeps its name. The three clock-domain
-reset flops are kept apart from their copies like the copies themselves,
+memory passes, so every element keeps its name. The core and half reset
+flops are kept apart from their copies like the copies themselves,
 and each flop output keeps the name of the register that drives it rather
 than a port or shift alias. The flops are renamed after ``splitnets`` and
 before ``dfflibmap``. The cells, the flop cell and the ABC script are
