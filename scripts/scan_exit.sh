@@ -15,10 +15,7 @@ mkdir -p "$build"
 
 sources=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' "$root")
 
-# The unit assertions are left out, because clk_half and clk_quarter run one
-# edge with the random value of their reset copies when the divider restarts
-# (block specification, section 7.2), and the assertions fire on that edge.
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --no-assert \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert \
   --x-assign unique --x-initial unique \
   --top-module scan_exit_tb -Mdir "$build/obj" -o scan_exit \
   $sources "$root"/sim/*.sv "$root/tb/scan_exit_tb.sv" \
@@ -35,7 +32,7 @@ while [ "$seed" -le "$seeds" ]; do
   echo "seed $seed: $result"
   case $result in
     "SCAN EXIT PASS") ;;
-    *) failed=$((failed + 1)); grep "^FAIL" "$build/run_$seed.log" | head -5 ;;
+    *) failed=$((failed + 1)); grep -E "^FAIL|%Error" "$build/run_$seed.log" | head -5 ;;
   esac
   seed=$((seed + 1))
 done

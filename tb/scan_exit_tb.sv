@@ -127,6 +127,26 @@ module scan_exit_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Unit assertions
+  // --------------------------------------------------------------------------
+  // The clk_half and clk_quarter reset copies load modem_hold only when the
+  // divider restarts after rst_n rises, so the units run their first edge on
+  // the random copy value and the coherent and derotator assertions fire on
+  // it. The assertions are switched on after the first clk_quarter edge,
+  // which is also a clk_half and a clk_core edge, so every copy has been
+  // loaded by then. Verilator applies $assertoff to the whole model.
+  initial begin
+    $assertoff;
+    wait (scan_mode == 1'b0);
+    @(negedge dut.quarter_clk);
+    if (!(&dut.core_unit_reset && &dut.half_unit_reset && &dut.quarter_unit_reset)) begin
+      fail($sformatf("reset copies %b %b %b at the first clk_quarter edge", dut.core_unit_reset,
+                     dut.half_unit_reset, dut.quarter_unit_reset));
+    end
+    $asserton;
+  end
+
+  // --------------------------------------------------------------------------
   // Register access
   // --------------------------------------------------------------------------
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
