@@ -72,7 +72,7 @@ module demod (
   // --------------------------------------------------------------------------
   // Synthesis merges core_reset into one of the unit copies and drops the
   // unused half_reset and quarter_reset, so the copies stand in for them.
-  // The scan flops have QN only.
+  // The flops have QN only.
   logic [5:0] core_copies;
   logic [2:0] half_copies;
   logic [1:0] quarter_copies;
@@ -116,60 +116,63 @@ module demod (
   endtask
 
   // --------------------------------------------------------------------------
-  // Reset flush after power-up and shift
+  // Reset copies held while rst_n is low
   // --------------------------------------------------------------------------
-  // modem_hold and the reset copies start from random or shifted contents,
-  // which the RTL run sees as X or never meets, and a copy that reads 0 for
-  // the first edges looks like a release to the testbench. core_reset is
-  // therefore shown as asserted until the fourth clk_core edge with rst_n
-  // low has flushed them, and from that edge on every core copy must hold 1
-  // until rst_n rises (block specification, section 7.2, step 1).
-  int low_edges = 0;
-  bit flushing  = 1'b1;
+  // The copies and modem_hold are kept off the chains, so shift clocks them
+  // like any functional edge. rst_n low reaches the copies on the fourth
+  // clk_core edge (two synchronizer stages, modem_hold, copy), and from then
+  // on every copy must be asserted until rst_n rises, in shift as well
+  // (block specification, section 7.2, step 1).
+  //
+  // From a random power-up state the copies still show random values after
+  // the first three edges, which the RTL run sees as X, so core_reset is
+  // shown asserted for those three edges only.
+  localparam int POWER_UP_EDGES = 3;
+
+  int      low_edges      = 0;
+  int      power_up_edges = 0;
+  realtime core_rise_time = -1.0;
 
   always @(posedge core_clk) begin
-    if (scan_mode || rst_n) begin
+    core_rise_time = $realtime;
+    if (power_up_edges <= POWER_UP_EDGES) begin
+      power_up_edges++;
+    end
+    if (rst_n) begin
       low_edges = 0;
     end else begin
       low_edges++;
     end
-    if (rst_n || low_edges >= 4) begin
-      flushing = 1'b0;
-    end
   end
 
-  always @(posedge scan_mode) begin
-    flushing = 1'b1;
-  end
+  assign core_reset = core_copies[0] | (power_up_edges <= POWER_UP_EDGES);
 
-  assign core_reset = core_copies[0] | (flushing & ~rst_n);
-
+  // The bench raises scan_mode on a clk_core rising edge, which ends that
+  // pulse in the same time step. The copies are not read on such a falling
+  // edge, because they have not yet taken the value of the rising edge.
   always @(negedge core_clk) begin
-    if (!scan_mode && !rst_n && low_edges >= 4 && core_copies !== 6'b111111) begin
-      shell_fail($sformatf("core reset copies %b on clk_core edge %0d with rst_n low", core_copies, low_edges));
-    end
-  end
+    if ($realtime > core_rise_time) begin
+      if (!rst_n && low_edges >= 4 && core_copies !== 6'b111111) begin
+        shell_fail($sformatf("core reset copies %b on clk_core edge %0d with rst_n low",
+                             core_copies, low_edges));
+      end
 
-  // --------------------------------------------------------------------------
-  // Reset copies in step
-  // --------------------------------------------------------------------------
-  // Every copy sits on its own leaf, so a copy that lags the others points
-  // at a broken branch of the tree. The copies are scan flops and shift
-  // apart in scan mode, so they are compared in functional mode only.
-  always @(negedge core_clk) begin
-    if (!scan_mode && core_copies !== {6{core_copies[0]}}) begin
-      shell_fail("clk_core reset copies differ");
+      // Every copy sits on its own leaf, so a copy that lags the others
+      // points at a broken branch of the tree.
+      if (core_copies !== {6{core_copies[0]}}) begin
+        shell_fail("clk_core reset copies differ");
+      end
     end
   end
 
   always @(negedge half_clk) begin
-    if (!scan_mode && half_copies !== {3{half_copies[0]}}) begin
+    if (half_copies !== {3{half_copies[0]}}) begin
       shell_fail("clk_half reset copies differ");
     end
   end
 
   always @(negedge quarter_clk) begin
-    if (!scan_mode && quarter_copies !== {2{quarter_copies[0]}}) begin
+    if (quarter_copies !== {2{quarter_copies[0]}}) begin
       shell_fail("clk_quarter reset copies differ");
     end
   end
