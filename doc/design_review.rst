@@ -154,12 +154,18 @@ section and in runs/. The findings are given in the next table.
      - serious
      - ``rst_n`` and ``aresetn`` are both asserted at every ``scan_mode``
        change and held for their minimum lengths once the functional clocks
-       run (specification, section 6).
+       run (specification, section 6). The reset copies, ``modem_hold`` and
+       ``axi_reset`` stay off the scan chains, so shift leaves them asserted
+       while ``rst_n`` is low.
      - ``scripts/divider_phase.sh`` leaving shift under reset;
        ``scripts/scan_exit.sh`` leaves shift from 8 random flop states and
-       reads every register at its reset value with no unrequested response
-       (passes; with ``aresetn`` held high across the change, 4 of the 8
-       states give a response at the first aclk edge)
+       reads every register at its reset value with no unrequested response,
+       with the unit assertions on from the first clk_quarter edge (passes;
+       with ``aresetn`` held high across the change, 4 of the 8 states give
+       a response at the first aclk edge); ``scripts/divider_phase_netlist.sh``
+       requires every clk_core reset copy asserted through shift, with only
+       the first three clk_core edges after power-up masked (verification,
+       section 10.2)
    * - DR-15
      - With samples of one channel allowed 32 cycles apart, a 64-cycle
        window can hold 32 arrivals against 16 pops, and the 16-entry FIFO

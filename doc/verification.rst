@@ -512,7 +512,7 @@ Port                Drive
 =================== ================================================================
 
 The run lasts twice the longest chain of the chain report plus 256 cycles
-(2,478 cycles), so every chain is filled and then emptied completely.
+(2,476 cycles), so every chain is filled and then emptied completely.
 
 9.2 Check
 ---------
@@ -532,24 +532,29 @@ cannot pass.
 9.3 Results
 -----------
 
-The results on the stitched database are given in the next table. Every
-chain passes, and the run ends with ``SCAN SHIFT PASS``.
+The reset copies, ``modem_hold`` and ``axi_reset`` are kept off the chains,
+so the stitched database holds 16,562 scan flops, 13 fewer than before. The
+results on that database are given in the next table. Every chain passes,
+and the run ends with ``SCAN SHIFT PASS``.
 
 ======== ========================= ================ ========== ======
 Chains   Domains                   Length (flops)   Inverted   Result
 ======== ========================= ================ ========== ======
-0 to 5   clk_core                  1,111            yes        pass
-6        clk_core                  1,108            no         pass
+0 to 5   clk_core                  1,110            no         pass
+6        clk_core                  1,107            yes        pass
 7 to 13  clk_half                  1,013            yes        pass
-14       clk_half                  1,011            yes        pass
-15       clk_quarter, then aclk    699              yes        pass
+14       clk_half                  1,008            no         pass
+15       clk_quarter, then aclk    696              no         pass
 ======== ========================= ================ ========== ======
 
 The Verilator build takes 2.5 minutes on 4 threads and the run 1 s. The C++
 is compiled without optimization, which saves about five minutes of build.
 A second run on an unchanged netlist reuses the build and takes 5 s. The
 same bench was also run once under Icarus, where the flops start at X, and
-passed with the same lengths and inversions after 14 minutes.
+passed with the same lengths and inversions after 14 minutes. The Icarus
+run and the bad inputs below were made on the earlier stitched database,
+which still had the reset flops on the chains (chains 0 to 5 at 1,111
+flops).
 
 The check was seen to fail on two bad inputs, each run once. The first was
 a chain report with chain 4 at 1,112 flops. The second was a copy of the
@@ -569,16 +574,66 @@ SI rewired         ``chain 9  half  length ?  (report 1013) parity ?  FAIL, 719 
 With one stream shared by all chains, the second bad input would have
 passed, because both paths hold 1,013 flops.
 
-9.4 Limits
+9.4 Leaving shift
+-----------------
+
+``scripts/scan_exit.sh`` (tb/scan_exit_tb.sv) leaves shift on the RTL from
+8 random flop states (Verilator seeds 1 to 8), which stand for the contents
+left by a shift. The bench lowers ``scan_en`` and then ``scan_mode`` with
+scan_clk low, holds ``rst_n`` for 16 clk_core cycles and ``aresetn`` for 8
+aclk cycles, waits 400 aclk cycles and reads every register at its reset
+value. No AXI response without a request and no record may appear. The unit
+assertions are compiled in.
+
+The clk_half and clk_quarter reset copies load ``modem_hold`` only on their
+own clock edges, and the divider holds both clocks while ``rst_n`` is low.
+The units therefore run the first clk_half edge after the divider restarts
+with the random value of their copy, and the coherent and derotator
+assertions, which are disabled by ``reset`` alone, fire on that edge. The
+bench turns every assertion off at the start and on at the falling edge of
+the first clk_quarter pulse after ``scan_mode`` falls. That pulse also
+clocks clk_half and clk_core, so every copy has loaded ``modem_hold`` by
+then, and the run fails unless every copy reads asserted there. From that
+edge on the units' own reset disables the assertions until the common
+release. Verilator switches assertions for the whole model, so the clk_core
+assertions are off for the same time, during which their units are in reset
+or still hold a random copy.
+
+The RTL is left unchanged. A flag in the assertion blocks of coherent and
+derotator, set at the first edge with ``reset`` high and cleared only at
+time zero, would let the assertions run from the start without the gate in
+the bench.
+
+The results are given in the next table. The last three rows are bad inputs,
+each run once on a copy of the bench.
+
+=================================================== ==============================================================
+Run                                                 Result
+=================================================== ==============================================================
+8 states, assertions switched on by the bench       ``SCAN EXIT PASS: 8 starting states``
+8 states, assertions on from the start              4 of 8 fail at 22 ns, the first clk_half edge:
+                                                    ``load_of_idle_channel`` (seeds 2 and 4) and
+                                                    ``derotated_after_first_read`` (seeds 3 and 8)
+``derotated_valid`` and ``derotated_start`` forced  ``derotated_after_first_read`` fails at 89 ns (seeds 1 and 2)
+high for one clk_half cycle, 40 aclk cycles after
+both resets end
+``quarter_copy[1]`` forced to 0                     ``reset copies 111111 111 01 at the first clk_quarter edge``
+=================================================== ==============================================================
+
+The build and the 8 runs take about 15 s.
+
+9.5 Limits
 ----------
 
-The simulation has no delays, so shift timing and the hold margin that the
-lockup latch provides are left to the timing analysis in shift mode. Only
-shift is simulated. Capture with ``scan_en`` low, the D inputs of the scan
-flops and the exit from shift are not exercised. The netlist is that of the
-stitching stage. The clock tree and the repairs after it change the netlist,
-so the same run must be repeated on their databases (the script takes a
-database as its argument).
+The simulations have no delays, so shift timing and the hold margin that
+the lockup latch provides are left to the timing analysis in shift mode.
+Only shift is simulated on the netlist. Capture with ``scan_en`` low and the
+D inputs of the scan flops are not exercised. Leaving shift is simulated on
+the RTL (section 9.4) and on the netlist by the divider phase check
+(section 10.2), which follows the reset copies through shift and back. The
+netlist is that of the stitching stage. The clock tree and the repairs after
+it change the netlist, so the same run must be repeated on their databases
+(the script takes a database as its argument).
 
 10 Checks on the final layout
 =============================
@@ -632,6 +687,10 @@ Target                      Result                                              
 ``utilization``             53.9% starting, 61.0% final                                yes
 =========================== ========================================================== ======
 
+That build still had the reset flops on the scan chains, and its
+``divider-phase-final`` result was taken with the earlier wrapper of section
+10.2, which did not read the copies in shift.
+
 10.1 Handoff latency
 --------------------
 
@@ -655,23 +714,62 @@ signals under the RTL names. The clocks are probed at the clock pins of
 ``u_clock_reset/core_phase[0]_reg``, ``half_phase_reg`` and
 ``quarter_probe[0]_reg``, at the leaves of the trees. Synthesis merges the
 modem resets into the per-unit reset copies, so the copies stand in for
-them, and the copies of one domain must agree.
+them, and the copies of one domain must agree at every falling edge of
+their clock, in shift as well. The script takes a database or a netlist as
+its argument, and the final database when none is given.
 
-The reset copies and ``modem_hold`` are on the scan chains. After shift,
-and from a random power-up state, they hold arbitrary values until the
-first functional clk_core edges load them, so a copy can read deasserted
-for one cycle while ``rst_n`` is still low. The RTL run cannot show this,
-because it has no chains. The block specification (section 6) counts the
-minimum reset lengths from the first functional edge, and the scan-exit
-simulation shows that no unrequested response and no record comes out of
-that start. The wrapper therefore takes the copies as asserted until the
-fourth clk_core edge with ``rst_n`` low, counted from power-up or from
-leaving shift, and from that edge on requires every copy to be asserted
-until ``rst_n`` rises. This is a listed weakness, not a pass of the glitch.
+The reset copies, ``modem_hold`` and ``axi_reset`` are kept off the scan
+chains, as the divider and the synchronizers are. They are plain DFFHQN
+flops, so every scan_clk edge in shift loads them as a functional edge
+would, and they leave shift asserted when ``rst_n`` is low. A low ``rst_n``
+reaches the copies on the fourth clk_core edge (two synchronizer stages,
+``modem_hold``, the copy). From that edge until ``rst_n`` rises the wrapper
+requires every clk_core copy to be asserted, in shift as well. The bench
+raises ``scan_mode`` on a clk_core rising edge, which ends that pulse
+in the same time step, so the copies are not read on such a falling edge.
 
-On the global-route netlist the check passed under Icarus in under two
-minutes (37 releases, each on clk_core edge 26). It was seen to fail with
-the divider's reset synchronizer stage tied high (5,866 errors) and with a
-divider flop input tied low (35 errors). The simulation has no delays, so
-insertion, skew and the clock gate's latch timing are left to the timing
-analysis.
+One mask is left, for power-up alone. From a random state the copies are
+loaded from ``rst_n`` only on the fourth clk_core edge, so they can read
+released at the first three falling edges, where the RTL run sees X. The
+wrapper shows ``core_reset`` asserted at those three edges and never again.
+Under Icarus the flops start at X, and a run without the mask failed
+nowhere near power-up. The Verilator runs that fix the number of masked
+edges are given in the next table.
+
+============== ================ ================================================================
+Masked edges   Starting states  Result
+============== ================ ================================================================
+none           seeds 1 to 12    4 fail at the first falling edge (``modem resets not released on
+                                one edge``)
+2              seeds 1 to 40    9 fail at the third falling edge, with the same line
+3              seeds 1 to 40    all pass, 1,480 releases, each on clk_core edge 26
+============== ================ ================================================================
+
+The check on the stitched database of the same build is given in the next
+table, with two bad inputs. One is the stitched database of the earlier
+build, which had the reset flops on the chains. The other is the netlist of
+the new build with ``core_copy[2]`` put back on a chain as an SDFH flop
+between the flop that drives the SI pin of ``core_phase[0]_reg`` and that
+pin.
+
+=============================== ========== ==============================================================
+Netlist                         Simulator  Result
+=============================== ========== ==============================================================
+stitched                        Icarus     pass, 37 releases, each on clk_core edge 26, 1.5 min
+stitched                        Verilator  pass, 37 releases, each on clk_core edge 26, 4 min with build
+earlier, all copies on chains   Icarus     fail, 120 shell errors, first ``core reset copies x1xxx1 on
+                                           clk_core edge 5 with rst_n low`` in the first shift
+``core_copy[2]`` on a chain     Icarus     fail, 80 shell errors, first ``core reset copies 111011 on
+                                           clk_core edge 5 with rst_n low`` in the first shift
+=============================== ========== ==============================================================
+
+The earlier wrapper took the copies as asserted until the fourth clk_core
+edge with ``rst_n`` low after power-up and after every return from shift,
+and did not read them in shift. With that mask the earlier databases passed
+with every copy on a chain.
+
+With the earlier wrapper the check passed on the global-route netlist, and
+it was seen to fail with the divider's reset synchronizer stage tied high
+(5,866 errors) and with a divider flop input tied low (35 errors). The
+simulation has no delays, so insertion, skew and the clock gate's latch
+timing are left to the timing analysis.

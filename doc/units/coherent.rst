@@ -393,5 +393,6 @@ block starts from random flop contents (power-up or leaving scan shift), the
 first clk_half edge after the divider restarts still sees the random value
 of the clk_half reset copy, and the load and derotator assertions can fire
 on that edge although no output is affected. The scan-exit simulation
-therefore runs without assertions. The unit test and the testbench start
-from zeros and are not affected.
+therefore turns the assertions on only after the first clk_quarter edge
+(verification, section 9.4). The unit test and the testbench start from
+zeros and are not affected.
