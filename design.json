@@ -45,7 +45,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -64,6 +64,7 @@
   "bench": {
     "top": "demod_tb",
     "files": [
+      "tb/sram_schedule.sv",
       "tb/demod_tb.sv"
     ],
     "inc": [],
@@ -81,7 +82,7 @@
       "+case=length0 +test=axi",
       "+case=phases +test=reset_modem",
       "+case=phases +test=reset_axi",
-      "+case=phases +test=reset_both +seed=7",
+      "+case=phases +test=reset_both +seed=7 +start=scan",
       "+case=phases +test=reset_sweep",
       "+case=burst +test=access_cut"
     ]

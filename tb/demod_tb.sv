@@ -37,6 +37,11 @@ module demod_tb;
   logic scan_clk = 1'b0;
   real  period_ns;
 
+  // clk_core and aclk stay low until the main sequence starts them, which
+  // is at once unless the run powers up in scan mode.
+  bit   clocks_running = 1'b0;
+  real  clocks_start_ns;
+
   // Each edge is placed from its own absolute time, so the 1 ps time step
   // rounds single edges but never adds up over a long run.
   initial begin
@@ -44,10 +49,12 @@ module demod_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.8889;
     end
+    wait (clocks_running);
+    clocks_start_ns = $realtime;
     edge_count = 0;
     forever begin
       edge_count++;
-      #(real'(edge_count) * period_ns / 2.0 - $realtime);
+      #(clocks_start_ns + real'(edge_count) * period_ns / 2.0 - $realtime);
       clk_core = ~clk_core;
     end
   end
@@ -59,10 +66,11 @@ module demod_tb;
 
   initial begin
     longint edge_count;
+    wait (clocks_running);
     edge_count = 0;
     forever begin
       edge_count++;
-      #(0.37 + real'(edge_count) * ACLK_PERIOD_NS / 2.0 - $realtime);
+      #(clocks_start_ns + 0.37 + real'(edge_count) * ACLK_PERIOD_NS / 2.0 - $realtime);
       if (aclk) aclk_fall_ns = $realtime;
       aclk = ~aclk;
     end
@@ -71,8 +79,9 @@ module demod_tb;
   // --------------------------------------------------------------------------
   // Design under test
   // --------------------------------------------------------------------------
-  logic        rst_n   = 1'b0;
-  logic        aresetn = 1'b0;
+  logic        rst_n     = 1'b0;
+  logic        aresetn   = 1'b0;
+  logic        scan_mode = 1'b0;
 
   logic [13:0] sample_i       = '0;
   logic [13:0] sample_q       = '0;
@@ -140,7 +149,7 @@ module demod_tb;
     .sym_last       (sym_last),
     .report_data    (report_data),
     .report_valid   (report_valid),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_en        (1'b0),
     .scan_in        (16'h0000),
     .scan_out       (scan_out)
@@ -159,6 +168,7 @@ module demod_tb;
   endtask
 
   task automatic finish_bench();
+    errors += sram_schedule_pkg::errors;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -173,6 +183,7 @@ module demod_tb;
   // --------------------------------------------------------------------------
   string case_name;
   string test_name;
+  string start_name;
   int    seed;
 
   logic [43:0] config_mem [MAX_CONFIG];
@@ -419,6 +430,15 @@ module demod_tb;
       if (report_valid === 1'b1) check_report();
       update_window();
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // SRAM schedule checks
+  // --------------------------------------------------------------------------
+  // The checkers bound to the macro models (tb/sram_schedule.sv) run while
+  // rst_n is high once the power-up reset has acted.
+  always @(rst_n or monitor_on) begin
+    sram_schedule_pkg::arm(rst_n && monitor_on);
   end
 
   // --------------------------------------------------------------------------
@@ -683,6 +703,12 @@ module demod_tb;
     real offered;
     int  count;
     $display("symbols compared %0d, symbol errors %0d", symbols_compared, symbol_errors);
+    $display("SRAM schedule: %0d buffer writes, %0d loads, longest load latency %0.1f clk_core cycles",
+             sram_schedule_pkg::writes, sram_schedule_pkg::loads,
+             sram_schedule_pkg::latency_max / period_ns);
+    if (sram_schedule_pkg::writes == 0 || sram_schedule_pkg::loads == 0) begin
+      fail("SRAM schedule checks saw no buffer write or no load");
+    end
     if (window_closed && window_end_ns > window_start_ns) begin
       symbol_ns = 562.5 * period_ns;
       length_ns = symbol_ns * $floor((window_end_ns - window_start_ns) / symbol_ns);
@@ -1038,6 +1064,56 @@ module demod_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Power-up in scan mode
+  // --------------------------------------------------------------------------
+  // scan_mode selects scan_clk on every flop and scan_en stays low, so every
+  // flop takes its functional input. rst_n is held low throughout, so the
+  // outputs must clear and the AXI port must refuse a read as in any modem
+  // reset, with the cycles counted on scan_clk.
+  localparam real SCAN_PERIOD_NS = 10.0;
+  localparam int  SCAN_CYCLES    = 48;
+  localparam int  SCAN_READ_AT   = 24;
+
+  task automatic check_scan_outputs(input int cycle);
+    if (sym_valid !== 1'b0 || sym_channel !== 4'h0 || sym_hard !== 4'h0 || sym_soft !== 24'h0 ||
+        sym_last !== 1'b0) begin
+      fail($sformatf("scan_clk cycle %0d in scan mode: symbol outputs not 0", cycle));
+    end
+    if (report_valid !== 1'b0 || report_data !== 32'h0) begin
+      fail($sformatf("scan_clk cycle %0d in scan mode: report outputs not 0", cycle));
+    end
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
+        s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+      fail($sformatf("scan_clk cycle %0d in scan mode: AXI ready or response while rst_n is asserted", cycle));
+    end
+  endtask
+
+  task automatic scan_start();
+    #(SCAN_PERIOD_NS);
+    scan_mode = 1'b1;
+    for (int cycle = 1; cycle <= SCAN_CYCLES; cycle++) begin
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b0;
+      if (cycle >= RST_N_MIN_CYCLES) check_scan_outputs(cycle);
+      if (cycle == RST_N_MIN_CYCLES) aresetn = 1'b1;
+      if (cycle == SCAN_READ_AT) begin
+        s_axi_araddr  = REG_ID;
+        s_axi_arvalid = 1'b1;
+      end
+    end
+
+    // Both resets are asserted and scan_clk is low when scan_mode falls.
+    s_axi_arvalid = 1'b0;
+    aresetn       = 1'b0;
+    #(SCAN_PERIOD_NS);
+    scan_mode = 1'b0;
+    #(SCAN_PERIOD_NS);
+    $display("scan mode: %0d scan_clk cycles with rst_n asserted", SCAN_CYCLES);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Watchdog
   // --------------------------------------------------------------------------
   real watchdog_ns = 1.0e9;
@@ -1064,12 +1140,17 @@ module demod_tb;
     if (!$value$plusargs("case=%s", case_name)) case_name = "workload";
     if (!$value$plusargs("test=%s", test_name)) test_name = "traffic";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("start=%s", start_name)) start_name = "functional";
     void'($urandom(seed));
-    $display("run: case %s, test %s, seed %0d", case_name, test_name, seed);
+    $display("run: case %s, test %s, seed %0d, start %s", case_name, test_name, seed, start_name);
 
     load_case();
     restart_expectation();
     watchdog_ns = 3.0 * real'(sample_cycles) * period_ns + 3.0 * DRAIN_NS + 100000.0;
+    sram_schedule_pkg::core_period_ns = period_ns;
+
+    if (start_name == "scan") scan_start();
+    clocks_running = 1'b1;
 
     // Power-up reset
     repeat (24) @(negedge clk_core);
