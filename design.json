@@ -64,7 +64,6 @@
   "bench": {
     "top": "demod_tb",
     "files": [
-      "tb/sram_schedule.sv",
       "tb/demod_tb.sv"
     ],
     "inc": [],

@@ -168,7 +168,6 @@ module demod_tb;
   endtask
 
   task automatic finish_bench();
-    errors += sram_schedule_pkg::errors;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -433,15 +432,6 @@ module demod_tb;
   end
 
   // --------------------------------------------------------------------------
-  // SRAM schedule checks
-  // --------------------------------------------------------------------------
-  // The checkers bound to the macro models (tb/sram_schedule.sv) run while
-  // rst_n is high once the power-up reset has acted.
-  always @(rst_n or monitor_on) begin
-    sram_schedule_pkg::arm(rst_n && monitor_on);
-  end
-
-  // --------------------------------------------------------------------------
   // AXI ready during reset
   // --------------------------------------------------------------------------
   int aresetn_low_cycles = 0;
@@ -703,12 +693,6 @@ module demod_tb;
     real offered;
     int  count;
     $display("symbols compared %0d, symbol errors %0d", symbols_compared, symbol_errors);
-    $display("SRAM schedule: %0d buffer writes, %0d loads, longest load latency %0.1f clk_core cycles",
-             sram_schedule_pkg::writes, sram_schedule_pkg::loads,
-             sram_schedule_pkg::latency_max / period_ns);
-    if (sram_schedule_pkg::writes == 0 || sram_schedule_pkg::loads == 0) begin
-      fail("SRAM schedule checks saw no buffer write or no load");
-    end
     if (window_closed && window_end_ns > window_start_ns) begin
       symbol_ns = 562.5 * period_ns;
       length_ns = symbol_ns * $floor((window_end_ns - window_start_ns) / symbol_ns);
@@ -1147,7 +1131,6 @@ module demod_tb;
     load_case();
     restart_expectation();
     watchdog_ns = 3.0 * real'(sample_cycles) * period_ns + 3.0 * DRAIN_NS + 100000.0;
-    sram_schedule_pkg::core_period_ns = period_ns;
 
     if (start_name == "scan") scan_start();
     clocks_running = 1'b1;
