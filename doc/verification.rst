@@ -27,7 +27,8 @@ Clock       Period             Source
 =========== ================== ===============================================
 clk_core    ``+period_ns``     0.8889 ns unless the plusarg sets it
 aclk        1.7778 ns          free running, 0.37 ns offset from clk_core
-scan_clk    held at 0          functional mode only
+scan_clk    10 ns              48 cycles before the functional clocks start in
+                               the scan-mode run (section 5.6), else held at 0
 =========== ================== ===============================================
 
 Each clock edge is placed from its own absolute time, so the 1 ps time step
@@ -175,25 +176,27 @@ case differs from what the model now gives.
 ======
 
 The twelve runs of design.json are given in the next table. Each run takes its case
-from ``+case``, its sequence from ``+test`` (``traffic`` if absent) and its
-random choices from ``+seed``.
+from ``+case``, its sequence from ``+test`` (``traffic`` if absent), its
+random choices from ``+seed`` and its power-up from ``+start`` (functional
+if absent).
 
-========================================= ===================================================================
-Plusargs                                  Sequence
-========================================= ===================================================================
-``+case=workload``                        traffic, throughput figure
-``+case=phases``                          traffic
-``+case=training``                        traffic
-``+case=length0``                         traffic
-``+case=overflow``                        traffic
-``+case=burst``                           traffic
-``+case=length0 +test=axi``               register test, then traffic
-``+case=phases +test=reset_modem``        rst_n alone mid-traffic, then the whole case again
-``+case=phases +test=reset_axi``          aresetn alone mid-traffic, traffic goes on
-``+case=phases +test=reset_both +seed=7`` both resets at their minimum length from a random point
-``+case=phases +test=reset_sweep``        rst_n at its minimum length in each of the 4 clk_core phases
-``+case=burst +test=access_cut``          each reset at its minimum length in each cycle of an AXI access
-========================================= ===================================================================
+===================================================== ===================================================================
+Plusargs                                              Sequence
+===================================================== ===================================================================
+``+case=workload``                                    traffic, throughput figure
+``+case=phases``                                      traffic
+``+case=training``                                    traffic
+``+case=length0``                                     traffic
+``+case=overflow``                                    traffic
+``+case=burst``                                       traffic
+``+case=length0 +test=axi``                           register test, then traffic
+``+case=phases +test=reset_modem``                    rst_n alone mid-traffic, then the whole case again
+``+case=phases +test=reset_axi``                      aresetn alone mid-traffic, traffic goes on
+``+case=phases +test=reset_both +seed=7 +start=scan`` power-up in scan mode, then both resets at their minimum length
+                                                      from a random point
+``+case=phases +test=reset_sweep``                    rst_n at its minimum length in each of the 4 clk_core phases
+``+case=burst +test=access_cut``                      each reset at its minimum length in each cycle of an AXI access
+===================================================== ===================================================================
 
 5.1 Traffic
 -----------
@@ -305,6 +308,37 @@ symbols, and the count is printed as ``symbol errors``. It reports link
 quality and does not fail a run, because the exact expectation comes from
 the model.
 
+5.6 Power-up in scan mode
+-------------------------
+
+With ``+start=scan`` the run powers up with clk_core and aclk stopped and
+both resets asserted. ``scan_mode`` rises after 10 ns, while scan_clk is
+low, and scan_clk then runs 48 cycles at 10 ns. ``scan_en`` stays 0, so
+every flop is clocked by scan_clk (interface specification, section 2) and
+takes its functional input, in the RTL and in the netlists alike. The
+checks of the next table are made after each falling edge of scan_clk,
+with the cycles counted on scan_clk.
+
+=============== ====================================== =====================================
+scan_clk cycle  Stimulus                               Check
+=============== ====================================== =====================================
+1 to 15         ``rst_n`` and ``aresetn`` low          none (minimum length of ``rst_n``)
+16 to 48        ``aresetn`` high from cycle 16         ``sym_*`` and ``report_*`` all 0
+24 to 48        read of ID presented (``arvalid`` 1)   every ready, ``bvalid`` and ``rvalid`` 0
+=============== ====================================== =====================================
+
+The read must be refused because ``rst_n`` is still asserted (section 5.5).
+``arvalid`` and ``aresetn`` then fall, ``scan_mode`` falls 10 ns later with
+scan_clk low, and the functional clocks start 10 ns after that. The run
+continues with the usual power-up reset, which holds both resets for longer
+than their minimum lengths once the functional clocks run, as the block
+specification (section 6) requires after a ``scan_mode`` change.
+
+A clk_core root that did not follow scan_clk in scan mode would leave the
+clk_core flops at their power-up values. From a start of ones the symbol
+outputs then stay at 1, and from a start of zeros the modem reset copy that
+the AXI side reads stays at 0, so the read is accepted.
+
 6 Running
 =========
 
@@ -347,26 +381,26 @@ The mutation test of sign-off is run by::
 
 It draws 30 mutants over all modules and 20 more in control logic, and a
 mutant counts as caught when one of the twelve runs fails or hangs. The bars
-are 26 of 30 and 14 of 20. The twelve runs take 9 to 12 s together (sum of
+are 26 of 30 and 14 of 20. The twelve runs take 8 to 12 s together (sum of
 the Verilator wall times), well inside the 40 s limit, and the workload run
 prints ``FIGURE msym_per_s 32.00``.
 
 8.1 Figures
 -----------
 
-The figures before and after the length0 stimulus of sections 2.2 and 2.3
-are given in the next table. The draw depends only on the RTL, so both
-columns use the same mutants.
+The figures of the three runs of the mutation test are given in the next
+table. The draw depends only on the RTL, so every column uses the same
+mutants. The last column is the run of run record "mutant survivors and
+the scan-mode power-up".
 
-================== ====================== ======================
-Draw               Before                 After
-================== ====================== ======================
-all modules        23 of 30 (76.7%)       25 of 30 (83.3%)
-control            15 of 20 (75.0%)       15 of 20 (75.0%)
-================== ====================== ======================
+================== ================== ================== ==========================
+Draw               Before length0     After length0      After scan-mode power-up
+================== ================== ================== ==========================
+all modules        23 of 30 (76.7%)   25 of 30 (83.3%)   26 of 30 (86.7%)
+control            15 of 20 (75.0%)   15 of 20 (75.0%)   15 of 20 (75.0%)
+================== ================== ================== ==========================
 
-The two mutants that the length0 case now catches are given in the next
-table.
+The three mutants that the added stimuli catch are given in the next table.
 
 =================================================== ==============================================================
 Mutant                                              How it is caught
@@ -378,11 +412,14 @@ of group 3                                          and peaks within 8 of SYNC. 
 equalizer, ``rounded_im < -32768`` stuck at 0       The diverged equalizer of channel 5 produces sums below
                                                     -32768, which now wrap instead of saturating. The first
                                                     payload record of channel 5 already differs.
+clock_reset, ``select_scan`` stuck at 0 at the      The scan-mode power-up of section 5.6. clk_core flops keep
+clk_core clock mux                                  their start values, so from the start of ones used by the
+                                                    mutation test the symbol and report outputs stay at 1 in
+                                                    scan_clk cycle 16.
 =================================================== ==============================================================
 
-The all-modules bar is not met. The five survivors of that draw change no
-output in any functional use, as argued in section 8.2, so no stimulus
-within the limits can catch them.
+Both bars are met. Four survivors of the all-modules draw remain, as
+section 8.2 explains.
 
 8.2 Survivors
 -------------
@@ -393,28 +430,55 @@ the next table.
 =================================================== ==============================================================
 Mutant                                              Reason it survives
 =================================================== ==============================================================
-buffer_scheduler, ``first_read_address[2]`` stuck   Equivalent. The first read of a load returns kept samples 0
-at 0 in the bank address                            and 1 of the start, which enter only delay word 0. The first
-                                                    equalizer output uses delay words 5 to 12, and word 0 is
-                                                    overwritten by word 8 before any read.
+buffer_scheduler, ``first_read_address[2]`` stuck   Equivalent at the ports. The first read of a load returns
+at 0 in the bank address                            kept samples 0 and 1 of the start, which enter only delay
+                                                    word 0. The first equalizer output uses delay words 5 to 12,
+                                                    and word 0 is overwritten by word 8 before any read.
 divider, ``running`` inverted                       The divider then iterates every second cycle, with the same
                                                     quotient, so a decision is made 16 to 32 cycles later with
                                                     the same fields. In the burst and workload runs every record
                                                     left in the same cycle as without the mutant (compared record
                                                     by record). No latency at the ports is specified.
-sync, ``history_enable`` stuck at 1 at the ce pin   Equivalent. The extra reads occur only in idle and write
-of the history macro                                cycles. Read data is used only on the clk_core edge after a
-                                                    read of the same sample, with no clk_half edge in between.
-ingest, reset value of ``word_index`` bit 4         Equivalent. Each channel's words start at 16 instead of 0.
-inverted                                            Sync and the coherent path take word numbers from ingest and
-                                                    count modulo 96, and no decision is made before 64 symbols
-                                                    (128 words) have been written, so every word is rewritten
-                                                    before it is read.
-clock_reset, ``select_scan`` stuck at 0 at          It changes the clock only while ``scan_mode`` is 1, which no
-the clk_core clock mux                              functional run applies. In shift the outputs come from the
-                                                    scan chains, which differ between the RTL and the netlists,
-                                                    so no check at the ports can hold there.
+sync, ``history_enable`` stuck at 1 at the ce pin   Equivalent at the ports. The extra reads occur only in idle
+of the history macro                                and write cycles. Read data is used only on the clk_core edge
+                                                    after a read of the same sample, with no clk_half edge in
+                                                    between.
+ingest, reset value of ``word_index`` bit 4         Equivalent at the ports. After reset the words of channel 14
+inverted                                            start at 16 instead of 0. Sync and the coherent path take word
+                                                    numbers from ingest and count modulo 96, and no decision is
+                                                    made before 64 symbols (128 words) have been written, so
+                                                    every word is rewritten before it is read.
 =================================================== ==============================================================
+
+All four change only what the SRAM macros see, or when they see it. Checks
+at the macro pins were written as a checker bound to the macro models and
+run once in a build of the mutated RTL of the mutation test. They held the
+schedule that the unit sections state, as given in the next table.
+
+==================================================== ====================================================
+Stated schedule                                      Mutant seen
+==================================================== ====================================================
+every history read is written back on the next edge  ``history_enable`` stuck at 1 (a read in every idle
+(sync unit, section 4)                               slot)
+each channel writes buffer words 0, 1, 2 and on      ``word_index`` reset value (channel 14 wrote word 16
+after reset (ingest unit, section 6)                 first)
+a job reads one word after another, and a load's     ``first_read_address[2]`` stuck at 0 (words 83 and then
+first read of word W is followed by W + 1 (coherent  88 of channel 0, 3.6 ns apart)
+unit, sections 4 and 5)
+a load's first read comes 50 clk_core cycles after   divider ``running`` inverted (72.9 ns, 82 cycles)
+the history read of the sample whose slot the engine
+took (sync unit, sections 4 and 6, coherent unit,
+section 7)
+==================================================== ====================================================
+
+The checker caught all four mutants from a start of zeros and of ones, and
+passed every run without a mutant from zeros, ones and a random start. It
+was not kept, because the design check of sign-off refuses a ``bind``
+statement in the bench (``bench/inside``), which keeps the bench at the
+ports. No equivalence proof was run for the three survivors that are
+equivalent at the ports. Each of them changes the ports of its own module,
+so a proof would have to take in the neighbouring units and the macro
+contents, and it was not attempted.
 
 The survivors of the control draw and the reason for each are given in the
 next table.
@@ -470,6 +534,12 @@ configuration read back after ``aresetn``    Every expected word of config.mem w
 length0 threshold and collision              The two mutants of section 8.1. Both length0 runs failed, with
                                              missing records of channels 5 and 12 and with wrong records of
                                              channel 5 respectively.
+scan-mode power-up (section 5.6)             The clock mux mutant of section 8.1, in a build of the mutated
+                                             RTL. From ones the run failed with ``scan_clk cycle 16 in scan
+                                             mode: symbol outputs not 0``, and from zeros with ``scan_clk
+                                             cycle 25 in scan mode: AXI ready or response while rst_n is
+                                             asserted``. Without a mutant it passed from zeros, ones and a
+                                             random start.
 ============================================ =================================================================
 
 9 Scan shift simulation

@@ -41,7 +41,9 @@ build wrote runs/signoff.csv; in it every failed check was open under its
 pending row, and only the record check failed, because the file did not
 exist before. Sign-off reads 78.4 mW of power at the bench workload and
 576 mm of wire. The commits after 0312c24 change only documents, the
-picture script and the pending list.
+picture script, the pending list and the bench, whose power-up in scan mode
+brings the mutation test to 26 of 30 (run record "mutant survivors and the
+scan-mode power-up").
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -50,7 +52,7 @@ picture script and the pending list.
 | Gate-level simulation of the final netlist | all pass | 24 of 24 | `signoff run`, gatesim |
 | Equivalence, synthesized and final netlist | proved | 6 of 6 | `signoff run`, equiv |
 | Coverage of all runs together | 90% of lines and of branches | 96.7% lines, 93.9% branches | `signoff run`, coverage |
-| Mutants caught, all modules and control | at least 85% and 70% | 83.3% (25 of 30, listed miss) and 75% | `signoff run`, mutants |
+| Mutants caught, all modules and control | at least 85% and 70% | 86.7% (26 of 30) and 75% | `signoff run`, mutants, after the scan-mode power-up (run record "mutant survivors and the scan-mode power-up") |
 | Crossings and structure | every crossing and exception listed | 7 of 7 each | `signoff run` |
 | Setup, functional mode, SS, FF and TT | 0 ps or better | met | `signoff run`, slack |
 | Hold, functional mode, SS, FF and TT | 0 ps or better | met | same |
@@ -98,8 +100,6 @@ picture script and the pending list.
   four divider flops on the clk_core port net without a tree buffer.
 - The functional SDC sets no delay on the scan ports, and the RTL
   comparison cannot pair the registers that synthesis renames.
-- The mutation test catches 25 of 30 mutants over all modules, one short of
-  the bar (signoff/pending).
 - The cell count is about 2.2 times the plan and above the locked ceiling of
   104,000, though inside the 1.5 times that synthesis is allowed.
 - The reset copies and `modem_hold` are on the scan chains, so they can
