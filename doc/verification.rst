@@ -319,13 +319,14 @@ takes its functional input, in the RTL and in the netlists alike. The
 checks of the next table are made after each falling edge of scan_clk,
 with the cycles counted on scan_clk.
 
-=============== ====================================== =====================================
+=============== ====================================== ===============================================
 scan_clk cycle  Stimulus                               Check
-=============== ====================================== =====================================
+=============== ====================================== ===============================================
 1 to 15         ``rst_n`` and ``aresetn`` low          none (minimum length of ``rst_n``)
-16 to 48        ``aresetn`` high from cycle 16         ``sym_*`` and ``report_*`` all 0
-24 to 48        read of ID presented (``arvalid`` 1)   every ready, ``bvalid`` and ``rvalid`` 0
-=============== ====================================== =====================================
+16 to 23        ``aresetn`` high after cycle 16        ``sym_*`` and ``report_*`` all 0, every ready,
+                                                       ``bvalid`` and ``rvalid`` 0
+24 to 48        read of ID presented (``arvalid`` 1)   as in cycles 16 to 23
+=============== ====================================== ===============================================
 
 The read must be refused because ``rst_n`` is still asserted (section 5.5).
 ``arvalid`` and ``aresetn`` then fall, ``scan_mode`` falls 10 ns later with

@@ -18,7 +18,8 @@ first                       macro pin checker bound to the SRAM     design FAIL,
                             models, scan-mode power-up
 second                      scan-mode power-up only                 26 of 30 and 15 of 20 caught, mutants FAIL
                                                                     only on the pending row, since removed
-third                       as the second, pending row removed      RESULT_THREE
+third                       as the second, pending row removed      design, bench and mutants PASS (26 of 30,
+                                                                    15 of 20), 959 s for the mutants
 =========================== ======================================= ===========================================
 
 Starting point

@@ -1132,7 +1132,11 @@ module demod_tb;
     restart_expectation();
     watchdog_ns = 3.0 * real'(sample_cycles) * period_ns + 3.0 * DRAIN_NS + 100000.0;
 
-    if (start_name == "scan") scan_start();
+    if (start_name == "scan") begin
+      scan_start();
+    end else if (start_name != "functional") begin
+      fail($sformatf("unknown start %s", start_name));
+    end
     clocks_running = 1'b1;
 
     // Power-up reset
