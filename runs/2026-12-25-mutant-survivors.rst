@@ -14,8 +14,8 @@ build (same seed and settings). Each was started as::
 =========================== ======================================= ===========================================
 Run                         Bench                                   Result
 =========================== ======================================= ===========================================
-first                       macro pin checker bound to the SRAM     design FAIL, stopped before the mutants
-                            models, scan-mode power-up
+first                       macro pin checker bound to the SRAM     design FAIL, stopped by hand during the
+                            models, scan-mode power-up              mutants
 second                      scan-mode power-up only                 26 of 30 and 15 of 20 caught, mutants FAIL
                                                                     only on the pending row, since removed
 third                       as the second, pending row removed      design, bench and mutants PASS (26 of 30,
@@ -79,8 +79,10 @@ period. The twelve runs took 8.0 s together and the workload run printed
 Not checked
 ===========
 
-The gate-level simulation was not run on these benches. The scan-mode
-power-up keeps ``scan_en`` at 0, so the flops take their functional inputs
-in the netlists as in the RTL, but this has not been seen in a netlist
-simulation. The four remaining survivors of the all-modules draw have no
-equivalence proof (verification section 8.2).
+The gate-level check of sign-off was not run on this bench. The scan-mode
+run alone was built once by hand on the final netlist of the sign-off build,
+as that check builds it, and passed from two random starts and from ones.
+The other eleven runs and the synthesized netlist were not simulated at
+gate level, and they differ from before only in the start of the clocks,
+which is unchanged in time. The four remaining survivors of the
+all-modules draw have no equivalence proof (verification section 8.2).
