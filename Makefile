@@ -221,3 +221,4 @@ picture-final: $(BUILD)/eco/final.odb
 include flow/pnr.mk
 include flow/scan_shift.mk
 include flow/signoff_own.mk
+include flow/handoff.mk

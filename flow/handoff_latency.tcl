@@ -1,0 +1,56 @@
+# ============================================================================
+# handoff_latency.tcl : mean register clock latency, one mode and corner
+# ============================================================================
+set_thread_count $::env(THREADS)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+# ----------------------------------------------------------------------------
+# One corner
+# ----------------------------------------------------------------------------
+# With both corners loaded a divided clock takes its SS latency at FF as
+# well, so each corner has a session of its own.
+set corner $::env(CORNER)
+define_corners $corner
+foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+read_db $::env(INPUT)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# A SPEF from another netlist annotates almost nothing. Drivers without
+# loads carry no parasitics, so up to 1% of the drivers may be left bare.
+sta::with_output_to_variable before { report_parasitic_annotation }
+read_spef $::env(SPEF)
+sta::with_output_to_variable after { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $before -> drivers] ||
+    ![regexp {Found (\d+) unannotated drivers} $after -> bare]} {
+  error "no parasitic annotation count"
+}
+puts "handoff_latency: $bare of $drivers drivers without parasitics"
+puts $after
+if {$bare > 0.01 * $drivers} {
+  error "the SPEF leaves $bare of $drivers drivers without parasitics"
+}
+
+# ----------------------------------------------------------------------------
+# Clocks that the port budgets count from
+# ----------------------------------------------------------------------------
+set file [open $::env(SDC_FILE)]
+set clocks [lsort -unique [regexp -all -inline -- {at_mean_arrival\s+\w+} [read $file]]]
+close $file
+
+set out [open $::env(OUT_FILE).new w]
+foreach call $clocks {
+  set clock [lindex $call 1]
+  set latency [mean_clock_arrival $clock]
+  if {$latency <= 0} {
+    error "$clock has no propagated latency"
+  }
+  puts $out [format "%s %.1f" $clock $latency]
+  puts [format "handoff_latency: %s mean register latency at %s %.1f ps" $clock $corner $latency]
+}
+close $out
+file rename -force $::env(OUT_FILE).new $::env(OUT_FILE)

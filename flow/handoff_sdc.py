@@ -1,0 +1,185 @@
+#!/usr/bin/env python3
+# ============================================================================
+# handoff_sdc.py : self-contained SDC of one mode for the top level
+# ============================================================================
+import argparse
+import os
+import re
+import sys
+
+HELPER = re.compile(r"^source\s+\S+")
+ARRIVAL = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
+COLLECTION = re.compile(r"^set\s+(\w+)\s+(\[.*\])\s*$")
+LOOP = re.compile(r"^foreach\s+(\w+)\s+\{([^}]*)\}\s+\{\s*$")
+PORT_DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(-?[\d.]+)\s+(.*)$")
+
+
+def logical_lines(text):
+    """Physical lines joined where they end in a backslash."""
+    lines = []
+    pending = []
+    for line in text.splitlines():
+        pending.append(line)
+        if line.endswith("\\"):
+            continue
+        lines.append(pending)
+        pending = []
+    if pending:
+        lines.append(pending)
+    return lines
+
+
+def number(value):
+    text = f"{value:.1f}"
+    return "0" if text in ("0.0", "-0.0") else text
+
+
+def generate(source, latencies, keep_driving_cell):
+    with open(source) as file:
+        text = file.read()
+
+    clocks = {}
+    collections = {}
+    out = []
+    lines = logical_lines(text)
+    index = 0
+
+    # Banner of the source is replaced by the hand-off banner
+    while index < len(lines) and lines[index][0].startswith("#"):
+        index += 1
+
+    while index < len(lines):
+        physical = lines[index]
+        joined = " ".join(part.rstrip("\\").strip() for part in physical)
+        index += 1
+
+        if HELPER.match(joined):
+            continue
+
+        match = ARRIVAL.match(joined)
+        if match:
+            variable, clock = match.groups()
+            if clock not in latencies:
+                sys.exit(f"handoff_sdc: no latency measured for {clock}")
+            clocks[variable] = clock
+            continue
+
+        match = LOOP.match(joined)
+        if match:
+            variable, items = match.groups()
+            body = []
+            while index < len(lines) and lines[index][0].strip() != "}":
+                body.append(lines[index])
+                index += 1
+            index += 1
+            for item in items.split():
+                for part in body:
+                    out.extend(line.strip().replace(f"${variable}", item) for line in part)
+            continue
+
+        match = COLLECTION.match(joined)
+        if match and not joined.startswith("set_"):
+            variable, expression = match.groups()
+            collections[variable] = expression
+            continue
+
+        if not keep_driving_cell and joined.startswith("set_driving_cell"):
+            continue
+
+        match = PORT_DELAY.match(joined)
+        if match:
+            command, variable, side, budget, rest = match.groups()
+            clock = clocks[variable]
+            latency = latencies[clock]
+            value = float(budget) + latency if command == "set_input_delay" else float(budget) - latency
+            for name, expression in collections.items():
+                rest = rest.replace(f"${name}", expression)
+            out.append(f"{command} -clock {clock} {side} {number(value)} {rest}")
+            continue
+
+        if "$" in joined:
+            for name, expression in collections.items():
+                joined = joined.replace(f"${name}", expression)
+            out.append(joined)
+            continue
+
+        out.extend(physical)
+
+    for line in out:
+        code = line.split("#", 1)[0]
+        for token in ("$", "{*}", "at_mean_arrival", "foreach"):
+            if token in code:
+                sys.exit(f"handoff_sdc: '{token}' left in: {line}")
+        if HELPER.match(code.strip()):
+            sys.exit(f"handoff_sdc: a sourced file is left in: {line}")
+    return out
+
+
+def read_latencies(path):
+    latencies = {}
+    with open(path) as file:
+        for line in file:
+            if line.strip():
+                clock, value = line.split()
+                latencies[clock] = float(value)
+    if not latencies:
+        sys.exit(f"handoff_sdc: {path} is empty")
+    return latencies
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("source")
+    parser.add_argument("slow", help="latencies at SS, for every delay")
+    parser.add_argument("fast", help="latencies at FF, for the header")
+    parser.add_argument("output")
+    parser.add_argument("--no-driving-cell", action="store_true")
+    args = parser.parse_args()
+
+    slow = read_latencies(args.slow)
+    fast = read_latencies(args.fast)
+
+    body = generate(args.source, slow, not args.no_driving_cell)
+
+    name = args.output.rsplit("/", 1)[-1]
+    mode = "functional" if "func" in args.source else "scan shift"
+    rule = "# " + "=" * 76
+    header = [rule, f"# {name} : {mode} mode constraints of the routed block", rule]
+    header += [
+        f"# Generated by flow/handoff_sdc.py from {args.source},",
+        "# so edit that file instead. Port delays count from the clock port. Each",
+        "# input budget adds, and each output budget subtracts, the mean register",
+        "# clock latency measured at SS on the final database. The latency at FF",
+        "# is shorter, so at FF these delays place the outside registers later",
+        "# than the block's own, and input hold reads optimistic and output hold",
+        "# pessimistic by the difference (ps):",
+        f"#   {'clock':<12} {'SS':>7} {'FF':>7}",
+    ]
+    for clock in slow:
+        header.append(f"#   {clock:<12} {slow[clock]:7.1f} {fast.get(clock, float('nan')):7.1f}")
+    if args.no_driving_cell:
+        header += [
+            "# The port driving cell is left out, because write_timing_model would",
+            "# count it into every arc of the model.",
+        ]
+
+    footer = [
+        "",
+        "# " + "-" * 76,
+        "# Routed block",
+        "# " + "-" * 76,
+        "set_propagated_clock [all_clocks]",
+    ]
+
+    lines = []
+    for line in header + body + footer:
+        if line.strip() or (lines and lines[-1].strip()):
+            lines.append(line)
+    with open(args.output + ".new", "w") as file:
+        file.write("\n".join(lines) + "\n")
+    os.replace(args.output + ".new", args.output)
+    print(f"handoff_sdc: {args.output} from {args.source}")
+
+
+if __name__ == "__main__":
+    main()
