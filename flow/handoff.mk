@@ -113,7 +113,7 @@ $(CHECK_ENV) $(2) $(STA) flow/handoff_check.tcl > $(HANDOFF_WORK)/readback_$(1).
 endef
 
 $(HANDOFF)/readback.rpt: $(HANDOFF_VIEWS) flow/handoff_check.tcl flow/handoff_gds.py
-	@rm -f $(HANDOFF_WORK)/readback_*
+	@rm -f $@ $(HANDOFF_WORK)/readback_*
 	$(call openroad_check,lef)
 	$(call openroad_check,netlist)
 	$(PYTHON_EXE) flow/handoff_gds.py $(HANDOFF) $(DESIGN)

@@ -412,11 +412,14 @@ if {$step eq "flat"} {
     "output setup" max -to   all_outputs
     "output hold"  min -to   all_outputs
   } {
-    set path [lindex [find_timing_paths $direction [$ports] -path_delay $side] 0]
-    if {$path eq ""} {
+    set slacks {}
+    foreach path [find_timing_paths $direction [$ports] -path_delay $side] {
+      lappend slacks [get_property $path slack]
+    }
+    if {![llength $slacks]} {
       lappend worst "$label -"
     } else {
-      lappend worst [format "%s %.1f" $label [get_property $path slack]]
+      lappend worst [format "%s %.1f" $label [tcl::mathfunc::min {*}$slacks]]
     }
   }
   report_checks -path_delay min_max -from [all_inputs] > $views/work/readback_flat_${mode}_$corner.rpt

@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff_latency.tcl : mean register clock latency, one mode and corner
+# handoff_latency.tcl : port reference clock latency, one mode and corner
 # ============================================================================
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -42,15 +42,37 @@ set file [open $::env(SDC_FILE)]
 set clocks [lsort -unique [regexp -all -inline -- {at_mean_arrival\s+\w+} [read $file]]]
 close $file
 
+# The flow SDC counts each budget from the clock arrival at the register
+# that at_mean_arrival picks, late in a -max delay and early in a -min one.
+# Both arrivals are read at that register, so the numbers time the ports
+# exactly as the flow SDC does.
+proc pin_arrival {pin side} {
+  set vertex [lindex [$pin vertices] 0]
+  set arrivals {}
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    lappend arrivals [[$paths next] arrival]
+  }
+  $paths finish
+  if {![llength $arrivals]} {
+    error "no $side clock arrival at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [tcl::mathfunc::$side {*}$arrivals]]
+}
+
 set out [open $::env(OUT_FILE).new w]
 foreach call $clocks {
   set clock [lindex $call 1]
-  set latency [mean_clock_arrival $clock]
-  if {$latency <= 0} {
+  set mean [mean_clock_arrival $clock]
+  if {$mean <= 0} {
     error "$clock has no propagated latency"
   }
-  puts $out [format "%s %.1f" $clock $latency]
-  puts [format "handoff_latency: %s mean register latency at %s %.1f ps" $clock $corner $latency]
+  set reference [dict get [at_mean_arrival $clock] -reference_pin]
+  set early [pin_arrival $reference min]
+  set late  [pin_arrival $reference max]
+  puts $out [format "%s %.1f %.1f %.1f %s" $clock $mean $early $late [get_full_name $reference]]
+  puts [format "handoff_latency: %s at %s, mean %.1f ps, at %s early %.1f ps and late %.1f ps" \
+    $clock $corner $mean [get_full_name $reference] $early $late]
 }
 close $out
 file rename -force $::env(OUT_FILE).new $::env(OUT_FILE)
