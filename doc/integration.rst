@@ -2,117 +2,311 @@
 Botevgrad-DEMOD Integration Notes
 ===================================
 
-1 Hand-off
-==========
+1 Block
+=======
 
 Botevgrad-DEMOD is delivered as one flat hard block (``demod``) for the
 combo chip, placed next to the modem controller with its long edge facing
-west. Every view is built by the project's Makefile from a clean checkout
-and the installed tools, and none is committed to the repository. The flow
-reaches global placement at present, so the views of the routed block are
-planned. The views handed to the top-level owner are given in the next
-table.
+west. It runs at 1.125 GHz on ``clk_core`` with ten SRAM macros inside, and
+every port is on the west or the south edge. The block is not signed off.
+Every figure below is taken from the last sign-off build (run record
+"detailed route, repair and GDS") or from the hand-off views made from that
+build's final database (run record "hand-off views"), as named with each
+figure.
 
-============================ ====================================================================
-View                         Content
-============================ ====================================================================
-GDS                          final layout of the block, macros included
-LEF                          abstract with pins, M1 to M7 obstructions and the M9 supply straps
-Liberty                      timing model of the block at the SS and FF corners
-Scan-inserted netlist        final Verilog netlist with the 16 stitched chains
-SPEF                         parasitics extracted from the final layout
-SDC, func                    ``constraints/demod_func.sdc``, functional mode
-SDC, shift                   ``constraints/demod_shift.sdc``, scan shift
-Pin-order file               ``flow/demod.pins``, west edge north to south, south edge west to east
-Per-pair slack report        worst setup and hold slack for every clock pair, both modes, SS and FF
-============================ ====================================================================
+``make handoff`` builds the views below into ``build/demod/handoff/`` from
+the final database of a build (``build/demod/eco``) and the build's own
+sign-off reports, and then reads every view back with the tool that
+consumes it. None of the views is committed. The views are given in the
+next table.
 
-The SRAM macros have typical-only Liberty views, so every timing figure
-through a macro, and the block Liberty on those arcs, is an estimate.
+=========================== ===================================================================
+File                        Content
+=========================== ===================================================================
+``demod.gds``               sign-off GDS stream of the block, macros included
+``demod.lef``               abstract written by OpenROAD ``write_abstract_lef``
+``demod.v``                 final scan-inserted netlist, without power pins, fillers, decaps
+                            and tap cells
+``demod.spef``              parasitics of the final layout, one extraction for SS and FF
+``demod_ss.lib``            timing model at SS (0.63 V, 100 C), functional mode
+``demod_ff.lib``            timing model at FF, functional mode
+``demod_func.sdc``          functional mode constraints, self-contained
+``demod_shift.sdc``         scan shift mode constraints, self-contained
+``demod.pins``              pin-order file (``flow/demod.pins``)
+``demod_slack_pairs.rpt``   worst slack for every clock pair, both modes, SS and FF
+``readback.rpt``            result of the read-back of every view
+=========================== ===================================================================
 
-2 Clocks at the boundary
-========================
+2 Outline and pins
+==================
 
-The block takes three clocks, as given in the next table. clk_half and
-clk_quarter are generated inside the block and never reach a port, so no
-port runs on a divided clock.
+The die is 179.44 um wide and 231.93 um high (41,618 um2), with a core of
+175.12 um by 227.61 um inside a 2.16 um margin (run record "detailed
+route, repair and GDS"). The origin of the abstract is the die's south-west
+corner. Pins stand on the die edge in the order of ``demod.pins``, which
+lists the west edge north to south and the south edge west to east. Their
+layers and pitches are given in the next table (floorplan and clocking
+section, section 4).
 
-============ ============= ================================================================
-Clock        Frequency     Source and use
-============ ============= ================================================================
-clk_core     1.125 GHz     modem PLL, enters on the west edge between the sample bus and AXI
-aclk         562.5 MHz     fabric's own divider, asynchronous to clk_core
-scan_clk     100 MHz       tester, used in shift only
-============ ============= ================================================================
+========  =================================  ======  =====  ===========
+Edge      Group, in order                    Pins    Layer  Pitch
+========  =================================  ======  =====  ===========
+West      sample bus                         33      M4     1.056 um
+West      ``clk_core``                       1       M4     1.056 um
+West      AXI4-Lite, ``aclk`` mid-group      107     M4     1.056 um
+West      symbol bus                         34      M4     1.056 um
+West      packet report                      33      M4     1.056 um
+South     ``rst_n``, ``aresetn``             2       M5     3.216 um
+South     scan clock, mode, enable, chains   35      M5     3.216 um
+========  =================================  ======  =====  ===========
 
-Port budgets count from the mean clock arrival at the port registers, so
-the top level times the sample, symbol and report ports against clk_core at
-the pin and needs no knowledge of the internal tree. The external delays are
-355 ps on the sample inputs, 400 ps on the symbol and report outputs and
-890 ps on every AXI port. clk_core must have a clean edge at the pin,
-because the divider and both clock gates run ahead of the tree. aclk may
-have any phase relation to clk_core, and its only crossings are two-flop
-synchronizers and a four-phase handshake.
+Signals of the block route on M2 to M7. The abstract obstructs the drawn
+shapes of every layer without bloat (M1 to M9 and the threshold-voltage
+implant layers), so it leaves narrow gaps between the block's own wires.
+The top level should place a routing blockage over the outline on M1 to M7
+and cross the block on M8 between the block's straps or above it.
 
-3 Resets
+3 Power
+=======
+
+The block has one supply pair, VDD and VSS, and its supply pins are the
+M9 straps of its mesh. The grid of ``flow/pdn.tcl`` and the final layout
+agree on the upper layers, as the next table shows (run record "hand-off
+views"). The M9 straps run the full core height (2.151 um to 229.779 um),
+VSS from x = 5.36 um and VDD from x = 16.16 um, each 1.6 um wide at a
+pitch of 21.6 um.
+
+======  ================================  ========================  ============================
+Layer   Grid in ``flow/pdn.tcl``          Final layout              Abstract
+======  ================================  ========================  ============================
+M8      1.6 um straps at 21.6 um pitch,   10 VDD and 11 VSS straps  21 obstructions
+        horizontal
+M9      1.6 um straps at 21.6 um pitch,   8 VDD and 8 VSS straps    8 VDD and 8 VSS pin shapes,
+        vertical, block pins                                        also listed as obstructions
+======  ================================  ========================  ============================
+
+The top-level grid must reach every M9 pin shape from above (V9 to the Pad
+layer) or by straps on M9 in line with them. The IR check of the sign-off
+run takes ideal supplies at the 16 M9 pin shapes, so the block's static
+IR-drop limit of 2% per rail is the block's share alone. The drop of the
+top-level grid up to those pins adds to it, and the chip's budget for each
+rail must cover both levels, so the top grid may drop at most the chip's
+limit less 2%. The
+figures of the sign-off run are given in the next table (run record
+"detailed route, repair and GDS").
+
+=====================================  ================================
+Quantity                               Sign-off run
+=====================================  ================================
+Power at the bench workload, TT        78.4 mW
+Static drop on VDD                     1.70% (11.9 mV) at ``u_delay``
+Static drop on VSS                     1.88% (13.2 mV) at ``u_delay``
+SRAM power assumed for the drop        2.0 mW each 256x64, 2.5 mW the
+                                       64x256, 1.5 mW each 128x64
+=====================================  ================================
+
+4 Clocks
+========
+
+The block takes three clocks at its pins and makes two more inside, as
+given in the next table (block specification, section 5). Setup
+uncertainty is 3% of each period and hold uncertainty 8 ps.
+
+============= ========================== =========== ===========================================
+Clock         Source                     Period      Use
+============= ========================== =========== ===========================================
+clk_core      west pin, modem PLL        888.9 ps    modem, divider, port registers of the
+                                                     sample, symbol and report buses
+clk_half      gate ``u_half_gate``       1777.8 ps   handoff, coherent path, equalizer, SRAMs
+clk_quarter   gate ``u_quarter_gate``    3555.6 ps   slicer, packer
+aclk          west pin, asynchronous     1777.8 ps   AXI4-Lite slave
+scan_clk      south pin, tester          10 ns       every flop in shift mode only
+============= ========================== =========== ===========================================
+
+The divider is a 2-bit counter clocked from the ``clk_core`` pin net ahead
+of the trees. It drives only the enables of two ICG cells, whose outputs
+``u_clock_reset/u_half_gate/u_cell/GCLK`` and
+``u_clock_reset/u_quarter_gate/u_cell/GCLK`` are the generated clocks
+clk_half and clk_quarter (edges 1, 2, 5 and 1, 2, 9 of clk_core), and
+``clk_core`` passes a kit buffer of matching delay. Each of the four
+functional roots (``clk_core``, clk_half, clk_quarter and ``aclk``) then
+passes an AO22 clock mux that selects ``scan_clk`` while ``scan_mode`` is
+high. ``clk_core`` must have a clean edge at the pin, because the divider and
+both gates run ahead of the trees. The crossings among clk_core, clk_half
+and clk_quarter are synchronous and timed in both directions, and ``aclk``
+crosses only through two-flop synchronizers and a four-phase handshake.
+
+The register clock latencies of each clock are given in the next table,
+in ps. The mean is midway between early and late over every register, and
+the reference register is the one nearest the mean that the port budgets
+count from. Latencies are from the hand-off run (run record "hand-off
+views") and insertion and skew from the sign-off run (``make
+clock-figures``, run record "detailed route, repair and GDS").
+
+=========== ====== ====== =============== =============== ========= ======
+Clock       Mean   Mean   Reference,      Reference,      Insertion Skew
+            at SS  at FF  SS early, late  FF early, late  at SS     at SS
+=========== ====== ====== =============== =============== ========= ======
+clk_core    293.9  192.3  268.3, 319.6    176.4, 208.2    313.7     31.7
+clk_half                                                  333.1     60.2
+clk_quarter                                               304.8     17.9
+aclk        282.1  172.4  261.8, 302.4    160.7, 184.1    284.5     4.4
+scan_clk    359.3  233.8  332.2, 386.3    216.5, 251.2
+=========== ====== ====== =============== =============== ========= ======
+
+5 Resets
 ========
 
 Both resets are active low, asserted asynchronously and synchronized inside
-the block. Their rules are given in the next table.
+the block, and each clock must run while its reset is asserted. Their rules
+are given in the next table (block specification, section 7).
 
 =========== =================== =======================================================================
 Reset       Minimum length      Effect
 =========== =================== =======================================================================
-``rst_n``   16 clk_core cycles  resets the modem and every register. clk_core must run during it.
-``aresetn`` 8 aclk cycles       resets the AXI side only. aclk must run during it.
+``rst_n``   16 clk_core cycles  resets the modem and every register, and holds every ``s_axi_*ready``
+                                low until the modem leaves reset
+``aresetn`` 8 aclk cycles       resets the AXI side only, and leaves traffic and configuration alone
 =========== =================== =======================================================================
 
-The modem leaves reset 25 to 26 clk_core cycles after ``rst_n`` rises. No
-sample is accepted before then, and every ``s_axi_*ready`` stays low while
-either side is in reset. The configuration lives on the modem side, so a
-reset of the AXI side alone leaves traffic and configuration untouched,
-while ``rst_n`` returns every register to its reset value and software must
-program the block again. The outcome of an access in flight at each reset
-is given in the interface specification.
+Either reset may be asserted alone or with the other. Inside the block the
+modem comes out of reset in the order below, counted in clk_core rising edges
+with edge 0 the first at which ``rst_n`` is sampled high (block
+specification, section 7.2).
 
-4 Scan
+1. While ``rst_n`` is low, the divider is held at 0 with both gates closed.
+   clk_half and clk_quarter stop within two clk_core edges of ``rst_n``
+   falling, and the modem reset rises on the fourth clk_core edge after it.
+2. The divider restarts after edge 1. The first clk_half edge is edge 3 and
+   the first clk_quarter edge is edge 5.
+3. The resets of the three modem domains fall together on edge 25, 25 to
+   26 clk_core cycles after ``rst_n`` rises.
+
+The sample bus accepts from the next clk_core edge, and the AXI side
+accepts a handshake on the 4th to 5th aclk edge after edge 25. After
+``aresetn`` alone the AXI side accepts on the 5th to 6th aclk edge after
+the rise. ``rst_n`` returns every register to its reset value, so software
+must program the block again. A packet in progress at ``rst_n`` is lost,
+and the outcome of an AXI access in flight at each reset is given in the
+interface specification (section 8).
+
+6 Scan
 ======
 
-The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-each within one clock domain, and shifts on scan_clk at 100 MHz. In shift
-(``scan_mode`` = 1, ``scan_en`` = 1) every flop is clocked by scan_clk and
-the dividers are bypassed. ``scan_mode`` is static in functional mode and
-must change only while ``rst_n`` and ``aresetn`` are both asserted and
-scan_clk is low. After the change both resets must stay asserted for their
-minimum lengths once clk_core and aclk run again, so the block restarts
-through its reset sequence. The divider, the reset synchronizers and the
-first stage of every synchronizer are not on the chains.
+The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``
+and shifts on ``scan_clk`` at 100 MHz. Chains 0 to 6 hold clk_core flops,
+chains 7 to 14 clk_half flops, and chain 15 the clk_quarter flops followed
+by the aclk flops behind one lockup latch (block specification, section 10).
+The divider, the reset synchronizers and the first stage of every
+synchronizer are not on the chains.
 
-5 Power
-=======
+Shift is entered and left as below (block specification, section 6).
 
-The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps
-of its mesh, and the top-level grid must connect to them from above. The
-block uses M1 to M7 for signals and M8 and M9 for its power mesh. The static IR drop inside the block stays within 2% per rail from
-the M9 pins down. The drop of the top-level grid adds to it, so the chip's
-budget for the rail must allow for both levels.
+1. Assert ``rst_n`` and ``aresetn`` with clk_core and aclk running, and
+   stop ``scan_clk`` low.
+2. Change ``scan_mode`` while both resets are asserted and ``scan_clk`` is
+   low. ``scan_mode`` is otherwise static.
+3. In shift, hold ``scan_en`` at 1 and clock ``scan_clk``. Every flop then
+   runs on ``scan_clk`` and the divider is bypassed.
+4. To leave shift, set ``scan_mode`` to 0 under both resets, and keep both
+   resets asserted for their minimum lengths counted from the first
+   functional clock edge. The block then restarts through its reset
+   sequence.
 
-6 Known limits
+The reset copies and ``modem_hold`` are on the chains, so they may read
+deasserted for one cycle after shift while ``rst_n`` is still low
+(verification section, section 10.2).
+
+7 Port budgets
 ==============
 
-The block has the limits below, which the chip team should plan for.
+The budgets of the interface specification count from the clock arrival
+at a reference register near the mean of the port registers, late in a
+maximum delay and early in a minimum one. The hand-off SDC writes them as
+numbers from the clock pin. Each input budget adds, and each output budget
+subtracts, the reference arrival at SS of section 4. The results are given
+in the next table, in ps (run record "hand-off views").
 
-* Samples of one channel must be at least 64 clk_core cycles apart.
-  Traffic that breaks this rule can be dropped, and drops are counted in the
-  OVERFLOW register.
-* The symbol bus and the report have no backpressure. The receiver must take
-  a record in every cycle in which ``sym_valid`` is 1.
-* Records of different channels may interleave in any order. Records of
-  one channel keep their order.
-* A packet in progress at ``rst_n`` is lost and gets no report.
-* A header with a payload length of 0 gives one error report and no
-  symbols.
-* Timing through the SRAM macros rests on typical-only views and is an
-  estimate.
-* Until sign-off passes, the figures in the README and runs/ are those of
-  the latest run, and the open items are listed in signoff/pending.
+================= ========== ============ ============ ============ ============
+Ports             Clock      Budget max   Budget min   SDC max      SDC min
+================= ========== ============ ============ ============ ============
+``sample_*`` in   clk_core   355          0            674.6        268.3
+``sym_*`` out     clk_core   400          0            80.4         -268.3
+``report_*`` out  clk_core   400          0            80.4         -268.3
+``s_axi_*`` in    aclk       890          0            1192.4       261.8
+``s_axi_*`` out   aclk       890          0            587.6        -261.8
+``scan_in`` in    clk_core   0            0            319.6        268.3
+``scan_out`` out  clk_core   0            0            -319.6       -268.3
+================= ========== ============ ============ ============ ============
+
+In shift mode every data and scan port has 2,000 ps outside the block on
+``scan_clk``, which gives 2,386.3 ps and 332.2 ps on the inputs and 1,613.7
+ps and -332.2 ps on the outputs. ``rst_n`` and ``aresetn`` are bounded by
+one period of the mode's clock and have no hold check. Every input is
+driven by BUFx2_ASAP7_75t_R and every output loaded with 10 fF. On the
+flat netlist at SS the hand-off SDCs give the port slacks of the flow SDCs
+to within 0.1 ps in both modes (run record "hand-off views").
+
+The numbers are exact at SS. At FF the early arrival is 91.9 ps shorter on
+clk_core, 101.1 ps on aclk and 115.7 ps on scan_clk, so the SDC places the
+outside registers late there. A hold check at FF with these numbers is
+optimistic on the inputs and pessimistic on the outputs by that much, and
+the output hold of ``sym_*`` and ``report_*`` reads -39.7 ps at FF on the
+flat netlist. A top-level hold check at FF should take the FF early
+arrivals of section 4 into the minimum delays (176.4 ps on clk_core and
+160.7 ps on aclk).
+
+8 Timing views
+==============
+
+The Liberty models are written by OpenSTA ``write_timing_model`` from the
+final database with its extracted parasitics, one corner in each session,
+in functional mode. Each input has setup and hold arcs and each output a
+clock-to-output arc, all related to ``clk_core`` or ``aclk`` as the block
+sees them, clock tree included. The model SDC leaves out the port driving
+cell, which the tool would otherwise count into every arc. The models
+carry no arcs for ports that are unused or held in functional mode, and
+none for ``scan_in[15:7]`` and ``scan_out[14:7]``, whose chains run on
+clk_half and clk_quarter, which have no pin. The top level must apply its
+own derates and uncertainty to the model arcs.
+
+The SDC files are generated from ``constraints/demod_func.sdc`` and
+``constraints/demod_shift.sdc`` by ``flow/handoff_sdc.py`` and say so in
+their header. They source no other file, keep every exception with its
+written reason, create clk_half and clk_quarter on the two gate outputs,
+and time every crossing among the three related clocks. Read with the
+Liberty model, the two generated clocks find no pin and are left out.
+
+The SPEF is the one extraction of the repair stage at the rules file's
+single corner, and the flow reads it for SS and FF alike.
+
+The SRAM macros have typical-only Liberty views and carry twice the
+standard derate (0.90 early, 1.10 late) at every corner. Every figure that
+involves an SRAM path, and the models on those arcs, is therefore an
+estimate.
+
+9 Status
+========
+
+The block is not signed off. The last ``signoff run`` on the build of these
+views ended with SIGNOFF FAIL, 19 checks passed, and every failed item is
+listed in signoff/pending (run record "detailed route, repair and GDS").
+The items that concern integration are listed below.
+
+* The sign-off DRC finds four classes that stock blocks do not have
+  (V1.M2.EN.2, M2.S.6, M3.S.6 and V1.S.3), and the database rule check finds
+  corner spacing, minimum area and end-of-line misses. The causes have not
+  been found.
+* 16 M2 shapes of the database are missing from the GDS.
+* One shift-mode hold path, ``scan_in[11]`` to
+  ``u_equalizer/window_word[2][149]_reg/SI``, misses by 26.7 ps at SS.
+* 13 pins at SS and 18 at FF exceed the 320 ps slew limit, most of them on
+  one net of 90 loads.
+* 24 clock pins exceed 60 ps of transition at TT, and the four divider flops
+  on the ``clk_core`` pin net have no tree buffer.
+* The build's functional SDC set no delay on the scan ports. The SDC of the
+  repository, and the hand-off SDC made from it, now do, and with them
+  ``scan_in[11]`` misses hold at SS by 12.9 ps in functional mode as well
+  (run record "hand-off views").
+* The RTL comparison cannot pair the registers that synthesis renames, and
+  the mutation test catches 25 of 30 mutants against a bar of 26.

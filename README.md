@@ -96,7 +96,9 @@ picture script and the pending list.
 - One shift-mode hold path from a scan input, 13 to 18 slew misses on one
   net of 90 loads, 24 clock pins over the 60 ps transition at TT, and the
   four divider flops on the clk_core port net without a tree buffer.
-- The functional SDC sets no delay on the scan ports, and the RTL
+- The functional SDC of the sign-off build set no delay on the scan ports.
+  The SDC now does, and on the same build it gives a functional hold miss
+  of 12.9 ps at SS on scan_in[11] (run record "hand-off views"). The RTL
   comparison cannot pair the registers that synthesis renames.
 - The mutation test catches 25 of 30 mutants over all modules, one short of
   the bar (signoff/pending).
@@ -170,6 +172,7 @@ Other targets:
 | `make divider-phase-final` | divider-phase simulation on the final netlist |
 | `make slack-pairs`, `clock-figures`, `utilization` | per-pair slack in both modes at SS and FF, insertion and skew, utilization |
 | `make picture`, `picture-final` | doc/layout_placed.png and doc/layout_final.png |
+| `make handoff` | the views for the top level (GDS, LEF, netlist, SPEF, SS and FF Liberty models, func and shift SDC, pin order, per-pair slack) in build/demod/handoff, each read back by the tool that uses it (integration notes) |
 
 A stage is redone only when the content of its inputs or its own settings
 change. build/ may be a link to a cache folder. `signoff run` takes
