@@ -251,8 +251,8 @@ The numbers are exact at SS. At FF the early arrival is 91.9 ps shorter on
 clk_core, 101.1 ps on aclk and 115.7 ps on scan_clk, so the SDC places the
 outside registers late there. A hold check at FF with these numbers is
 optimistic on the inputs and pessimistic on the outputs by that much, and
-the output hold of ``sym_*`` and ``report_*`` reads -39.7 ps at FF on the
-flat netlist. A top-level hold check at FF should take the FF early
+output hold reads -39.7 ps on ``s_axi_rdata[29]`` and -38.8 ps on
+``sym_channel[2]`` at FF on the flat netlist. A top-level hold check at FF should take the FF early
 arrivals of section 4 into the minimum delays (176.4 ps on clk_core and
 160.7 ps on aclk).
 
@@ -267,8 +267,11 @@ sees them, clock tree included. The model SDC leaves out the port driving
 cell, which the tool would otherwise count into every arc. The models
 carry no arcs for ports that are unused or held in functional mode, and
 none for ``scan_in[15:7]`` and ``scan_out[14:7]``, whose chains run on
-clk_half and clk_quarter, which have no pin. The top level must apply its
-own derates and uncertainty to the model arcs.
+clk_half and clk_quarter, which have no pin. The arcs carry no derate, so
+the derates of the top level apply to them. With the hand-off SDC, the SS
+model gives 148.4 ps of setup slack on ``report_valid`` where the flat
+netlist gives 130.0 ps, so the model reads that output about 18 ps
+optimistic (run record "hand-off views").
 
 The SDC files are generated from ``constraints/demod_func.sdc`` and
 ``constraints/demod_shift.sdc`` by ``flow/handoff_sdc.py`` and say so in

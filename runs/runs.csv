@@ -18,3 +18,4 @@ date,rtl,stage,cells,cell_area_um2,core_um,utilization_pct,setup_wns_ps,setup_tn
 2026-12-25,reset copies (ABC target 600 ps),grt,120519,17696,175.12x227.61,61.0,-0.4,-0.4,5.0,0,,2026-12-25-route-to-gds.rst,zero overflow; insertion at SS 352 ps on clk_core before extraction
 2026-12-25,reset copies (ABC target 600 ps),drt (extracted),120519,17696,175.12x227.61,61.0,-34.5,-503.7,-0.6,,0,2026-12-25-route-to-gds.rst,0 router violations after 7 iterations (29 min; 18.6 GB)
 2026-12-25,reset copies (ABC target 600 ps),eco (port buffers; hold; 225 SLVT swaps),120569,17705,175.12x227.61,61.0,8.7,0.0,5.2,,0,2026-12-25-route-to-gds.rst,own extraction with both corners; sign-off figures in the record
+2026-12-25,reset copies (ABC target 600 ps),handoff (views of the eco database),120569,,175.12x227.61,,,,,,,2026-12-25-handoff-views.rst,read-back of every view passes; hand-off SDCs give the flow port slacks at SS; branch func SDC misses hold at SS by 12.9 ps on scan_in[11]
