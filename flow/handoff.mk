@@ -57,8 +57,8 @@ $(HANDOFF)/$(DESIGN).v: $(HANDOFF)/$(DESIGN).lef
 # ----------------------------------------------------------------------------
 # SDC
 # ----------------------------------------------------------------------------
-# Port delays are written as numbers, so the mean register latency of each
-# mode is measured on the final database at each corner first.
+# Port delays are written as numbers, so the clock arrival at the register
+# that each mode's budgets count from is measured at each corner first.
 latency_mode = $(word 1,$(subst _, ,$*))
 latency_corner = $(word 2,$(subst _, ,$*))
 

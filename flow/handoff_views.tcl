@@ -38,8 +38,8 @@ write_abstract_lef $out_dir/$design.lef
 # ----------------------------------------------------------------------------
 # Upper metal
 # ----------------------------------------------------------------------------
-# The abstract takes M8 and M9 as they are drawn, so their content is
-# counted here and compared in the read-back.
+# The abstract takes M8 and M9 as they are drawn, so the straps and supply
+# pins on them are counted here for the integration notes.
 set tech [ord::get_db_tech]
 foreach layer_name {M8 M9} {
   set layer [$tech findLayer $layer_name]
