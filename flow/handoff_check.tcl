@@ -255,8 +255,8 @@ if {$step eq "netlist"} {
 # ----------------------------------------------------------------------------
 # The model is instantiated in a wrapper with the block's own port names,
 # so the SDC reads as it does on the block. Clocks generated on pins inside
-# the block have no pin in the model, so those commands are not read here;
-# the flat step reads them on the netlist.
+# the block have no pin in the model, so those commands are not read here.
+# The flat step reads them on the netlist.
 if {$step eq "model"} {
   set corner $::env(CORNER)
   suppress_msg 1212
