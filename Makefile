@@ -240,3 +240,4 @@ picture-units: $(BUILD)/eco/final.odb
 include flow/pnr.mk
 include flow/scan_shift.mk
 include flow/signoff_own.mk
+include flow/handoff.mk
