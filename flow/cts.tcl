@@ -109,6 +109,7 @@ proc driver_location {net} {
   return {}
 }
 
+set sram_count 0
 foreach entry $sram_pins {
   lassign $entry iterm root_name
   set box   [[$iterm getInst] getBBox]
@@ -117,6 +118,7 @@ foreach entry $sram_pins {
   set best {}
   set best_distance 1e30
   foreach leaf [leaf_nets [$block findNet $root_name]] {
+    if {[string match sram_clock_* [$leaf getName]]} continue
     set location [driver_location $leaf]
     if {![llength $location]} continue
     lassign $location x y
@@ -126,9 +128,29 @@ foreach entry $sram_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / $dbu}]]
+
+  # A pin hung on the leaf net itself took that net's slew at TT to 139 ps,
+  # so each SRAM pin gets a leaf buffer of its own beside it, driven from
+  # the chosen leaf's parent net.
+  set leaf_buffer {}
+  foreach candidate [$best getITerms] {
+    if {[$candidate getIoType] eq "OUTPUT"} {
+      set leaf_buffer [$candidate getInst]
+    }
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_drive_$sram_count]
+  set net    [odb::dbNet_create $block sram_clock_$sram_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set pin_box [$iterm getBBox]
+  $buffer setLocation [expr {[$pin_box xMin] - round(3 * $dbu)}] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  incr sram_count
+  puts [format "cts: %s/%s behind %s from %s, leaf driver %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$buffer getName] [$parent getName] [expr {$best_distance / $dbu}]]
 }
 
 # ----------------------------------------------------------------------------
