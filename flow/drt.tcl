@@ -45,7 +45,9 @@ write_def $stage_dir/final.def
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
-# The kit has one set of extraction rules, so one SPEF serves both corners.
+# The views are written first, because extract_parasitics rewrites every
+# wire as ordered paths and drops the router's patches. The kit has one set
+# of extraction rules, so one SPEF serves both corners.
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stage_dir/final.spef

@@ -172,9 +172,10 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-write_db $stage_dir/final.odb
-write_verilog -remove_cells $fill_cells $stage_dir/final.v
-write_def $stage_dir/final.def
+# extract_parasitics rewrites every wire as ordered paths and drops the
+# router's patches, so the database is written here and the swaps run on
+# a fresh read of it in flow/eco_swap.tcl.
+write_db $stage_dir/routed.odb
 
 # ----------------------------------------------------------------------------
 # Extraction
@@ -186,22 +187,4 @@ read_spef -corner ss $stage_dir/final.spef
 read_spef -corner ff $stage_dir/final.spef
 
 puts $summary "routed  setup at SS [pair_slack * * max ss]  hold at FF [pair_slack * * min ff]"
-
-# ----------------------------------------------------------------------------
-# Threshold-voltage swaps
-# ----------------------------------------------------------------------------
-source flow/vt_swap.tcl
-set setup_swaps [vt_swap $::env(ECO_SWAP_ROUNDS) $::env(ECO_HOLD_GUARD_PS)]
-set slew_swaps  [slew_swap]
-puts $summary "cells to SLVT for setup $setup_swaps, for slew $slew_swaps"
-puts $summary "after   setup at SS [pair_slack * * max ss]  hold at FF [pair_slack * * min ff]"
 close $summary
-
-write_db $stage_dir/final.odb
-write_verilog -remove_cells $fill_cells $stage_dir/final.v
-write_def $stage_dir/final.def
-
-design_report $stage_dir/design.rpt
-clock_report $stage_dir/clocks.rpt {clk_core clk_half clk_quarter aclk} \
-  {{clk_core clk_half} {clk_core clk_quarter} {clk_half clk_quarter}}
-timing_report $stage_dir {clk_core clk_half clk_quarter aclk}
