@@ -3,6 +3,7 @@
 # ============================================================================
 import os
 import sys
+import tempfile
 
 import pya
 
@@ -36,19 +37,43 @@ def main():
     cell_gds = [os.path.join(platform_dir, "gds", name)
                 for name in os.environ["CELL_GDS"].split()]
 
-    # The fakeram and fakeregfile views have no layout, so their cells are
-    # left empty in the stream.
-    errors = merge_gds(
-        pya_mod=pya,
-        tech_file=tech_file,
-        layer_map="",
-        in_def=in_def,
-        design_name="demod",
-        in_files=" ".join(cell_gds),
-        seal_file="",
-        out_file=out_gds,
-        allow_empty=os.environ["GDS_ALLOW_EMPTY"],
-    )
+    # KLayout writes its warnings to the process's standard output, so that
+    # is caught in a file while the DEF is read.
+    sys.stdout.flush()
+    saved_stdout = os.dup(1)
+    with tempfile.TemporaryFile(mode="w+") as capture:
+        os.dup2(capture.fileno(), 1)
+        try:
+            # The fakeram and fakeregfile views have no layout, so their
+            # cells are left empty in the stream.
+            errors = merge_gds(
+                pya_mod=pya,
+                tech_file=tech_file,
+                layer_map="",
+                in_def=in_def,
+                design_name="demod",
+                in_files=" ".join(cell_gds),
+                seal_file="",
+                out_file=out_gds,
+                allow_empty=os.environ["GDS_ALLOW_EMPTY"],
+            )
+        finally:
+            sys.stdout.flush()
+            os.dup2(saved_stdout, 1)
+            os.close(saved_stdout)
+        capture.seek(0)
+        log = capture.read()
+    sys.stdout.write(log)
+
+    # Every reader warning but the unit note fails the stream. A path whose
+    # end segment is shorter than half its width is joined into one path,
+    # which drops the extension that the database gives its inner point,
+    # and a via with unknown layers is left out.
+    for line in log.splitlines():
+        if line.startswith("Warning:") and "DEF UNITS does not match" not in line:
+            print("[ERROR] the GDS differs from the DEF: " + line)
+            errors += 1
+
     return 1 if errors else 0
 
 
