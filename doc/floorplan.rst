@@ -208,7 +208,10 @@ clocks about 15 ps less latency at SS than sign-off reads. aclk is balanced
 too, because scan_clk clocks every register in shift mode. The repair stage
 after routing swaps cells on failing paths to SLVT, which keeps the wires and
 the extracted parasitics, and reroutes only the nets of the cells that it
-adds.
+adds. Every database and DEF of the routed block is written ahead of
+extraction, because extract_parasitics rewrites each wire as ordered paths
+and drops the router's patches. The swaps therefore run in a second session
+on the database written before extraction, with the SPEF of the first.
 
 ``make check-floorplan`` holds the placed database and the flow settings to
 the targets above: starting utilization within 2 points of 54%, the aspect
