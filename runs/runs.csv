@@ -20,3 +20,4 @@ date,rtl,stage,cells,cell_area_um2,core_um,utilization_pct,setup_wns_ps,setup_tn
 2026-12-25,reset copies (ABC target 600 ps),eco (port buffers; hold; 225 SLVT swaps),120569,17705,175.12x227.61,61.0,8.7,0.0,5.2,,0,2026-12-25-route-to-gds.rst,own extraction with both corners; sign-off figures in the record
 2026-12-25,register names kept (commit 43f9d11),scan (RTL comparison),113607,,,,,,,,,2026-12-25-rtl-pairing.rst,rtl passes every item on the scan-stage database; 36 of 51419 points rest on the random runs
 2026-12-25,reset copies (ABC target 600 ps),handoff (views of the eco database),120569,,175.12x227.61,,,,,,,2026-12-25-handoff-views.rst,read-back of every view passes; hand-off SDCs give the flow port slacks at SS; branch func SDC misses hold at SS by 12.9 ps on scan_in[11]
+2026-12-25,reset copies (ABC target 600 ps),drt and eco views (scratch sign-off by stage),120569,17705,175.12x227.61,61.0,,,,,,2026-12-25-layout-misses.rst,judged DRC markers 0 before and after fill and 30036 after the repair stage; its views were written after extraction had dropped 198392 router patches

@@ -90,11 +90,13 @@ scan-mode power-up").
 
 ### Open
 
-- Detailed routing reports no violation, but the sign-off DRC finds four
-  classes that stock blocks do not have (V1 enclosure by M2, M2 and M3
-  corner spacing, V1 corner spacing), and its database check finds corner
-  spacing and M2 minimum area. The cause has not been found. The LVS trace
-  misses 16 M2 shapes in the GDS.
+- The DRC classes V1.M2.EN.2, M2.S.6, M3.S.6 and V1.S.3, the database rule
+  misses and the 16 M2 shapes missing from the GDS came from the repair
+  stage, which wrote its views after extraction had dropped the router's
+  patches (run record "layout misses of the repaired database"). The flow
+  now writes them ahead of extraction. The figures above are those of the
+  sign-off build before that change, and a rebuild from the repair stage on
+  is needed to show it.
 - One shift-mode hold path from a scan input, 13 to 18 slew misses on one
   net of 90 loads, 24 clock pins over the 60 ps transition at TT, and the
   four divider flops on the clk_core port net without a tree buffer.
