@@ -26,7 +26,7 @@ FLOW_TCL   := flow/load.tcl
 
 export FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SS_LIBS FF_LIBS MACRO_LIBS DFF_LIB
 export MACROS VT_TAGS THREADS DONT_USE ABC_DELAY_PS SCAN_EXCLUDE
-export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_UM SITE
+export CORE_UTILIZATION CORE_SIZE_UM CORE_ASPECT CORE_MARGIN_UM SITE
 export MACRO_HALO_UM BANK_SOUTH_UM BANK_CHANNEL_UM HISTORY_WEST_UM SOUTH_CHANNEL_UM
 export BUFFER_ROOM_UM TAP_DISTANCE_UM
 export PIN_ORDER PIN_LAYER_WEST PIN_LAYER_SOUTH PIN_GROUP_GAP
@@ -63,7 +63,7 @@ $(BUILD)/synth/demod.v: $(BUILD)/synth/inputs.md5
 
 floorplan: $(BUILD)/floorplan/floorplan.odb
 $(BUILD)/floorplan/inputs.md5: $(BUILD)/synth/demod.v FORCE
-	$(call stamp,$(BUILD)/synth/demod.v $(FLOW_TCL) flow/floorplan.tcl,$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN_UM) $(SITE) $(BANK_SOUTH_UM) $(MACRO_HALO_UM))
+	$(call stamp,$(BUILD)/synth/demod.v $(FLOW_TCL) flow/floorplan.tcl,$(CORE_UTILIZATION) $(CORE_SIZE_UM) $(CORE_ASPECT) $(CORE_MARGIN_UM) $(SITE) $(BANK_SOUTH_UM) $(MACRO_HALO_UM))
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.md5
 	STAGE_DIR=$(@D) INPUT=$(BUILD)/synth/demod.v $(OPENROAD) -log $(@D)/floorplan.log flow/floorplan.tcl
 

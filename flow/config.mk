@@ -29,6 +29,8 @@ ABC_DELAY_PS    := 600
 # Floorplan
 # ----------------------------------------------------------------------------
 CORE_UTILIZATION := 0.54
+# Core frozen at RTL freeze (54% of the frozen netlist); empty to recompute.
+CORE_SIZE_UM     := 175.122 227.61
 CORE_ASPECT      := 1.3
 CORE_MARGIN_UM   := 2.16
 SITE             := asap7sc7p5t

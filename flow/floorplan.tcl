@@ -46,6 +46,13 @@ if {$height < $least} {
 
 set height [expr {ceil($height / $row_height) * $row_height}]
 set width  [expr {ceil($height / $aspect / $site_width) * $site_width}]
+
+# From RTL freeze on, the outline stays fixed and a new synthesis moves only
+# the utilization.
+if {[llength $::env(CORE_SIZE_UM)] == 2} {
+  lassign $::env(CORE_SIZE_UM) width height
+  puts "floorplan: frozen core $width x $height um"
+}
 set margin $::env(CORE_MARGIN_UM)
 
 initialize_floorplan -site $::env(SITE) \
