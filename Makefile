@@ -199,7 +199,13 @@ signoff: pnr reports
 	exit $$status
 
 signoff-own: own-checks check-chains scan-shift-final divider-phase-final vt-share-final \
-             slack-pairs clock-figures utilization
+             slack-pairs clock-figures utilization hold-buffers
+
+# Report only: count, chains and location of the hold buffers
+hold-buffers: $(BUILD)/eco/final.odb
+	@mkdir -p $(BUILD)/signoff_own
+	INPUT=$(BUILD)/eco/final.odb $(OPENROAD) scripts/hold_buffers.tcl \
+	  | tee $(BUILD)/signoff_own/hold_buffers.rpt
 
 divider-phase-final: $(BUILD)/eco/final.odb
 	sh scripts/divider_phase_netlist.sh $(BUILD)/eco/final.odb
@@ -213,7 +219,7 @@ scan-shift-final: $(BUILD)/eco/final.odb
 
 .PHONY: check-placed check-chains vt-share unit own-checks cases-check signoff-function ci ci-function ci-layout
 .PHONY: signoff signoff-own
-.PHONY: vt-share-final scan-shift-final divider-phase-final
+.PHONY: vt-share-final scan-shift-final divider-phase-final hold-buffers
 
 # The picture is drawn by KLayout from a DEF of the placed database, since
 # the OpenROAD GUI needs a display.
