@@ -9,9 +9,10 @@ The plan was reviewed against the requirements alone before design work
 started, by working concrete cases through it and recomputing its budgets.
 Findings DR-01 to DR-12 come from the first review of the plan. Findings
 DR-13 to DR-16 come from a second review of the plan, and their fixes are
-rules of the block specification. A test or run marked planned does not
-exist yet. The results of the named tests are kept in the verification
-section and in runs/. The findings are given in the next table.
+rules of the block specification. The results of the named tests are
+kept in the verification section and in runs/, and the figures of the
+routed block in the run record "closure of the sign-off classes". The
+findings are given in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -108,8 +109,9 @@ section and in runs/. The findings are given in the next table.
      - ICG cells make the divided clocks, clk_core passes a buffer of
        matching delay, and the three trees are built to one insertion target
        and balanced at their roots.
-     - crossing skew measured at SS and FF after clock tree synthesis, and
-       the per-pair slack report (planned)
+     - ``make clock-figures`` (insertion and skew in each domain and at
+       each crossing, SS and FF, one corner a session) and ``make
+       slack-pairs`` on the final layout
    * - DR-10
      - Phase enables from the root-clocked counter reach tree-clocked flops
        with about 130 ps of skew (240 ps to clk_half launch flops).
@@ -117,8 +119,8 @@ section and in runs/. The findings are given in the next table.
      - The divider drives only the clock gates. Each domain has its own
        phase counter, and the divider has its own synchronizer on the root
        net.
-     - ``signoff`` timing in both modes at SS and FF, and the per-pair slack
-       report (planned)
+     - ``signoff run`` slack in both modes at SS, TT and FF, and ``make
+       slack-pairs`` on the final layout
    * - DR-11
      - An output flop clocked after a trunk to the core centre and back
        (about 300 ps) appears to leave too little of the 461.9 ps output
@@ -127,7 +129,8 @@ section and in runs/. The findings are given in the next table.
      - Port budgets count from the mean clock arrival at the port
        registers, so insertion cancels. The clock generation is still placed
        near the clk_core pin to shorten the trunk.
-     - ``signoff`` clocks and port checks (planned)
+     - ``signoff run`` clocks (port skew per port clock) and slack (port
+       setup and hold) on the final layout
    * - DR-12
      - The unit table added up to 55.3k cells at four engines, so the
        sizing rule always picked three engines, and the outline gave 56%
@@ -136,7 +139,9 @@ section and in runs/. The findings are given in the next table.
      - The unit table adds up to about 52k cells at four engines. The
        outline is 144 um by 188 um at 54% and is recomputed from the first
        synthesis.
-     - ``signoff`` size check; floorplan check in CI (planned)
+     - ``signoff run`` size check; ``make check-floorplan`` in CI. The
+       planned size became the frozen netlist's 112,373 cells (block
+       specification, section 3.3)
    * - DR-13
      - The plan names the sync decision at the guard and at the handoff
        without one event, so the RTL, the model and the latency test could
