@@ -146,6 +146,13 @@ ECO_HOLD_MARGIN_PS := 5
 ECO_BUFFER_PORTS   := scan_mode
 ECO_SWAP_ROUNDS    := 8
 ECO_HOLD_GUARD_PS  := 15
+# One BUFx2 adds about 20 ps at SS to a flop's clock. The limit keeps each
+# domain inside the 80 ps skew of the block specification.
+SKEW_BUFFER           := BUFx2_ASAP7_75t_R
+SKEW_ROUNDS           := 3
+SKEW_STEP_PS          := 20
+SKEW_LIMIT_PS         := 70
+SKEW_LAUNCH_MARGIN_PS := 10
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -84,6 +84,17 @@ if {$port_buffers > 0} {
   puts "eco: warning, $port_buffers ports were bare after placement"
 }
 
+# ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
+# A few carry chains in sync miss setup with every cell on them already
+# SLVT, so their capture flops take a later clock. The hold repair below
+# then covers their data and scan inputs.
+source flow/useful_skew.tcl
+set skewed [useful_skew $::env(SKEW_BUFFER) $::env(SKEW_ROUNDS) $::env(SKEW_STEP_PS) \
+  $::env(SKEW_LIMIT_PS) $::env(SKEW_LAUNCH_MARGIN_PS)]
+puts $summary "clock pins delayed for setup $skewed"
+
 # Setup and slew are left to the swaps after extraction. Repairs here see
 # only estimated wires for the nets that they change, and in a trial a
 # setup and electrical repair here took the worst setup from -40 to -93 ps.
