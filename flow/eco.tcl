@@ -123,7 +123,6 @@ check_placement
 # ----------------------------------------------------------------------------
 set touched {}
 set changed_cells 0
-set changed_names {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller]} continue
@@ -133,7 +132,6 @@ foreach inst [$block getInsts] {
     if {$old_master eq [$master getName] && $old_location eq [$inst getLocation]} continue
   }
   incr changed_cells
-  lappend changed_names $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -141,49 +139,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The router re-derives pin access around every new cell, and a pin of an
-# untouched neighbour can be left with no access point (DRT-1231 stopped a
-# run on the SE pin of a flop beside a scan_mode repeater). Signal nets of
-# the cells within a row height of a new, resized or moved cell lose their
-# wires too. Clock nets keep theirs, so that the trees stay as balanced.
-set tile [expr {round(5 * $dbu)}]
-set reach [expr {round(0.27 * $dbu)}]
-set tiles {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller]} continue
-  set box [$inst getBBox]
-  dict lappend tiles "[expr {[$box xMin] / $tile}] [expr {[$box yMin] / $tile}]" $inst
-}
-set neighbours 0
-foreach name $changed_names {
-  set box [[$block findInst $name] getBBox]
-  set x_low  [expr {[$box xMin] - $reach}]
-  set x_high [expr {[$box xMax] + $reach}]
-  set y_low  [expr {[$box yMin] - $reach}]
-  set y_high [expr {[$box yMax] + $reach}]
-  for {set tx [expr {$x_low / $tile - 1}]} {$tx <= $x_high / $tile} {incr tx} {
-    for {set ty [expr {$y_low / $tile - 1}]} {$ty <= $y_high / $tile} {incr ty} {
-      if {![dict exists $tiles "$tx $ty"]} continue
-      foreach other [dict get $tiles "$tx $ty"] {
-        set near [$other getBBox]
-        if {[$near xMin] > $x_high || [$near xMax] < $x_low} continue
-        if {[$near yMin] > $y_high || [$near yMax] < $y_low} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-          if {[string match clknet_* [$net getName]]} continue
-          if {![dict exists $touched [$net getName]]} {
-            dict set touched [$net getName] 1
-            incr neighbours
-          }
-        }
-      }
-    }
-  }
-}
-puts "eco: $neighbours nets of neighbouring cells unrouted as well"
-
 set removed_cells 0
 dict for {name entry} $before {
   if {[$block findInst $name] ne "NULL"} continue
