@@ -165,11 +165,34 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 # ----------------------------------------------------------------------------
 # Detailed route and fill
 # ----------------------------------------------------------------------------
+# On a routed block the router can stop in pin access with DRT-1231 on a
+# pin of a net that was never touched (the SE pin of one flop in the
+# closure build). Such nets lose their wires as well, and the route is
+# run again.
 if {$destroyed > 0} {
-  detailed_route \
-    -droute_end_iter $::env(DRT_END_ITERATION) \
-    -output_drc $stage_dir/drc.rpt \
-    -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -droute_end_iter $::env(DRT_END_ITERATION) \
+        -output_drc $stage_dir/drc.rpt \
+        -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {$attempt == 3 || ![llength $blocked]} {
+      error $message
+    }
+    global_route -start_incremental
+    foreach {line pin} $blocked {
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+      set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+      odb::dbWire_destroy [$net getWire]
+      puts "eco: $pin had no access point, [$net getName] unrouted"
+    }
+    global_route -end_incremental
+  }
 }
 check_antennas -report_file $stage_dir/antennas.rpt
 
