@@ -146,6 +146,9 @@ ECO_HOLD_MARGIN_PS := 5
 ECO_BUFFER_PORTS   := scan_mode
 ECO_SWAP_ROUNDS    := 8
 ECO_HOLD_GUARD_PS  := 15
+# Pins whose nets the repair stage routes afresh, because detailed route
+# found no access point for them on the routed block (DRT-1231)
+ECO_UNROUTE_PINS   := u_coherent/frequency[14][12]_reg/SE
 # One BUFx2 adds about 20 ps at SS to a flop's clock. The limit keeps each
 # domain inside the 80 ps skew of the block specification.
 SKEW_BUFFER           := BUFx2_ASAP7_75t_R

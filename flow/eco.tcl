@@ -160,39 +160,39 @@ foreach net_name [dict keys $touched] {
 puts "eco: $changed_cells new, resized or moved cells, $removed_cells removed, $destroyed nets unrouted"
 puts $summary "cells new, resized or moved $changed_cells, removed $removed_cells, nets rerouted $destroyed"
 
+# On a routed block the router can stop in pin access with DRT-1231 on a
+# pin of a net that the stage never touched. Those pins are listed in the
+# settings, and their nets lose their wires so that the route starts them
+# afresh. A second route in the same session after the error went on with
+# thousands of violations, so the stage is not retried in place.
+foreach pin $::env(ECO_UNROUTE_PINS) {
+  regexp {^(.*)/([^/]+)$} $pin -> cell_name term_name
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string map {\\ ""} [$inst getName]] ne $cell_name} continue
+    set net [[$inst findITerm $term_name] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    puts "eco: $pin on [$net getName] unrouted"
+    set found 1
+  }
+  if {!$found} {
+    error "eco: no cell $cell_name for ECO_UNROUTE_PINS"
+  }
+}
+
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed route and fill
 # ----------------------------------------------------------------------------
-# On a routed block the router can stop in pin access with DRT-1231 on a
-# pin of a net that was never touched (the SE pin of one flop in the
-# closure build). Such nets lose their wires as well, and the route is
-# run again.
 if {$destroyed > 0} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -droute_end_iter $::env(DRT_END_ITERATION) \
-        -output_drc $stage_dir/drc.rpt \
-        -verbose 1
-    } message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if {$attempt == 3 || ![llength $blocked]} {
-      error $message
-    }
-    global_route -start_incremental
-    foreach {line pin} $blocked {
-      regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-      set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-      odb::dbWire_destroy [$net getWire]
-      puts "eco: $pin had no access point, [$net getName] unrouted"
-    }
-    global_route -end_incremental
-  }
+  detailed_route \
+    -droute_end_iter $::env(DRT_END_ITERATION) \
+    -output_drc $stage_dir/drc.rpt \
+    -verbose 1
 }
 check_antennas -report_file $stage_dir/antennas.rpt
 
