@@ -65,11 +65,13 @@ output_ns = [0.0, 2.0]
 load_ff = 10
 
 # In functional mode the scan ports are held or unread, but they keep the
-# tester's driver and load.
+# tester's driver and load, and zero budgets on clk_core.
 [[timing.port]]
 name = "scan_*"
 driver = "BUFx2_ASAP7_75t_R"
 modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 load_ff = 10
 
 [[timing.port]]
@@ -162,6 +164,13 @@ scheme = "qualified"
 from = ["u_config_regs.response_data[*]_reg"]
 to = ["u_axi_regs.s_axi_rdata[*]_reg"]
 reason = "held from the acknowledge toggle, and read on aclk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_axi_regs.request_data[*]_reg"]
+to = ["scan_out[15]"]
+modes = ["func"]
+reason = "chain 15 ends on this aclk register, and its scan_out is sampled by the tester in shift mode only, so the functional SDC's clk_core budget on the port carries no data"
 
 [power]
 workload = "case=workload"
