@@ -291,25 +291,24 @@ estimate.
 9 Status
 ========
 
-The block is not signed off. The last ``signoff run`` on the build of these
-views ended with SIGNOFF FAIL, 19 checks passed, and every failed item is
-listed in signoff/pending (run record "detailed route, repair and GDS").
-The items that concern integration are listed below.
+The block is not signed off. The last ``signoff run`` on a complete build
+(run record "closure of the sign-off classes") ended with SIGNOFF FAIL and
+25 checks passed. DRC, LVS, the router rules, electrical limits, clocks,
+setup and functional hold at every corner, IR drop, power, the RTL
+comparison and gate-level simulation pass. The items that stay open are
+listed in signoff/pending, and the ones that concern integration are
+listed below.
 
-* The sign-off DRC finds four classes that stock blocks do not have
-  (V1.M2.EN.2, M2.S.6, M3.S.6 and V1.S.3), and the database rule check finds
-  corner spacing, minimum area and end-of-line misses. The causes have not
-  been found.
-* 16 M2 shapes of the database are missing from the GDS.
-* One shift-mode hold path, ``scan_in[11]`` to
-  ``u_equalizer/window_word[2][149]_reg/SI``, misses by 26.7 ps at SS.
-* 13 pins at SS and 18 at FF exceed the 320 ps slew limit, most of them on
-  one net of 90 loads.
-* 24 clock pins exceed 60 ps of transition at TT, and the four divider flops
-  on the ``clk_core`` pin net have no tree buffer.
-* The build's functional SDC set no delay on the scan ports. The SDC of the
-  repository, and the hand-off SDC made from it, now do, and with them
-  ``scan_in[11]`` misses hold at SS by 12.9 ps in functional mode as well
-  (run record "hand-off views").
-* The RTL comparison cannot pair the registers that synthesis renames, and
-  the mutation test catches 25 of 30 mutants against a bar of 26.
+* One shift-mode hold path at FF, from the reset copy ``core_copy[0]`` to
+  the first stage of the AXI side's modem-reset synchronizer, misses by
+  0.2 ps.
+* The functional SDC gives ``scan_in`` and ``scan_out`` a zero budget on
+  ``clk_core``. Sign-off wants a budget above zero, and the top level
+  should treat the scan ports as unconstrained in functional mode.
+
+The hand-off views of sections 1 and 8 and the figures of sections 2, 3
+and 7 were made from the earlier sign-off build (run records "detailed
+route, repair and GDS" and "hand-off views"). In the closure build the
+outline, the pins and the grid are unchanged, and power at the bench
+workload is 80.5 mW against 78.4 mW there. ``make handoff`` on the closure
+build writes the views anew.

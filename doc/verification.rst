@@ -739,28 +739,27 @@ its SS latency came out about 15 ps short. They read the extraction of the
 repair stage. The SDCs set no transition limit on clock paths, so no clock
 slew check is made.
 
-The results of the sign-off build (run record "detailed route, repair and
-GDS") are given in the next table.
+The results of the closure build (run record "closure of the sign-off
+classes") are given in the next table.
 
 =========================== ========================================================== ======
 Target                      Result                                                     Pass
 =========================== ========================================================== ======
 ``own-checks``              divider phase 37 releases, reset, scan exit from 8         yes
                             states, handoff 9 cycles over 89 decisions
-``check-chains``            16,575 scan flops on 16 chains                             yes
+``check-chains``            16,555 scan flops on 16 chains                             yes
 ``scan-shift-final``        16 of 16 chains at their lengths and inversions            yes
 ``divider-phase-final``     37 releases, each on clk_core edge 26                      yes
-``vt-share-final``          8.6% of 120,282 cells                                      yes
+``vt-share-final``          9.2% of 120,577 cells                                      yes
 ``slack-pairs``             every functional pair met at SS and FF; in shift mode      no
-                            one scan input misses hold at SS by 22.3 ps
-``clock-figures``           insertion 313.7, 333.1 and 304.8 ps at SS; skew at most    yes
-                            60.2 ps
-``utilization``             53.9% starting, 61.0% final                                yes
+                            one path misses hold at FF by 0.2 ps
+``clock-figures``           insertion 326.8, 308.8 and 303.5 ps at SS; skew at most    yes
+                            45.6 ps in a domain and 68.9 ps at a crossing
+``utilization``             54.2% starting, 61.3% final                                yes
 =========================== ========================================================== ======
 
-That build still had the reset flops on the scan chains, and its
-``divider-phase-final`` result was taken with the earlier wrapper of section
-10.2, which did not read the copies in shift.
+The reset flops are off the scan chains in this build, and
+``divider-phase-final`` ran with the wrapper of section 10.2.
 
 10.1 Handoff latency
 --------------------

@@ -21,3 +21,8 @@ date,rtl,stage,cells,cell_area_um2,core_um,utilization_pct,setup_wns_ps,setup_tn
 2026-12-25,register names kept (commit 43f9d11),scan (RTL comparison),113607,,,,,,,,,2026-12-25-rtl-pairing.rst,rtl passes every item on the scan-stage database; 36 of 51419 points rest on the random runs
 2026-12-25,reset copies (ABC target 600 ps),handoff (views of the eco database),120569,,175.12x227.61,,,,,,,2026-12-25-handoff-views.rst,read-back of every view passes; hand-off SDCs give the flow port slacks at SS; branch func SDC misses hold at SS by 12.9 ps on scan_in[11]
 2026-12-25,reset copies (ABC target 600 ps),drt and eco views (scratch sign-off by stage),120569,17705,175.12x227.61,61.0,,,,,,2026-12-25-layout-misses.rst,judged DRC markers 0 before and after fill and 30036 after the repair stage; its views were written after extraction had dropped 198392 router patches
+2026-12-25,register names kept (commit 43f9d11),place (closure build),,,175.12x227.61,58,-0.6,,,,,2026-12-25-closure.rst,frozen outline; port buffers at placement; fanout 40 and 20% slew margin
+2026-12-25,register names kept (commit 43f9d11),cts,114786,17129,175.12x227.61,60,-17.6,-34.7,5.0,,,2026-12-25-closure.rst,divider buffer and SRAM leaf buffers; leaves of 16 over 25 um; 3341 func and 4158 shift hold buffers
+2026-12-25,register names kept (commit 43f9d11),grt,120845,17801,175.12x227.61,62,-39.1,-39.7,5.2,0,,2026-12-25-closure.rst,zero overflow; one carry chain in sync left at -39.1 ps
+2026-12-25,register names kept (commit 43f9d11),drt (extracted),120845,17801,175.12x227.61,62,-16.2,-90.6,4.9,,0,2026-12-25-closure.rst,0 router violations (27 min; 18.7 GB)
+2026-12-25,register names kept (commit 43f9d11),eco (useful skew on 13 pins; hold),120864,17803,175.12x227.61,61.3,3.0,0.0,3.1,,0,2026-12-25-closure.rst,signoff FAIL 25 passed (crossings; sdc; slack shift hold -0.2 ps at FF; record); drc lvs routing rtl electrical clocks pass

@@ -153,6 +153,14 @@ scheme = "synchroniser"
 from = ["u_axi_regs.request_reg", "u_config_regs.acknowledge_reg", "u_clock_reset.core_copy[0].u_copy.reset_reg"]
 reason = "request toggle to clk_core, acknowledge toggle and modem reset back to aclk, each through sync_bit"
 
+# Ahead of the qualified entry below, which would take this crossing first.
+[[crossing]]
+scheme = "other"
+from = ["u_axi_regs.request_data[*]_reg"]
+to = ["scan_out[15]"]
+modes = ["func"]
+reason = "chain 15 ends on this aclk register, and its scan_out is sampled by the tester in shift mode only, so the functional SDC's clk_core budget on the port carries no data"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_axi_regs.request_data[*]_reg", "u_axi_regs.request_strobe[*]_reg",
@@ -164,13 +172,6 @@ scheme = "qualified"
 from = ["u_config_regs.response_data[*]_reg"]
 to = ["u_axi_regs.s_axi_rdata[*]_reg"]
 reason = "held from the acknowledge toggle, and read on aclk only after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-from = ["u_axi_regs.request_data[*]_reg"]
-to = ["scan_out[15]"]
-modes = ["func"]
-reason = "chain 15 ends on this aclk register, and its scan_out is sampled by the tester in shift mode only, so the functional SDC's clk_core budget on the port carries no data"
 
 [power]
 workload = "case=workload"

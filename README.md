@@ -1,7 +1,7 @@
 # Botevgrad-DEMOD
 
 Botevgrad-DEMOD is a 16-channel Bluetooth receiver block. Each channel's
-packet starts in GFSK and switches to coherent 16-QAM after a guard: the
+packet starts in GFSK and switches to coherent 16-QAM after a guard. The
 block finds each channel's access code, estimates carrier offset, phase,
 symbol timing and gain, hands these to a coherent path, trains an FFE/DFE
 equalizer on a known sequence and then runs it decision-directed, and
@@ -12,38 +12,48 @@ hardened as one flat ASAP7 block (`demod`) at 1.125 GHz on `clk_core`, with
 specification, interface specification, floorplan and clocking,
 verification, design review, integration notes and one section per unit).
 
-![Routed database](doc/layout_final.png)
+![Units of the routed block](doc/layout_units.png)
 
-The picture is the final, routed database of the sign-off run below (history
-SRAM at the north edge, two columns of three buffer banks on the east edge,
-the delay and tap register files at the south-east corner, pins on the west
-and south edges), drawn with its wires by `make picture-final`. The placed
-database is in doc/layout_placed.png.
+The picture is the routed database of the closure run below, drawn by `make
+picture-units`. Registers keep their unit names through synthesis, and every
+other cell takes the unit of the nearest register over signal nets, with
+clock, scan enable, scan mode and supply nets left out. The percentages are
+shares of the logic cells, and the macros carry their instance names. The
+same database with its wires is doc/layout_final.png (`make picture-final`).
 
 ## Status
 
-RTL freeze is declared. The frozen RTL is that of commit 61d9dbe, unchanged
-since, and a change to it now needs a reason from a report, a review or a
-failing test, named in its commit. Coverage is part of CI from the freeze
-on. At the frozen netlist the 54% starting utilization gives a core of
-175.12 um by 227.61 um and a die of 179.44 um by 231.93 um (die area
-41,618 um2, core area 39,860 um2).
+Release 1.0 is declared at commit c8eda4a, the commit of its `make
+signoff`. The block is not signed off. `signoff run` of that build ended in
+SIGNOFF FAIL, and three items stay open: one shift-mode hold path at FF
+(0.2 ps) and the zero budgets of the scan ports in the functional SDC,
+which sign-off does not accept (signoff/pending).
 
-The block is not signed off. The figures below come from one `make
-signoff` in a clean clone of main, started at commit 8f18f15 and brought to
-commit 0312c24 by `git pull` before its placement, repair stage and sign-off
-(run record "detailed route, repair and GDS"). The commits in between change
-only the stages after stitching, so the earlier stages equal those of a
-clean checkout of 0312c24. The verdict of that `signoff run` is SIGNOFF
-FAIL with 19 checks passed. Every failed item is listed in signoff/pending
-with its figure and cause. A second `signoff run --record` on the same
-build wrote runs/signoff.csv; in it every failed check was open under its
-pending row, and only the record check failed, because the file did not
-exist before. Sign-off reads 78.4 mW of power at the bench workload and
-576 mm of wire. The commits after 0312c24 change only documents, the
-picture script, the pending list and the bench, whose power-up in scan mode
-brings the mutation test to 26 of 30 (run record "mutant survivors and the
-scan-mode power-up").
+The figures below come from `make signoff` in a clean clone of commit
+c8eda4a (run record "closure of the sign-off classes"). The stages up to
+detailed route came from the same cache folder, built by `make signoff` of
+commit 0e3ea94, which stopped in the repair stage. The inputs of those
+stages are equal in both commits, so the content stamps kept them, and
+every later stage, `signoff run` and the own checks ran from c8eda4a.
+
+- `signoff run` of c8eda4a: SIGNOFF FAIL, 25 checks passed, failed
+  crossings, slack, sdc and record.
+- Two of those failures were in the sign-off configuration alone. The
+  functional SDC's zero budgets on the scan ports had no matching port
+  entry, and scan_out[15], which ends chain 15 on an aclk register, had no
+  crossing entry. The configuration of the current main adds both, lists
+  the shift hold miss in signoff/pending, and was run on the same build
+  (RELEASE_SENTENCE). The crossing entry passes (8 of 8 items in `signoff
+  run --only crossings`). The port entry does not: sign-off wants a budget
+  above zero for every port, so the SDC itself must give the scan ports a
+  positive budget, which rebuilds every stage, and the two items stand in
+  signoff/pending.
+- The RTL is that of commit 61d9dbe, frozen since the last release. The
+  outline is frozen with it: a core of 175.122 um by 227.61 um in a die of
+  179.44 um by 231.93 um (41,618 um2), at 54.2% starting utilization of the
+  current netlist.
+
+The targets and their figures are given in the next table.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -51,23 +61,27 @@ scan-mode power-up").
 | Sustained throughput (`bench_msym_per_s`) | at least 32.0 | 32.0 | same |
 | Gate-level simulation of the final netlist | all pass | 24 of 24 | `signoff run`, gatesim |
 | Equivalence, synthesized and final netlist | proved | 6 of 6 | `signoff run`, equiv |
+| Comparison of the final netlist with the RTL | proved | 7 of 7 items | `signoff run`, rtl |
 | Coverage of all runs together | 90% of lines and of branches | 96.7% lines, 93.9% branches | `signoff run`, coverage |
-| Mutants caught, all modules and control | at least 85% and 70% | 86.7% (26 of 30) and 75% | `signoff run`, mutants, after the scan-mode power-up (run record "mutant survivors and the scan-mode power-up") |
-| Crossings and structure | every crossing and exception listed | 7 of 7 each | `signoff run` |
-| Setup, functional mode, SS, FF and TT | 0 ps or better | met | `signoff run`, slack |
-| Hold, functional mode, SS, FF and TT | 0 ps or better | met | same |
-| Hold, shift mode | 0 ps or better | -26.7 ps at SS on one scan input (listed miss) | same |
-| Per-pair slack, both modes, SS and FF | 0 ps or better | every functional pair met; shift hold -22.3 ps at SS (listed miss) | `make slack-pairs` |
-| Slew | at most 320 ps | 13 pins over at SS (326.5 ps), 18 at FF (340.9 ps), listed miss | `signoff run`, electrical |
-| Clock pin slew at TT | at most 60 ps | 24 of 16,588 pins over (104 ps), listed miss | `signoff run`, clocks |
-| Clock insertion at SS | at most 350 ps clk_core, 420 ps clk_half and clk_quarter | 313.7 ps clk_core, 333.1 ps clk_half, 304.8 ps clk_quarter | `make clock-figures` |
-| Clock skew in each domain and at each crossing, SS and FF | at most 80 ps | 60.2 ps worst (clk_half, and clk_core to clk_half, at SS) | same |
-| Static IR drop | at most 2% per rail | passes | `signoff run`, ir |
-| DRC | no class beyond a stock block's | four classes (28,118 V1.M2.EN.2 the largest), listed miss | `signoff run`, drc |
-| LVS (metal and vias traced to cell pins) | clean | 16 M2 shapes missing from the GDS, listed miss | `signoff run`, lvs |
-| SLVT share | at most 28% of cells | 8.6% of 120,282 cells | `make vt-share-final` |
-| Standard cells | 104,000 ceiling; 1.5 times allowed at synthesis | 112,373 synthesized, 120,569 final | `signoff run`, size (passes) |
-| Starting and final utilization | 54% starting | 53.9% starting, 61.0% final | `make utilization` |
+| Mutants caught, all modules and control | at least 85% and 70% | 86.7% (26 of 30) and 75% | `signoff run`, mutants |
+| Crossings | every crossing listed | 8 of 8 items with the current configuration; 6 of 7 in the c8eda4a run (scan_out[15]) | `signoff run`, crossings |
+| Setup, functional mode, SS | 0 ps or better | +3.0 ps | `signoff run`, slack |
+| Hold, functional mode, SS, TT and FF | 0 ps or better | +18.0, +8.3 and +3.1 ps | same |
+| Hold, shift mode, SS, TT and FF | 0 ps or better | +5.1, +2.4 and -0.2 ps (listed miss) | same |
+| Per-pair slack, both modes, SS and FF | 0 ps or better | every functional pair met at SS (+3.0 setup, +18.0 hold) and FF (+3.1 hold); shift hold -0.2 ps at FF (listed miss) | `make slack-pairs` |
+| Slew and capacitance, every corner and mode | 320 ps, Liberty limits | 0 pins over (worst 290.8 ps at SS) | `signoff run`, electrical |
+| Clock pin slew at TT | at most 60 ps | 28.4 ps worst of 16,583 pins | `signoff run`, clocks |
+| Clock insertion at SS | at most 350 ps clk_core, 420 ps clk_half and clk_quarter | 326.8 ps clk_core, 308.8 ps clk_half, 303.5 ps clk_quarter (worst register) | `make clock-figures` |
+| Clock skew in each domain and at each crossing, SS and FF | at most 80 ps | 45.6 ps in a domain (clk_quarter, SS), 68.9 ps at a crossing (clk_core to clk_quarter, SS) | same |
+| Static IR drop | at most 2% per rail | 1.89% (VSS) | `signoff run`, ir |
+| DRC | no class beyond a stock block's | 0 | `signoff run`, drc |
+| LVS (metal and vias traced to cell pins) | clean | 7 of 7 items | `signoff run`, lvs |
+| Router rules on the database | clean | 0 violations | `signoff run`, routing |
+| Power at the bench workload, TT | reported | 80.5 mW | `signoff run`, power |
+| SLVT share | at most 28% of cells | 9.2% of 120,577 cells | `make vt-share-final` |
+| Standard cells | 104,000 ceiling; 1.5 times allowed at synthesis | 113,597 synthesized, 120,864 final | `signoff run`, size |
+| Die area | at most 41,618 um2 | 41,618 um2 | `signoff run`, goals |
+| Starting and final utilization | 54% starting | 54.2% starting, 61.3% final | `make utilization` |
 | Handoff latency | fixed, at most 12 clk_core cycles | 9 cycles over 89 decisions | `make own-checks` |
 | Divider phase, RTL and final netlist | same clk_core edge after every reset and on leaving shift | pass on both (37 releases each) | `make own-checks`, `make divider-phase-final` |
 | Scan shift, final netlist | every chain | 16 of 16 chains | `make scan-shift-final` |
@@ -75,45 +89,44 @@ scan-mode power-up").
 ### Closed
 
 - Specification, interface specification, design review table (DR-01 to
-  DR-16), floorplan and clocking, integration notes and unit sections.
+  DR-16, each with its test or run), floorplan and clocking, integration
+  notes and unit sections.
 - Reference model, case generator, RTL, testbench and unit tests, with
   coverage in CI.
-- The flow from synthesis to GDS, driven by make: synthesis, floorplan, scan
-  swap, macros on the track grid, pins, power grid, placement, scan
-  stitching (16 chains, one lockup latch), clock trees balanced at SS alone,
-  shift-mode hold repair, global and detailed route, fill, extraction, a
-  repair stage on the routed database and the GDS.
-- Setup and hold in functional mode at every corner, IR drop, power,
-  crossings, structure, equivalence and gate-level simulation pass in
-  `signoff run`.
-- Own checks on the final layout (verification section 10).
+- The flow from synthesis to GDS, driven by make: synthesis with register
+  names kept, floorplan at the frozen outline, scan swap with the reset
+  flops off the chains, macros on the track grid, pins, power grid,
+  placement with port buffers, scan stitching (16 chains, one lockup latch,
+  scan_in buffers), clock trees with a divider buffer and SRAM leaf buffers,
+  balanced at SS alone, shift-mode hold repair, global and detailed route,
+  fill, extraction, a repair stage on the routed database and the GDS.
+- In `signoff run`: DRC, LVS, router rules, electrical, clocks, setup and
+  functional hold at every corner, IR drop, power, equivalence, the RTL
+  comparison, gate-level simulation, bench, coverage and mutants.
+- `make handoff` writes and reads back the views for the top level
+  (integration notes).
 
 ### Open
 
-- The DRC classes V1.M2.EN.2, M2.S.6, M3.S.6 and V1.S.3, the database rule
-  misses and the 16 M2 shapes missing from the GDS came from the repair
-  stage, which wrote its views after extraction had dropped the router's
-  patches (run record "layout misses of the repaired database"). The flow
-  now writes them ahead of extraction. The figures above are those of the
-  sign-off build before that change, and a rebuild from the repair stage on
-  is needed to show it.
-- One shift-mode hold path from a scan input, 13 to 18 slew misses on one
-  net of 90 loads, 24 clock pins over the 60 ps transition at TT, and the
-  four divider flops on the clk_core port net without a tree buffer.
-- The functional SDC of the sign-off build set no delay on the scan ports.
-  The SDC now does, and on the same build it gives a functional hold miss
-  of 12.9 ps at SS on scan_in[11] (run record "hand-off views").
-- The sign-off layout predates the synthesis that keeps register names, so
-  its RTL comparison still fails. On the scan-stage database of the new
-  synthesis the comparison passes, with 36 of 51,419 points left to the
-  random runs.
-- The reset copies and `modem_hold` are on the scan chains, so they can
-  read deasserted for one cycle after shift or power-up (verification
-  section 10.2).
+- One shift-mode hold path at FF misses by 0.2 ps, from the reset copy
+  `core_copy[0]` to the first stage of the AXI side's modem-reset
+  synchronizer (signoff/pending). The reset copies left the chains in this
+  build, and the repair stage repairs functional hold only.
+- The functional SDC gives scan_in and scan_out zero budgets on clk_core,
+  and sign-off wants a maximum above zero (signoff/pending). A positive
+  budget changes the flow SDC and so rebuilds every stage. The same SDC
+  times scan_out[15], which ends chain 15 on an aclk register, on clk_core.
+  The tester samples it in shift mode only, and the sign-off configuration
+  says so in a crossing entry.
+- Four mutants of the all-modules draw survive (the bar of 26 of 30 is met
+  with no margin). They change only SRAM pins or when a load reaches them,
+  and the bench check refuses a checker bound to the macro models
+  (verification section 8.2).
 - The guard carrier-offset estimate is noisy, so the cases run at 36 dB SNR
   (verification section 7).
 - The SRAM views exist at the typical corner only and carry a 10% derate,
   so every figure that involves an SRAM is an estimate.
+- 7,500 hold buffers remain (6.2% of the cells: 2,755 on scan inputs, 1,191 before SRAM inputs, 3,304 on data paths, from `make hold-buffers`). They were not reduced further.
 
 ## Tools
 
@@ -146,7 +159,8 @@ the flow through placement and repair, the placed-database gate
 (unconstrained endpoints, SDC objects that match nothing, illegal macros,
 unconnected supply pins), the floorplan check, `signoff run --early` on the
 placed database, the SLVT share, and the scan stitching with its chain
-check and shift simulation. It takes about 40 minutes on 8 threads.
+check and shift simulation. The function checks and the layout stages run
+side by side, and the whole takes about 30 to 40 minutes.
 
 The whole sign-off is
 
@@ -165,7 +179,7 @@ Other targets:
 | `make stitch`, `make check-chains` | scan chains stitched by location, and their structure traced from scan_in to scan_out |
 | `make cts` | clock trees, root balancing at SS alone, repair, shift-mode hold repair |
 | `make grt`, `drt` | global route with repair, detailed route with fill and extraction |
-| `make eco` | repair on the routed database (port buffers, hold, threshold-voltage swaps); its outputs in build/demod/eco are the final views |
+| `make eco` | repair on the routed database (scan_mode repeaters, useful skew for the last setup misses, hold, threshold-voltage swaps in a second session); its outputs in build/demod/eco are the final views |
 | `make gds` | GDS of the final views, streamed by KLayout |
 | `make reports` | placed timing per clock pair (setup at SS, hold at FF) |
 | `make unit` | unit tests against the model |
@@ -174,7 +188,8 @@ Other targets:
 | `make scan-shift`, `scan-shift-final` | shift simulation of every chain, stitched and final netlist |
 | `make divider-phase-final` | divider-phase simulation on the final netlist |
 | `make slack-pairs`, `clock-figures`, `utilization` | per-pair slack in both modes at SS and FF, insertion and skew, utilization |
-| `make picture`, `picture-final` | doc/layout_placed.png and doc/layout_final.png |
+| `make picture`, `picture-final`, `picture-units` | doc/layout_placed.png, doc/layout_final.png and doc/layout_units.png |
+| `make hold-buffers` | count, chains and location of the hold buffers in the final database |
 | `make handoff` | the views for the top level (GDS, LEF, netlist, SPEF, SS and FF Liberty models, func and shift SDC, pin order, per-pair slack) in build/demod/handoff, each read back by the tool that uses it (integration notes) |
 
 A stage is redone only when the content of its inputs or its own settings
