@@ -306,9 +306,9 @@ listed below.
   ``clk_core``. Sign-off wants a budget above zero, and the top level
   should treat the scan ports as unconstrained in functional mode.
 
-The hand-off views of sections 1 and 8 and the figures of sections 2, 3
-and 7 were made from the earlier sign-off build (run records "detailed
+``make handoff`` was run on the closure build and its read-back passed
+(run record "closure of the sign-off classes"). The figures of sections 2,
+3 and 7 were taken from the earlier sign-off build (run records "detailed
 route, repair and GDS" and "hand-off views"). In the closure build the
 outline, the pins and the grid are unchanged, and power at the bench
-workload is 80.5 mW against 78.4 mW there. ``make handoff`` on the closure
-build writes the views anew.
+workload is 80.5 mW against 78.4 mW there.

@@ -131,6 +131,23 @@ these, 2,755 feed scan inputs, 1,191 feed SRAM inputs and the rest data
 paths. The densest 20 um tiles lie west of the history SRAM, where its
 pins are.
 
+Hand-off views
+==============
+
+``make handoff`` ran on this build at commit c8eda4a and ended with HANDOFF
+READBACK PASS. Some lines of its read-back report::
+
+  LEF        read_lef: macro demod, class BLOCK, 179.442 um by 231.930 um
+  Netlist    read_verilog, link_design demod: 120864 cells, 10 macros, 16555 scan flops
+  GDS        drawn extent 179.442 um by 231.930 um inside the LEF size 179.442 by 231.930 um
+  Model ss   103 inputs and 103 outputs timed
+  Flat func ss  worst port slack ps: input setup 217.2, input hold 24.9, output setup 200.9, output hold 110.6
+  Flat func ff  worst port slack ps: input setup 247.4, input hold 108.4, output setup 446.2, output hold -43.4
+
+The output hold at FF on the flat netlist (-43.4 ps) comes from the
+hand-off SDC's single port delay, derived at SS, as the integration notes
+(section 7) explain. It is not a miss of the block.
+
 Not run or not met
 ==================
 
