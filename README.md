@@ -38,17 +38,20 @@ every later stage, `signoff run` and the own checks ran from c8eda4a.
 
 - `signoff run` of c8eda4a: SIGNOFF FAIL, 25 checks passed, failed
   crossings, slack, sdc and record.
-- Two of those failures were in the sign-off configuration alone. The
-  functional SDC's zero budgets on the scan ports had no matching port
-  entry, and scan_out[15], which ends chain 15 on an aclk register, had no
-  crossing entry. The configuration of the current main adds both, lists
-  the shift hold miss in signoff/pending, and was run on the same build
-  (RELEASE_SENTENCE). The crossing entry passes (8 of 8 items in `signoff
-  run --only crossings`). The port entry does not: sign-off wants a budget
-  above zero for every port, so the SDC itself must give the scan ports a
-  positive budget, which rebuilds every stage, and the two items stand in
-  signoff/pending.
-- The RTL is that of commit 61d9dbe, frozen since the last release. The
+- The crossings failure was in the sign-off configuration alone:
+  scan_out[15], which ends chain 15 on an aclk register and is timed on
+  clk_core in functional mode, had no crossing entry. The configuration of
+  the current main adds one, and `signoff run --only crossings` on the same
+  build passes 8 of 8 items.
+- The sdc failure comes from the functional SDC, which gives the scan ports
+  a zero budget. Sign-off wants a budget above zero for every port, so the
+  SDC must give them a positive one, which rebuilds every stage. The two
+  items stand in signoff/pending with the shift hold miss.
+- `signoff run --record` of the configuration of commit 14b7e0d on the
+  same build: SIGNOFF OPEN, 26 checks passed, open slack (the shift hold
+  path) and sdc (the scan port budgets), both under their pending rows.
+  It wrote runs/signoff.csv.
+- The RTL is that of commit 61d9dbe, unchanged since RTL freeze. The
   outline is frozen with it: a core of 175.122 um by 227.61 um in a die of
   179.44 um by 231.93 um (41,618 um2), at 54.2% starting utilization of the
   current netlist.
