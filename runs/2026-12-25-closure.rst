@@ -162,8 +162,10 @@ in the repair stage would close it and was not run.
 The sdc and crossings failures were in the sign-off configuration. Commit
 7f075f3 adds the func budgets of the scan ports to their port entry and a
 crossing entry for scan_out[15]. The record check failed because
-runs/signoff.csv held the last build's figures. A ``signoff run --release --record`` of the final configuration on the same
-build is recorded in the README, with its verdict as it came.
+runs/signoff.csv held the last build's figures. On the same build, ``signoff run --record`` of the configuration of commit
+14b7e0d gave SIGNOFF OPEN with 26 checks passed (open slack and sdc, both
+listed) and wrote runs/signoff.csv, and ``signoff run --release`` gave
+SIGNOFF FAIL with 27 checks passed (failed slack and sdc).
 
 The hold buffers were not reduced further. Ordering the chains along the
 tree leaves, which could remove many of the scan-input buffers, was not

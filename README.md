@@ -51,6 +51,9 @@ every later stage, `signoff run` and the own checks ran from c8eda4a.
   same build: SIGNOFF OPEN, 26 checks passed, open slack (the shift hold
   path) and sdc (the scan port budgets), both under their pending rows.
   It wrote runs/signoff.csv.
+- `signoff run --release` of the same configuration on the same build:
+  SIGNOFF FAIL, 27 checks passed, failed slack and sdc, since the release
+  bars allow no open item.
 - The RTL is that of commit 61d9dbe, unchanged since RTL freeze. The
   outline is frozen with it: a core of 175.122 um by 227.61 um in a die of
   179.44 um by 231.93 um (41,618 um2), at 54.2% starting utilization of the
