@@ -90,14 +90,17 @@ set_output_delay {*}$axi_outside -min 0   $axi_outputs
 # Scan ports (clk_core)
 # ----------------------------------------------------------------------------
 # In functional mode the tester holds scan_in and leaves scan_out unsampled,
-# so both get a zero budget on clk_core. The scan enable case keeps scan_in
-# off every capture path, and scan_out is only asked to settle in a period.
+# and the scan enable case keeps scan_in off every capture path. The scan
+# ports still get the budgets of the other clk_core ports, 355 ps on the
+# inputs as on the sample bus and 400 ps on the outputs as on the symbol
+# bus, so that no port of the block is left with an empty budget and the
+# hold repairs time their wires as in shift mode.
 set scan_inputs  [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay  {*}$core_outside -max 0 $scan_inputs
-set_input_delay  {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 0 $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
+set_input_delay  {*}$core_outside -max 355 $scan_inputs
+set_input_delay  {*}$core_outside -min 0   $scan_inputs
+set_output_delay {*}$core_outside -max 400 $scan_outputs
+set_output_delay {*}$core_outside -min 0   $scan_outputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

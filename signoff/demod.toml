@@ -65,13 +65,13 @@ output_ns = [0.0, 2.0]
 load_ff = 10
 
 # In functional mode the scan ports are held or unread, but they keep the
-# tester's driver and load, and zero budgets on clk_core.
+# tester's driver and load, and the budgets of the other clk_core ports.
 [[timing.port]]
 name = "scan_*"
 driver = "BUFx2_ASAP7_75t_R"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.4]
 load_ff = 10
 
 [[timing.port]]
