@@ -186,8 +186,9 @@ Stage           Work                                           Database
                 balancing at SS alone, repair, shift-mode hold
 ``grt``         global route, repair on its parasitics         ``grt.odb``
 ``drt``         detailed route, fill, extraction               ``final.odb``
-``eco``         port buffers, scan_mode repeaters, hold,       ``eco/final.odb``
-                reroute of touched nets, SLVT swaps
+``eco``         shift-mode hold on extracted parasitics,       ``eco/final.odb``
+                scan_mode repeaters, useful skew, functional
+                hold, reroute of touched nets, SLVT swaps
 ``gds``         KLayout stream of the repaired DEF             ``eco/final.gds``
 ``reports``     setup at SS and hold at FF by clock pair       ``timing.rpt``
 ==============  =============================================  ======================

@@ -520,7 +520,10 @@ Chains  Domain                            Flops each     Lockup latches
 ======= ================================= ============== ==============
 
 Functional clock gates are ICG cells whose SE pin is tied to ``scan_en``.
-The scan shift simulation runs through every chain, and the rule for
+In shift mode the scan ports are timed on ``scan_clk`` with a 2 ns budget.
+In functional mode they carry no data, and the functional constraints give
+them the budgets of the other ``clk_core`` ports: 355 ps on ``scan_in`` and
+400 ps on ``scan_out``. The scan shift simulation runs through every chain, and the rule for
 entering and leaving shift is given in section 6.
 
 11 Verification and sign-off

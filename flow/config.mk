@@ -143,6 +143,7 @@ FILL_CELLS        := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_
 # Repair on the routed database
 # ----------------------------------------------------------------------------
 ECO_HOLD_MARGIN_PS := 5
+ECO_SHIFT_HOLD_MARGIN_PS := 5
 ECO_BUFFER_PORTS   := scan_mode
 ECO_SWAP_ROUNDS    := 8
 ECO_HOLD_GUARD_PS  := 15

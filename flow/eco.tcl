@@ -17,7 +17,13 @@ read_spef -corner ss $::env(SPEF)
 read_spef -corner ff $::env(SPEF)
 
 set summary [open $stage_dir/eco.rpt w]
-puts $summary "extracted parasitics (WNS ps, TNS ps, endpoints)"
+puts $summary "shift-mode hold repair (flow/eco_shift.tcl)"
+set shift_report [open $stage_dir/eco_shift.rpt]
+foreach line [split [string trim [read $shift_report]] "\n"] {
+  puts $summary "  $line"
+}
+close $shift_report
+puts $summary "functional repair, extracted parasitics (WNS ps, TNS ps, endpoints)"
 puts $summary "before  setup at SS [pair_slack * * max ss]  hold at FF [pair_slack * * min ff]"
 
 # ----------------------------------------------------------------------------
@@ -38,6 +44,23 @@ foreach inst [$block getInsts] {
   }
   dict set before [$inst getName] [list [$master getName] [$inst getLocation] $nets]
 }
+
+# The shift-mode session before this one (flow/eco_shift.tcl) added hold
+# buffers on the routed database without legalizing or routing them. They
+# are dropped from the snapshot, so that they count as new cells here and
+# their nets are routed with the rest.
+set shift_cells 0
+set shift_list [open $::env(SHIFT_CELLS)]
+foreach name [split [string trim [read $shift_list]] "\n"] {
+  if {$name eq ""} continue
+  if {![dict exists $before $name]} {
+    error "eco: $name from the shift-mode repair is not a standard cell of the database"
+  }
+  dict unset before $name
+  incr shift_cells
+}
+close $shift_list
+puts "eco: $shift_cells cells from the shift-mode hold repair"
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -162,10 +185,18 @@ puts $summary "cells new, resized or moved $changed_cells, removed $removed_cell
 
 # On a routed block the router can stop in pin access with DRT-1231 on a
 # pin of a net that the stage never touched. Those pins are listed in the
-# settings, and their nets lose their wires so that the route starts them
-# afresh. A second route in the same session after the error went on with
-# thousands of violations, so the stage is not retried in place.
-foreach pin $::env(ECO_UNROUTE_PINS) {
+# settings, or found by flow/eco_run.sh in an earlier attempt, and their
+# nets lose their wires so that the route starts them afresh. A second
+# route in the same session after the error went on with thousands of
+# violations, so the stage is not retried in place.
+set unroute_pins $::env(ECO_UNROUTE_PINS)
+if {[file exists $stage_dir/unroute_pins.txt]} {
+  set found_pins [open $stage_dir/unroute_pins.txt]
+  lappend unroute_pins {*}[split [string trim [read $found_pins]] "\n"]
+  close $found_pins
+}
+foreach pin $unroute_pins {
+  if {$pin eq ""} continue
   regexp {^(.*)/([^/]+)$} $pin -> cell_name term_name
   set found 0
   foreach inst [$block getInsts] {
@@ -179,7 +210,7 @@ foreach pin $::env(ECO_UNROUTE_PINS) {
     set found 1
   }
   if {!$found} {
-    error "eco: no cell $cell_name for ECO_UNROUTE_PINS"
+    error "eco: no cell $cell_name for the pins to unroute"
   }
 }
 

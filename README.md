@@ -185,7 +185,7 @@ Other targets:
 | `make stitch`, `make check-chains` | scan chains stitched by location, and their structure traced from scan_in to scan_out |
 | `make cts` | clock trees, root balancing at SS alone, repair, shift-mode hold repair |
 | `make grt`, `drt` | global route with repair, detailed route with fill and extraction |
-| `make eco` | repair on the routed database (scan_mode repeaters, useful skew for the last setup misses, hold, threshold-voltage swaps in a second session); its outputs in build/demod/eco are the final views |
+| `make eco` | repair on the routed database (shift-mode hold in a session of its own, scan_mode repeaters, useful skew for the last setup misses, functional hold, threshold-voltage swaps in a last session); its outputs in build/demod/eco are the final views |
 | `make gds` | GDS of the final views, streamed by KLayout |
 | `make reports` | placed timing per clock pair (setup at SS, hold at FF) |
 | `make unit` | unit tests against the model |
