@@ -11,7 +11,8 @@ Findings DR-01 to DR-12 come from the first review of the plan. Findings
 DR-13 to DR-16 come from a second review of the plan, and their fixes are
 rules of the block specification. The results of the named tests are
 kept in the verification section and in runs/, and the figures of the
-routed block in the run record "closure of the sign-off classes". The
+signed-off block in the run record "scan port budgets and shift-mode hold
+in the repair stage". The
 findings are given in the next table.
 
 .. list-table::

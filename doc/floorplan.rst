@@ -19,15 +19,15 @@ the 5% figures"). The specification's planning estimate was 8,000 um2 of
 cells (about 52,000 cells) and a core of 144 by 188 um, so the synthesized
 logic is about twice the estimate and the outline grows with it.
 
-=============================  ================  ==================  ==================
-Quantity                       Plan estimate     First synthesis     Current
-=============================  ================  ==================  ==================
-Standard cells                 about 52,000      137,189             112,373
-Standard-cell area             8,000 um2         16,798 um2          14,867 um2
-Macro area                     6,612 um2         6,612 um2           6,612 um2
-Core area at 54%               27,060 um2        43,352 um2          39,860 um2
-Core width by height           144 by 188 um     182.79 by 237.60 um 175.12 by 227.61 um
-=============================  ================  ==================  ==================
+=============================  ================  ===================  ==================
+Quantity                       Plan estimate     First synthesis      Current
+=============================  ================  ===================  ==================
+Standard cells                 about 52,000      137,189              112,373
+Standard-cell area             8,000 um2         16,798 um2           14,867 um2
+Macro area                     6,612 um2         6,612 um2            6,612 um2
+Core area at 54%               27,060 um2        43,352 um2           39,860 um2
+Core width by height           144 by 188 um     182.79 by 237.60 um  175.12 by 227.61 um
+=============================  ================  ===================  ==================
 
 The core height is the square root of 1.3 times the core area, rounded up to
 a whole number of 0.27 um rows, and the width is the height over 1.3, rounded
@@ -183,7 +183,8 @@ Stage           Work                                           Database
                 electrical repair, legalization
 ``stitch``      16 scan chains by location, one lockup latch   ``stitched.odb``
 ``cts``         SLVT trees after the scan clock muxes, root    ``cts.odb``
-                balancing at SS alone, repair, shift-mode hold
+                balancing at SS alone, repair, shift-mode
+                hold
 ``grt``         global route, repair on its parasitics         ``grt.odb``
 ``drt``         detailed route, fill, extraction               ``final.odb``
 ``eco``         shift-mode hold on extracted parasitics,       ``eco/final.odb``

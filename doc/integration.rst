@@ -8,11 +8,10 @@ Botevgrad-DEMOD Integration Notes
 Botevgrad-DEMOD is delivered as one flat hard block (``demod``) for the
 combo chip, placed next to the modem controller with its long edge facing
 west. It runs at 1.125 GHz on ``clk_core`` with ten SRAM macros inside, and
-every port is on the west or the south edge. The block is not signed off.
-Every figure below is taken from the last sign-off build (run record
-"detailed route, repair and GDS") or from the hand-off views made from that
-build's final database (run record "hand-off views"), as named with each
-figure.
+every port is on the west or the south edge. The block is signed off
+(section 9). Unless another run is named with a figure, every figure below
+comes from the signed-off build of commit 135df45 or from ``make handoff``
+on its final database (run record "scan port budgets and shift-mode hold in the repair stage").
 
 ``make handoff`` builds the views below into ``build/demod/handoff/`` from
 the final database of a build (``build/demod/eco``) and the build's own
@@ -72,7 +71,7 @@ and cross the block on M8 between the block's straps or above it.
 The block has one supply pair, VDD and VSS, and its supply pins are the
 M9 straps of its mesh. The grid of ``flow/pdn.tcl`` and the final layout
 agree on the upper layers, as the next table shows (run record "hand-off
-views"). The M9 straps run the full core height (2.151 um to 229.779 um),
+views"; the grid and outline are unchanged since). The M9 straps run the full core height (2.151 um to 229.779 um),
 VSS from x = 5.36 um and VDD from x = 16.16 um, each 1.6 um wide at a
 pitch of 21.6 um.
 
@@ -92,15 +91,14 @@ IR-drop limit of 2% per rail is the block's share alone. The drop of the
 top-level grid up to those pins adds to it, and the chip's budget for each
 rail must cover both levels, so the top grid may drop at most the chip's
 limit less 2%. The
-figures of the sign-off run are given in the next table (run record
-"detailed route, repair and GDS").
+figures of the sign-off run are given in the next table (run record "scan port budgets and shift-mode hold in the repair stage").
 
 =====================================  ================================
 Quantity                               Sign-off run
 =====================================  ================================
-Power at the bench workload, TT        78.4 mW
+Power at the bench workload, TT        80.5 mW
 Static drop on VDD                     1.70% (11.9 mV) at ``u_delay``
-Static drop on VSS                     1.88% (13.2 mV) at ``u_delay``
+Static drop on VSS                     1.89% (13.2 mV) at ``u_delay``
 SRAM power assumed for the drop        2.0 mW each 256x64, 2.5 mW the
                                        64x256, 1.5 mW each 128x64
 =====================================  ================================
@@ -139,19 +137,18 @@ crosses only through two-flop synchronizers and a four-phase handshake.
 The register clock latencies of each clock are given in the next table,
 in ps. The mean is midway between early and late over every register, and
 the reference register is the one nearest the mean that the port budgets
-count from. Latencies are from the hand-off run (run record "hand-off
-views") and insertion and skew from the sign-off run (``make
-clock-figures``, run record "detailed route, repair and GDS").
+count from. Latencies are from ``make handoff`` and insertion and skew
+from ``make clock-figures``, both on the signed-off build (run record "scan port budgets and shift-mode hold in the repair stage").
 
 =========== ====== ====== =============== =============== ========= ======
 Clock       Mean   Mean   Reference,      Reference,      Insertion Skew
             at SS  at FF  SS early, late  FF early, late  at SS     at SS
 =========== ====== ====== =============== =============== ========= ======
-clk_core    293.9  192.3  268.3, 319.6    176.4, 208.2    313.7     31.7
-clk_half                                                  333.1     60.2
-clk_quarter                                               304.8     17.9
-aclk        282.1  172.4  261.8, 302.4    160.7, 184.1    284.5     4.4
-scan_clk    359.3  233.8  332.2, 386.3    216.5, 251.2
+clk_core    306.5  197.0  280.6, 332.4    181.6, 212.4    330.4     35.5
+clk_half                                                  317.2     32.7
+clk_quarter                                               303.4     45.1
+aclk        278.5  170.8  258.4, 298.5    159.0, 182.4    281.2     6.0
+scan_clk    329.4  226.0  304.1, 354.7    208.9, 243.1
 =========== ====== ====== =============== =============== ========= ======
 
 5 Resets
@@ -213,9 +210,10 @@ Shift is entered and left as below (block specification, section 6).
    functional clock edge. The block then restarts through its reset
    sequence.
 
-The reset copies and ``modem_hold`` are on the chains, so they may read
-deasserted for one cycle after shift while ``rst_n`` is still low
-(verification section, section 10.2).
+The reset copies, ``modem_hold`` and ``axi_reset`` are not on the chains
+either. They are loaded by every ``scan_clk`` edge as by a functional edge,
+so they leave shift asserted while ``rst_n`` is low (verification section,
+section 10.2).
 
 7 Port budgets
 ==============
@@ -225,36 +223,38 @@ at a reference register near the mean of the port registers, late in a
 maximum delay and early in a minimum one. The hand-off SDC writes them as
 numbers from the clock pin. Each input budget adds, and each output budget
 subtracts, the reference arrival at SS of section 4. The results are given
-in the next table, in ps (run record "hand-off views").
+in the next table, in ps (run record "scan port budgets and shift-mode hold in the repair stage").
 
 ================= ========== ============ ============ ============ ============
 Ports             Clock      Budget max   Budget min   SDC max      SDC min
 ================= ========== ============ ============ ============ ============
-``sample_*`` in   clk_core   355          0            674.6        268.3
-``sym_*`` out     clk_core   400          0            80.4         -268.3
-``report_*`` out  clk_core   400          0            80.4         -268.3
-``s_axi_*`` in    aclk       890          0            1192.4       261.8
-``s_axi_*`` out   aclk       890          0            587.6        -261.8
-``scan_in`` in    clk_core   0            0            319.6        268.3
-``scan_out`` out  clk_core   0            0            -319.6       -268.3
+``sample_*`` in   clk_core   355          0            687.4        280.6
+``sym_*`` out     clk_core   400          0            67.6         -280.6
+``report_*`` out  clk_core   400          0            67.6         -280.6
+``s_axi_*`` in    aclk       890          0            1188.5       258.4
+``s_axi_*`` out   aclk       890          0            591.5        -258.4
+``scan_in`` in    clk_core   355          0            687.4        280.6
+``scan_out`` out  clk_core   400          0            67.6         -280.6
 ================= ========== ============ ============ ============ ============
 
 In shift mode every data and scan port has 2,000 ps outside the block on
-``scan_clk``, which gives 2,386.3 ps and 332.2 ps on the inputs and 1,613.7
-ps and -332.2 ps on the outputs. ``rst_n`` and ``aresetn`` are bounded by
+``scan_clk``, which gives 2,354.7 ps and 304.1 ps on the inputs and 1,645.3
+ps and -304.1 ps on the outputs. The scan ports carry no data in
+functional mode; their functional budgets are those of the other clk_core
+ports, so that every port is timed in both modes. ``rst_n`` and ``aresetn`` are bounded by
 one period of the mode's clock and have no hold check. Every input is
 driven by BUFx2_ASAP7_75t_R and every output loaded with 10 fF. On the
 flat netlist at SS the hand-off SDCs give the port slacks of the flow SDCs
 to within 0.1 ps in both modes (run record "hand-off views").
 
-The numbers are exact at SS. At FF the early arrival is 91.9 ps shorter on
-clk_core, 101.1 ps on aclk and 115.7 ps on scan_clk, so the SDC places the
+The numbers are exact at SS. At FF the early arrival is 99.0 ps shorter on
+clk_core, 99.4 ps on aclk and 95.2 ps on scan_clk, so the SDC places the
 outside registers late there. A hold check at FF with these numbers is
 optimistic on the inputs and pessimistic on the outputs by that much, and
-output hold reads -39.7 ps on ``s_axi_rdata[29]`` and -38.8 ps on
-``sym_channel[2]`` at FF on the flat netlist. A top-level hold check at FF should take the FF early
-arrivals of section 4 into the minimum delays (176.4 ps on clk_core and
-160.7 ps on aclk).
+the worst output hold reads -44.6 ps at FF on the flat netlist in the
+read-back. A top-level hold check at FF should take the FF early arrivals
+of section 4 into the minimum delays (181.6 ps on clk_core and 159.0 ps on
+aclk).
 
 8 Timing views
 ==============
@@ -291,24 +291,23 @@ estimate.
 9 Status
 ========
 
-The block is not signed off. The last ``signoff run`` on a complete build
-(run record "closure of the sign-off classes") ended with SIGNOFF FAIL and
-25 checks passed. DRC, LVS, the router rules, electrical limits, clocks,
-setup and functional hold at every corner, IR drop, power, the RTL
-comparison and gate-level simulation pass. The items that stay open are
-listed in signoff/pending, and the ones that concern integration are
-listed below.
+The block is signed off. ``make signoff`` in a clean clone of commit 135df45
+ran every stage's result through ``signoff run``, which ended with SIGNOFF
+PASS and 29 checks passed. Every own check passed too. ``signoff run
+--release`` on the same build also gave SIGNOFF PASS, and signoff/pending
+is empty (run record "scan port budgets and shift-mode hold in the repair stage").
 
-* One shift-mode hold path at FF, from the reset copy ``core_copy[0]`` to
-  the first stage of the AXI side's modem-reset synchronizer, misses by
-  0.2 ps.
-* The functional SDC gives ``scan_in`` and ``scan_out`` a zero budget on
-  ``clk_core``. Sign-off wants a budget above zero, and the top level
-  should treat the scan ports as unconstrained in functional mode.
+Points for the top level:
 
-``make handoff`` was run on the closure build and its read-back passed
-(run record "closure of the sign-off classes"). The figures of sections 2,
-3 and 7 were taken from the earlier sign-off build (run records "detailed
-route, repair and GDS" and "hand-off views"). In the closure build the
-outline, the pins and the grid are unchanged, and power at the bench
-workload is 80.5 mW against 78.4 mW there.
+* Hold at FF is +4.0 ps in both modes, and setup at SS +1.7 ps. Flat timing
+  of the block inside the top can read hold a few ps worse than the block
+  alone, so the top level should time the block flat, with its netlist and
+  SPEF, before it relies on the models.
+* The SRAM views are typical only (section 8), so every SRAM path is an
+  estimate.
+
+``make handoff`` on the signed-off build ended with HANDOFF READBACK PASS.
+In its flat functional timing the worst port slacks at SS were 149.5 ps
+input setup, 25.7 ps input hold, 90.6 ps output setup and 110.7 ps output
+hold. The output hold at FF reads -44.6 ps, for the reason given in
+section 7.

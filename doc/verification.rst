@@ -739,8 +739,9 @@ its SS latency came out about 15 ps short. They read the extraction of the
 repair stage. The SDCs set no transition limit on clock paths, so no clock
 slew check is made.
 
-The results of the closure build (run record "closure of the sign-off
-classes") are given in the next table.
+The results of the signed-off build of commit 135df45 (run record "scan
+port budgets and shift-mode hold in the repair stage") are given in the
+next table.
 
 =========================== ========================================================== ======
 Target                      Result                                                     Pass
@@ -750,11 +751,11 @@ Target                      Result                                              
 ``check-chains``            16,555 scan flops on 16 chains                             yes
 ``scan-shift-final``        16 of 16 chains at their lengths and inversions            yes
 ``divider-phase-final``     37 releases, each on clk_core edge 26                      yes
-``vt-share-final``          9.2% of 120,577 cells                                      yes
-``slack-pairs``             every functional pair met at SS and FF; in shift mode      no
-                            one path misses hold at FF by 0.2 ps
-``clock-figures``           insertion 326.8, 308.8 and 303.5 ps at SS; skew at most    yes
-                            45.6 ps in a domain and 68.9 ps at a crossing
+``vt-share-final``          9.2% of 120,581 cells                                      yes
+``slack-pairs``             every pair met in both modes at SS and FF: setup +1.7 ps   yes
+                            at SS, hold +19.0 ps at SS and +4.0 ps at FF
+``clock-figures``           insertion 330.4, 317.2 and 303.4 ps at SS; skew at most    yes
+                            45.1 ps in a domain and 72.1 ps at a crossing
 ``utilization``             54.2% starting, 61.3% final                                yes
 =========================== ========================================================== ======
 

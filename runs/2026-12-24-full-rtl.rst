@@ -23,15 +23,15 @@ Yosys took 7 minutes. The netlist is far above the plan::
 
 The flops are split over the units as below, 14,693 in all.
 
-=================  ======  =================  ======
-Unit               Flops   Unit               Flops
-=================  ======  =================  ======
-``u_sync``         3,813   ``u_ingest``       1,305
-``u_equalizer``    3,274   ``u_config_regs``  1,133
-``u_coherent``     2,945   ``u_discriminator`` 1,093
-``u_slicer``       570     ``u_packer``       362
-``u_axi_regs``     93      ``u_handoff``      76
-=================  ======  =================  ======
+=================  ======  ===================  ======
+Unit               Flops   Unit                 Flops
+=================  ======  ===================  ======
+``u_sync``         3,813   ``u_ingest``         1,305
+``u_equalizer``    3,274   ``u_config_regs``    1,133
+``u_coherent``     2,945   ``u_discriminator``  1,093
+``u_slicer``       570     ``u_packer``         362
+``u_axi_regs``     93      ``u_handoff``        76
+=================  ======  ===================  ======
 
 Of the 137,189 standard cells 11.5% are SLVT, 76.4% RVT and 12.1% LVT.
 The cell count is 2.6 times the planned 52,000 and above the sign-off

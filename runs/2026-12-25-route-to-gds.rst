@@ -14,16 +14,16 @@ stitching. A first clean clone of commit 0e82c93 (brought to 7d30887 before
 its clock tree) gave the first detailed route, and its global-route database
 was routed again in a scratch folder as a trial.
 
-==========================  ==========  ======================================================
-Run                         Commit      Result
-==========================  ==========  ======================================================
-first clone, detailed route 7d30887     0 router violations after 6 iterations (35 min), then
-                                        DPL-0050 in fill, no database kept
-trial route and repair      a4e7e7b,    routed and filled; the repair stage tried in three
-                            93daf0b     versions, the first of them uncommitted
-trial sign-off              93daf0b     first whole ``signoff run`` on a routed database
-sign-off clone              0312c24     ``make signoff``: GDS, ``signoff run``, own checks
-==========================  ==========  ======================================================
+============================  ==========  ======================================================
+Run                           Commit      Result
+============================  ==========  ======================================================
+first clone, detailed route   7d30887     0 router violations after 6 iterations (35 min), then
+                                          DPL-0050 in fill, no database kept
+trial route and repair        a4e7e7b,    routed and filled; the repair stage tried in three
+                              93daf0b     versions, the first of them uncommitted
+trial sign-off                93daf0b     first whole ``signoff run`` on a routed database
+sign-off clone                0312c24     ``make signoff``: GDS, ``signoff run``, own checks
+============================  ==========  ======================================================
 
 Pins off their tracks
 =====================

@@ -26,3 +26,6 @@ date,rtl,stage,cells,cell_area_um2,core_um,utilization_pct,setup_wns_ps,setup_tn
 2026-12-25,register names kept (commit 43f9d11),grt,120845,17801,175.12x227.61,62,-39.1,-39.7,5.2,0,,2026-12-25-closure.rst,zero overflow; one carry chain in sync left at -39.1 ps
 2026-12-25,register names kept (commit 43f9d11),drt (extracted),120845,17801,175.12x227.61,62,-16.2,-90.6,4.9,,0,2026-12-25-closure.rst,0 router violations (27 min; 18.7 GB)
 2026-12-25,register names kept (commit 43f9d11),eco (useful skew on 13 pins; hold),120864,17803,175.12x227.61,61.3,3.0,0.0,3.1,,0,2026-12-25-closure.rst,signoff FAIL 25 passed (crossings; sdc; slack shift hold -0.2 ps at FF; record); drc lvs routing rtl electrical clocks pass
+2026-12-25,scan port budgets (commit 27fee37),grt,120845,17801,175.12x227.61,62,-40.7,-48.1,5.2,0,,2026-12-25-scan-budgets-shift-hold.rst,zero overflow; same synthesized netlist as the closure build
+2026-12-25,scan port budgets (commit 27fee37),drt (extracted),120845,17801,175.12x227.61,62,-19.5,-61.6,2.7,,0,2026-12-25-scan-budgets-shift-hold.rst,0 router violations (23 min 52 s; 18.7 GB peak)
+2026-12-25,scan port budgets (commit 27fee37),eco (shift hold 3 buffers; useful skew on 13 pins; hold),120868,17803,175.12x227.61,61.3,1.7,0.0,4.0,,0,2026-12-25-scan-budgets-shift-hold.rst,signoff PASS 29 passed (make signoff of 135df45; also --release); every own check passes

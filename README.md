@@ -14,7 +14,7 @@ verification, design review, integration notes and one section per unit).
 
 ![Units of the routed block](doc/layout_units.png)
 
-The picture is the routed database of the closure run below, drawn by `make
+The picture is the routed database of the signed-off build below, drawn by `make
 picture-units`. Registers keep their unit names through synthesis, and every
 other cell takes the unit of the nearest register over signal nets, with
 clock, scan enable, scan mode and supply nets left out. The percentages are
@@ -23,41 +23,40 @@ same database with its wires is doc/layout_final.png (`make picture-final`).
 
 ## Status
 
-Release 1.0 is declared at commit c8eda4a, the commit of its `make
-signoff`. The block is not signed off. `signoff run` of that build ended in
-SIGNOFF FAIL, and three items stay open: one shift-mode hold path at FF
-(0.2 ps) and the zero budgets of the scan ports in the functional SDC,
-which sign-off does not accept (signoff/pending).
+The block is signed off. Release 1.1 is declared at commit 135df45, the
+commit of its `make signoff`, and replaces release 1.0 (commit c8eda4a),
+which had ended in SIGNOFF FAIL.
 
-The figures below come from `make signoff` in a clean clone of commit
-c8eda4a (run record "closure of the sign-off classes"). The stages up to
-detailed route came from the same cache folder, built by `make signoff` of
-commit 0e3ea94, which stopped in the repair stage. The inputs of those
-stages are equal in both commits, so the content stamps kept them, and
-every later stage, `signoff run` and the own checks ran from c8eda4a.
+The figures below come from that build (run record "scan port budgets and
+shift-mode hold in the repair stage"). Every stage ran at 8 threads on one
+empty cache folder:
 
-- `signoff run` of c8eda4a: SIGNOFF FAIL, 25 checks passed, failed
-  crossings, slack, sdc and record.
-- The crossings failure was in the sign-off configuration alone:
-  scan_out[15], which ends chain 15 on an aclk register and is timed on
-  clk_core in functional mode, had no crossing entry. The configuration of
-  the current main adds one, and `signoff run --only crossings` on the same
-  build passes 8 of 8 items.
-- The sdc failure comes from the functional SDC, which gives the scan ports
-  a zero budget. Sign-off wants a budget above zero for every port, so the
-  SDC must give them a positive one, which rebuilds every stage. The two
-  items stand in signoff/pending with the shift hold miss.
-- `signoff run --record` of the configuration of commit 14b7e0d on the
-  same build: SIGNOFF OPEN, 26 checks passed, open slack (the shift hold
-  path) and sdc (the scan port budgets), both under their pending rows.
-  It wrote runs/signoff.csv.
-- `signoff run --release` of the same configuration on the same build:
-  SIGNOFF FAIL, 27 checks passed, failed slack and sdc, since the release
-  bars allow no open item.
-- The RTL is that of commit 61d9dbe, unchanged since RTL freeze. The
-  outline is frozen with it: a core of 175.122 um by 227.61 um in a die of
-  179.44 um by 231.93 um (41,618 um2), at 54.2% starting utilization of the
-  current netlist.
+- `make drt` in a clean clone of commit 27fee37 built every stage from
+  synthesis to detailed route.
+- The later commits change only the repair stage, the sign-off record, the
+  pictures and the pending list. The content stamps therefore kept the
+  earlier stages in the clones of c14daba and 135df45.
+- `make signoff` in a clean clone of 135df45 ran the repair stage's
+  outputs through `signoff run` and every own check.
+- The commits after 135df45 change only the README, the documents and the
+  run records.
+
+The verdicts:
+
+- `signoff run` of 135df45 (in `make signoff`): SIGNOFF PASS, 29 checks
+  passed, none open. Not applicable: frozen, antenna, rebuilt, levels and
+  faults, each with the command's reason.
+- Every own check of `make signoff` passed, and the target ended with exit
+  status 0.
+- `signoff run --release` of 135df45 on the same build: SIGNOFF PASS, 29
+  checks passed.
+- `signoff run --record` of c14daba on the same build wrote
+  runs/signoff.csv. Its only failures were the three pending rows that
+  nothing failed under any more, and signoff/pending is now empty.
+- The RTL is that of commit 61d9dbe, unchanged since RTL freeze.
+- The outline is frozen with the RTL: a core of 175.122 um by 227.61 um in
+  a die of 179.44 um by 231.93 um (41,618 um2), at 54.2% starting
+  utilization.
 
 The targets and their figures are given in the next table.
 
@@ -70,22 +69,23 @@ The targets and their figures are given in the next table.
 | Comparison of the final netlist with the RTL | proved | 7 of 7 items | `signoff run`, rtl |
 | Coverage of all runs together | 90% of lines and of branches | 96.7% lines, 93.9% branches | `signoff run`, coverage |
 | Mutants caught, all modules and control | at least 85% and 70% | 86.7% (26 of 30) and 75% | `signoff run`, mutants |
-| Crossings | every crossing listed | 8 of 8 items with the current configuration; 6 of 7 in the c8eda4a run (scan_out[15]) | `signoff run`, crossings |
-| Setup, functional mode, SS | 0 ps or better | +3.0 ps | `signoff run`, slack |
-| Hold, functional mode, SS, TT and FF | 0 ps or better | +18.0, +8.3 and +3.1 ps | same |
-| Hold, shift mode, SS, TT and FF | 0 ps or better | +5.1, +2.4 and -0.2 ps (listed miss) | same |
-| Per-pair slack, both modes, SS and FF | 0 ps or better | every functional pair met at SS (+3.0 setup, +18.0 hold) and FF (+3.1 hold); shift hold -0.2 ps at FF (listed miss) | `make slack-pairs` |
+| Crossings | every crossing listed | 8 of 8 items | `signoff run`, crossings |
+| Port budgets and SDC limits, both modes | every port with a budget | 22 of 22 items (scan ports 355 ps in and 400 ps out in functional mode) | `signoff run`, sdc |
+| Setup, functional mode, SS | 0 ps or better | +1.7 ps | `signoff run`, slack |
+| Hold, functional mode, SS, TT and FF | 0 ps or better | +19.0, +9.1 and +4.0 ps | same |
+| Hold, shift mode, SS, TT and FF | 0 ps or better | +19.0, +9.1 and +4.0 ps | same |
+| Per-pair slack, both modes, SS and FF | 0 ps or better | every pair met: functional +1.7 setup and +19.0 hold at SS, +4.0 hold at FF; shift +19.0 hold at SS and +4.0 at FF | `make slack-pairs` |
 | Slew and capacitance, every corner and mode | 320 ps, Liberty limits | 0 pins over (worst 290.8 ps at SS) | `signoff run`, electrical |
-| Clock pin slew at TT | at most 60 ps | 28.4 ps worst of 16,583 pins | `signoff run`, clocks |
-| Clock insertion at SS | at most 350 ps clk_core, 420 ps clk_half and clk_quarter | 326.8 ps clk_core, 308.8 ps clk_half, 303.5 ps clk_quarter (worst register) | `make clock-figures` |
-| Clock skew in each domain and at each crossing, SS and FF | at most 80 ps | 45.6 ps in a domain (clk_quarter, SS), 68.9 ps at a crossing (clk_core to clk_quarter, SS) | same |
+| Clock pin slew at TT | at most 60 ps | 28.8 ps worst of 16,583 pins | `signoff run`, clocks |
+| Clock insertion at SS | at most 350 ps clk_core, 420 ps clk_half and clk_quarter | 330.4 ps clk_core, 317.2 ps clk_half, 303.4 ps clk_quarter (worst register) | `make clock-figures` |
+| Clock skew in each domain and at each crossing, SS and FF | at most 80 ps | 45.1 ps in a domain (clk_quarter, SS), 72.1 ps at a crossing (clk_core to clk_quarter, SS) | same |
 | Static IR drop | at most 2% per rail | 1.89% (VSS) | `signoff run`, ir |
 | DRC | no class beyond a stock block's | 0 | `signoff run`, drc |
 | LVS (metal and vias traced to cell pins) | clean | 7 of 7 items | `signoff run`, lvs |
 | Router rules on the database | clean | 0 violations | `signoff run`, routing |
 | Power at the bench workload, TT | reported | 80.5 mW | `signoff run`, power |
-| SLVT share | at most 28% of cells | 9.2% of 120,577 cells | `make vt-share-final` |
-| Standard cells | 104,000 ceiling; 1.5 times allowed at synthesis | 113,597 synthesized, 120,864 final | `signoff run`, size |
+| SLVT share | at most 28% of cells | 9.2% of 120,581 cells | `make vt-share-final` |
+| Standard cells | 104,000 ceiling; 1.5 times allowed at synthesis | 113,597 synthesized, 120,868 final | `signoff run`, size |
 | Die area | at most 41,618 um2 | 41,618 um2 | `signoff run`, goals |
 | Starting and final utilization | 54% starting | 54.2% starting, 61.3% final | `make utilization` |
 | Handoff latency | fixed, at most 12 clk_core cycles | 9 cycles over 89 decisions | `make own-checks` |
@@ -106,24 +106,28 @@ The targets and their figures are given in the next table.
   scan_in buffers), clock trees with a divider buffer and SRAM leaf buffers,
   balanced at SS alone, shift-mode hold repair, global and detailed route,
   fill, extraction, a repair stage on the routed database and the GDS.
-- In `signoff run`: DRC, LVS, router rules, electrical, clocks, setup and
-  functional hold at every corner, IR drop, power, equivalence, the RTL
-  comparison, gate-level simulation, bench, coverage and mutants.
+- `signoff run` and `signoff run --release`: SIGNOFF PASS, 29 checks,
+  with every class of the command passing in both modes.
+- Every own check of `make signoff`: scan shift through 16 of 16 chains, the
+  four-state reset, the divider phase on the RTL and on the final netlist,
+  per-pair slack in both modes at SS and FF, insertion and skew,
+  utilization, SLVT share and handoff latency.
+- The repair stage repairs shift-mode hold on the extracted parasitics of
+  the detailed route before its functional repairs. The functional SDC
+  gives the scan ports the clk_core port budgets.
 - `make handoff` writes and reads back the views for the top level
   (integration notes).
 
 ### Open
 
-- One shift-mode hold path at FF misses by 0.2 ps, from the reset copy
-  `core_copy[0]` to the first stage of the AXI side's modem-reset
-  synchronizer (signoff/pending). The reset copies left the chains in this
-  build, and the repair stage repairs functional hold only.
-- The functional SDC gives scan_in and scan_out zero budgets on clk_core,
-  and sign-off wants a maximum above zero (signoff/pending). A positive
-  budget changes the flow SDC and so rebuilds every stage. The same SDC
-  times scan_out[15], which ends chain 15 on an aclk register, on clk_core.
-  The tester samples it in shift mode only, and the sign-off configuration
-  says so in a crossing entry.
+No sign-off item is open, and signoff/pending is empty. These points
+remain:
+
+- Hold at FF is +4.0 ps in both modes. A top level that times the block
+  flat may read hold inside the block a few ps worse than the block alone,
+  so it should time the block flat (integration notes, section 9).
+- Setup at SS is +1.7 ps, on a carry chain in sync whose cells are all
+  SLVT and whose capture flops take a delayed clock.
 - Four mutants of the all-modules draw survive (the bar of 26 of 30 is met
   with no margin). They change only SRAM pins or when a load reaches them,
   and the bench check refuses a checker bound to the macro models
@@ -132,7 +136,8 @@ The targets and their figures are given in the next table.
   (verification section 7).
 - The SRAM views exist at the typical corner only and carry a 10% derate,
   so every figure that involves an SRAM is an estimate.
-- 7,500 hold buffers remain (6.2% of the cells: 2,755 on scan inputs, 1,191 before SRAM inputs, 3,304 on data paths, from `make hold-buffers`). They were not reduced further.
+- 7,509 hold buffers remain, 6.2% of the cells (`make hold-buffers`): 2,756 feed scan inputs, 1,178 feed SRAM inputs, and 3,315 feed data and other pins. Ordering the chains along the tree leaves, which could remove many of the scan-input ones, was not tried.
+- CI takes about 33 minutes, against an aim of 20.
 
 ## Tools
 
