@@ -204,4 +204,5 @@ Not run or not met
   tree leaves was not tried.
 * Shift-mode hold is not checked again in the flow after the useful-skew
   buffers. In this build sign-off found it met.
-* CI still takes about 33 minutes, against an aim of 20.
+* CI took 27 minutes in a clean clone of b2f0340 with an empty HOME on 15
+  cores and passed, against an aim of 20.

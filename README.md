@@ -137,7 +137,7 @@ remain:
 - The SRAM views exist at the typical corner only and carry a 10% derate,
   so every figure that involves an SRAM is an estimate.
 - 7,509 hold buffers remain, 6.2% of the cells (`make hold-buffers`): 2,756 feed scan inputs, 1,178 feed SRAM inputs, and 3,315 feed data and other pins. Ordering the chains along the tree leaves, which could remove many of the scan-input ones, was not tried.
-- CI takes about 33 minutes, against an aim of 20.
+- CI takes 27 minutes on the whole machine (15 cores, clean clone of b2f0340) and 33 to 37 minutes when pinned to 7 cores beside a sign-off run, against an aim of 20. Placement in the layout half is most of it.
 
 ## Tools
 
@@ -171,7 +171,7 @@ the flow through placement and repair, the placed-database gate
 unconnected supply pins), the floorplan check, `signoff run --early` on the
 placed database, the SLVT share, and the scan stitching with its chain
 check and shift simulation. The function checks and the layout stages run
-side by side, and the whole takes about 30 to 40 minutes.
+side by side, and the whole takes about 27 minutes on 15 cores.
 
 The whole sign-off is
 
