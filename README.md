@@ -137,7 +137,7 @@ remain:
 - The SRAM views exist at the typical corner only and carry a 10% derate,
   so every figure that involves an SRAM is an estimate.
 - 7,509 hold buffers remain, 6.2% of the cells (`make hold-buffers`): 2,756 feed scan inputs, 1,178 feed SRAM inputs, and 3,315 feed data and other pins. Ordering the chains along the tree leaves, which could remove many of the scan-input ones, was not tried.
-- CI takes 27 minutes on the whole machine (15 cores, clean clone of b2f0340) and 33 to 37 minutes when pinned to 7 cores beside a sign-off run, against an aim of 20. Placement in the layout half is most of it.
+- CI takes 27 minutes on the whole machine (15 cores, clean clone of b2f0340) and 33 to 37 minutes when pinned to 7 cores beside a sign-off run, against an aim of 20. In the layout half, synthesis took 6 minutes and placement 11 in the sign-off build.
 
 ## Tools
 
