@@ -97,7 +97,15 @@ The pin that stopped the closure build's route is still listed in
   at most three times.
 
 In this build the first attempt routed with no error, so the retry did not
-run.
+run on a real database. Its logic was run with a stand-in script in place
+of openroad, and it behaved as intended in three cases:
+
+* Two attempts that stopped with DRT-1231 on different pins: the third
+  attempt ran with both pins listed, and the script exited 0.
+* A failure without DRT-1231: the script stopped after the first attempt
+  with exit status 1.
+* Three attempts that all stopped with DRT-1231: the script ended with
+  "three attempts stopped with DRT-1231" and exit status 1.
 
 Figures by stage
 ================
