@@ -201,11 +201,15 @@ signoff: pnr reports
 signoff-own: own-checks check-chains scan-shift-final divider-phase-final vt-share-final \
              slack-pairs clock-figures utilization hold-buffers
 
-# Report only: count, chains and location of the hold buffers
+# Count, chains and location of the hold buffers, against the release's
+# limit on their number
+HOLD_BUFFER_LIMIT := 3750
+
 hold-buffers: $(BUILD)/eco/final.odb
 	@mkdir -p $(BUILD)/signoff_own
-	INPUT=$(BUILD)/eco/final.odb $(OPENROAD) scripts/hold_buffers.tcl \
-	  | tee $(BUILD)/signoff_own/hold_buffers.rpt
+	@INPUT=$(BUILD)/eco/final.odb HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) $(OPENROAD) scripts/hold_buffers.tcl \
+	  > $(BUILD)/signoff_own/hold_buffers.rpt 2>&1; status=$$?; \
+	  cat $(BUILD)/signoff_own/hold_buffers.rpt; exit $$status
 
 divider-phase-final: $(BUILD)/eco/final.odb
 	sh scripts/divider_phase_netlist.sh $(BUILD)/eco/final.odb

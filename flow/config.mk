@@ -119,6 +119,10 @@ CLOCK_ROOT_SINKS   := u_clock_reset/divider_count* u_clock_reset/u_divider_sync/
 
 # Post-tree repair
 SETUP_REPAIR_TNS   := 0
+# The delay cells are barred by the platform's *xp* pattern everywhere but
+# in hold repair, where one HB4xp67 gives about 2.6 times the delay of a
+# BUFx2 at FF for 1.4 times its area.
+HOLD_CELLS         := HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 HOLD_MARGIN_PS     := 5
 REPAIR_UTILIZATION := 75
 # Shift-mode hold repair after the functional one; the margin covers the

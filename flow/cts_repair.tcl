@@ -25,8 +25,10 @@ report_worst_slack -min -digits 1
 
 repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) \
   -max_utilization $::env(REPAIR_UTILIZATION)
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
   -max_utilization $::env(REPAIR_UTILIZATION)
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 detailed_placement
 check_placement
 

@@ -121,8 +121,10 @@ puts $summary "clock pins delayed for setup $skewed"
 # Setup and slew are left to the swaps after extraction. Repairs here see
 # only estimated wires for the nets that they change, and in a trial a
 # setup and electrical repair here took the worst setup from -40 to -93 ps.
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
   -max_utilization $::env(REPAIR_UTILIZATION)
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 # Unchanged cells are locked, so legalization moves only new and resized ones.
 set locked {}

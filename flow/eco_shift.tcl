@@ -33,8 +33,10 @@ set hold_ss_before [pair_slack * * min ss]
 report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded \
   > $stage_dir/shift_hold_ff_before.rpt
 
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN_PS) \
   -max_utilization $::env(REPAIR_UTILIZATION)
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 set changed {}
 foreach inst [$block getInsts] {

@@ -52,8 +52,10 @@ global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
 repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) \
   -max_utilization $::env(REPAIR_UTILIZATION)
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
   -max_utilization $::env(REPAIR_UTILIZATION)
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 check_placement

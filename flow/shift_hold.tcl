@@ -20,8 +20,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 estimate_parasitics -placement
 set before [pair_slack * * min ff]
 
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) \
   -max_utilization $::env(REPAIR_UTILIZATION)
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 detailed_placement
 check_placement
 

@@ -90,3 +90,13 @@ puts "densest 20 um tiles (x y count):"
 foreach {tile count} [lrange $ranked 0 15] {
   puts "  $tile $count"
 }
+
+# ----------------------------------------------------------------------------
+# Limit
+# ----------------------------------------------------------------------------
+set limit $::env(HOLD_BUFFER_LIMIT)
+if {[llength $holds] > $limit} {
+  puts "HOLD BUFFERS FAIL: [llength $holds] above the limit of $limit"
+  exit 1
+}
+puts "HOLD BUFFERS PASS: [llength $holds] within the limit of $limit"
