@@ -112,6 +112,10 @@ CTS_DELAY_BUFFER   := BUFx4f_ASAP7_75t_SL
 CTS_BALANCE_PS     := 15
 CTS_BALANCE_MAX    := 16
 SRAM_CLOCK_PINS    := clk rclk wclk
+# Chains are re-ordered on the balanced trees. A hop may rise by this much
+# in clock arrival at FF, which also sets the window of leaves walked
+# together.
+SCAN_ORDER_TOLERANCE_PS := 3
 
 # The divider and its synchronizer are clocked from the clk_core root ahead
 # of the trees, so they are left out of the tree figures.

@@ -5,7 +5,7 @@
 export MIN_CLOCK_LAYER CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER
 export CTS_CLUSTER_SIZE CTS_CLUSTER_UM CTS_DELAY_BUFFER CTS_BALANCE_PS CTS_BALANCE_MAX
 export SRAM_CLOCK_PINS CLOCK_ROOT_SINKS SETUP_REPAIR_TNS HOLD_MARGIN_PS REPAIR_UTILIZATION
-export SHIFT_HOLD_MARGIN_PS CLOCK_CELLS CLOCK_CELL_VT CTS_NETS
+export SHIFT_HOLD_MARGIN_PS CLOCK_CELLS CLOCK_CELL_VT CTS_NETS SCAN_ORDER_TOLERANCE_PS
 
 SHIFT_SDC := constraints/demod_shift.sdc
 
@@ -13,7 +13,8 @@ CTS_SETTINGS = $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK
                $(CTS_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) \
                $(CTS_CLUSTER_UM) $(CTS_DELAY_BUFFER) $(CTS_BALANCE_PS) $(CTS_BALANCE_MAX) \
                $(SRAM_CLOCK_PINS) $(CLOCK_ROOT_SINKS) $(SETUP_REPAIR_TNS) $(HOLD_MARGIN_PS) $(REPAIR_UTILIZATION) \
-               $(SHIFT_HOLD_MARGIN_PS) $(CLOCK_CELLS) $(CLOCK_CELL_VT) $(CTS_NETS)
+               $(SHIFT_HOLD_MARGIN_PS) $(CLOCK_CELLS) $(CLOCK_CELL_VT) $(CTS_NETS) \
+               $(SCAN_CHAINS) $(SCAN_ORDER_TOLERANCE_PS)
 
 .PHONY: cts
 
@@ -22,13 +23,15 @@ CTS_SETTINGS = $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK
 # ----------------------------------------------------------------------------
 cts: $(BUILD)/cts/cts.odb
 $(BUILD)/cts/inputs.md5: $(BUILD)/stitch/stitched.odb FORCE
-	$(call stamp,$(BUILD)/stitch/stitched.odb $(FLOW_TCL) flow/cts.tcl flow/balance.tcl flow/cts_repair.tcl flow/shift_hold.tcl flow/pnr_report.tcl $(FUNC_SDC) $(SHIFT_SDC),$(CTS_SETTINGS))
+	$(call stamp,$(BUILD)/stitch/stitched.odb $(FLOW_TCL) flow/cts.tcl flow/balance.tcl flow/scan_order.tcl flow/cts_repair.tcl flow/shift_hold.tcl flow/pnr_report.tcl $(FUNC_SDC) $(SHIFT_SDC),$(CTS_SETTINGS))
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.md5
 	STAGE_DIR=$(@D) INPUT=$(BUILD)/stitch/stitched.odb SDC_FILE=$(FUNC_SDC) \
 	  $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl
 	STAGE_DIR=$(@D) INPUT=$(@D)/tree.odb SDC_FILE=$(FUNC_SDC) \
 	  $(OPENROAD) -log $(@D)/balance.log flow/balance.tcl
-	STAGE_DIR=$(@D) INPUT=$(@D)/balanced.odb SDC_FILE=$(FUNC_SDC) \
+	STAGE_DIR=$(@D) INPUT=$(@D)/balanced.odb SHIFT_SDC=$(SHIFT_SDC) \
+	  $(OPENROAD) -log $(@D)/scan_order.log flow/scan_order.tcl
+	STAGE_DIR=$(@D) INPUT=$(@D)/ordered.odb SDC_FILE=$(FUNC_SDC) \
 	  $(OPENROAD) -log $(@D)/cts_repair.log flow/cts_repair.tcl
 	STAGE_DIR=$(@D) INPUT=$(@D)/func_repaired.odb SHIFT_SDC=$(SHIFT_SDC) \
 	  $(OPENROAD) -log $(@D)/shift_hold.log flow/shift_hold.tcl
