@@ -142,6 +142,20 @@ check-chains: $(BUILD)/stitch/stitched.odb
 	STAGE_DIR=$(BUILD)/check INPUT=$(BUILD)/stitch/stitched.odb \
 	  $(OPENROAD) scripts/check_chains.tcl
 
+# The tree stage re-orders the chains, and later stages only add buffers
+# ahead of scan inputs, so these databases must trace to its chain report.
+check-chains-cts check-chains-final: check-chains-%:
+	@mkdir -p $(BUILD)/check/$*
+	STAGE_DIR=$(BUILD)/check/$* INPUT=$(CHAIN_DB_$*) \
+	  $(OPENROAD) scripts/check_chains.tcl
+	@cmp -s $(BUILD)/check/$*/check_chains.rpt $(BUILD)/cts/chains.rpt || \
+	  { echo "CHECK FAIL: $(CHAIN_DB_$*) differs from $(BUILD)/cts/chains.rpt"; exit 1; }
+
+CHAIN_DB_cts   := $(BUILD)/cts/cts.odb
+CHAIN_DB_final := $(BUILD)/eco/final.odb
+check-chains-cts: $(CHAIN_DB_cts)
+check-chains-final: $(CHAIN_DB_final)
+
 # The block specification allows at most 28% of the cells in SLVT.
 SLVT_LIMIT_PCT := 28
 
@@ -198,7 +212,7 @@ signoff: pnr reports
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED (see above)"; fi; \
 	exit $$status
 
-signoff-own: own-checks check-chains scan-shift-final divider-phase-final vt-share-final \
+signoff-own: own-checks check-chains check-chains-final scan-shift-final divider-phase-final vt-share-final \
              slack-pairs clock-figures utilization hold-buffers
 
 # Report only: count, chains and location of the hold buffers
@@ -215,9 +229,9 @@ vt-share-final: $(BUILD)/eco/final.odb
 	  $(OPENROAD) scripts/vt_share.tcl
 
 scan-shift-final: $(BUILD)/eco/final.odb
-	bash scripts/scan_shift.sh $(BUILD)/eco/final.odb $(BUILD)/stitch/chains.rpt
+	bash scripts/scan_shift.sh $(BUILD)/eco/final.odb $(BUILD)/cts/chains.rpt
 
-.PHONY: check-placed check-chains vt-share unit own-checks cases-check signoff-function ci ci-function ci-layout
+.PHONY: check-placed check-chains check-chains-cts check-chains-final vt-share unit own-checks cases-check signoff-function ci ci-function ci-layout
 .PHONY: signoff signoff-own
 .PHONY: vt-share-final scan-shift-final divider-phase-final hold-buffers
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# check_chains.tcl : scan chain structure of a stitched database
+# check_chains.tcl : scan chain structure of a database
 # ============================================================================
 read_db $::env(INPUT)
 
@@ -40,20 +40,35 @@ proc domain_of {term} {
 }
 
 # Scan-input load of a net: SI of a scan flop, D of a lockup latch or A of an
-# output buffer
-proc chain_loads {net} {
+# output buffer. Buffers are looked through, because the hold repairs after
+# the tree put them ahead of scan inputs.
+proc chain_loads {net {depth 0}} {
   set loads {}
   foreach term [$net getITerms] {
-    set master [[$term getInst] getMaster]
+    set inst   [$term getInst]
     set pin    [[$term getMTerm] getName]
-    set cell   [$master getName]
+    set cell   [[$inst getMaster] getName]
     if {([string match SDFH* $cell] && $pin eq "SI") ||
         ([string match DLL* $cell] && $pin eq "D") ||
-        ([string match scan_out_buffer_* [[$term getInst] getName]] && $pin eq "A")} {
+        ([string match scan_out_buffer_* [$inst getName]] && $pin eq "A")} {
       lappend loads $term
+    } elseif {[string match BUF* $cell] && $pin eq "A" && $depth < 32} {
+      set loads [concat $loads [chain_loads [[$inst findITerm Y] getNet] [expr {$depth + 1}]]]
     }
   }
   return $loads
+}
+
+# A net and the nets that it reaches through buffers
+proc buffered_nets {net {depth 0}} {
+  set nets [list $net]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {$depth < 32 && [string match BUF* [[$inst getMaster] getName]] && [[$term getMTerm] getName] eq "A"} {
+      set nets [concat $nets [buffered_nets [[$inst findITerm Y] getNet] [expr {$depth + 1}]]]
+    }
+  }
+  return $nets
 }
 
 # ----------------------------------------------------------------------------
@@ -66,7 +81,7 @@ puts $report [format "%-6s %-14s %7s %8s" chain domains flops lockups]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set net     [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set in_buffer [$block findInst scan_in_buffer_$chain]
-  if {$in_buffer eq "NULL" || [[$in_buffer findITerm A] getNet] ne $net} {
+  if {$in_buffer eq "NULL" || [[$in_buffer findITerm A] getNet] ni [buffered_nets $net]} {
     lappend failures "chain $chain: scan_in\[$chain\] does not drive its input buffer"
     continue
   }
@@ -120,7 +135,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     } else {
       set port_net [[$inst findITerm Y] getNet]
       set port [$block findBTerm "scan_out\[$chain\]"]
-      if {[$port getNet] ne $port_net} {
+      if {[$port getNet] ni [buffered_nets $port_net]} {
         lappend failures "chain $chain: output buffer does not drive scan_out\[$chain\]"
       }
       set ended 1
