@@ -183,8 +183,8 @@ Stage           Work                                           Database
                 electrical repair, legalization
 ``stitch``      16 scan chains by location, one lockup latch   ``stitched.odb``
 ``cts``         SLVT trees after the scan clock muxes, root    ``cts.odb``
-                balancing at SS alone, repair, shift-mode
-                hold
+                balancing at SS alone, scan order by clock
+                arrival, repair, shift-mode hold
 ``grt``         global route, repair on its parasitics         ``grt.odb``
 ``drt``         detailed route, fill, extraction               ``final.odb``
 ``eco``         shift-mode hold on extracted parasitics,       ``eco/final.odb``
@@ -214,6 +214,30 @@ adds. Every database and DEF of the routed block is written ahead of
 extraction, because extract_parasitics rewrites each wire as ordered paths
 and drops the router's patches. The swaps therefore run in a second session
 on the database written before extraction, with the SPEF of the first.
+
+The chains are stitched by location before the tree exists, so the scan
+chains are ordered again once the trees are balanced
+(``flow/scan_order.tcl``). The arrivals are measured at FF in shift mode on
+placement parasitics, in a session with the FF corner alone. Each domain
+keeps its chain count, and its flops are split into regions of equal count
+(within one flop) by bisection over the leaf buffers, one region a chain.
+Each chain is walked back from its ``scan_out`` pin, one leaf buffer at a
+time and nearest first, so that the clock arrival never rises by more than
+``SCAN_ORDER_TOLERANCE_PS`` from a launching flop to the next flop, except
+inside one leaf. The chain ends near its port because the output port paths
+carry the tight budget in functional mode. The lockup latch of chain 15 and
+every output buffer are moved beside the new last flop they follow and
+legalized, and the latch takes that flop's leaf. No cell is added or
+removed, and only the scan-input pins are reconnected. The step writes
+``chains.rpt`` and ``scan_order.rpt`` in the stage folder. On the balanced
+trees of release 1.1 it took the tree stage's hold buffers feeding scan
+inputs from 2,756 to 294 (run record "scan order after the clock tree").
+
+``make check-chains`` traces the chains of the stitched database.
+``make check-chains-cts`` and ``make check-chains-final`` trace them on the
+tree stage's and the repair stage's databases, looking through the hold
+buffers ahead of scan inputs, and compare each trace with the tree stage's
+``chains.rpt``.
 
 ``make check-floorplan`` holds the placed database and the flow settings to
 the targets above: starting utilization within 2 points of 54%, the aspect

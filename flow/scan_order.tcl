@@ -37,9 +37,8 @@ proc distance {a b} {
 # ----------------------------------------------------------------------------
 # Chains as stitched
 # ----------------------------------------------------------------------------
-# The domains are read from the chains themselves: every flop ahead of the
-# lockup latch is in the first domain of its chain, every flop behind it in
-# the second.
+# A chain is traced from its input buffer and split into segments at the
+# lockup latch. The step stops on a net with other than one scan load.
 proc scan_load {net} {
   set loads {}
   foreach term [$net getITerms] {
@@ -301,7 +300,7 @@ proc order_region {flops start} {
 # ----------------------------------------------------------------------------
 # Regions of a pool
 # ----------------------------------------------------------------------------
-# The pool is bisected along the longer side of its leaves' extent until
+# The pool is bisected along the longer side of its flops' extent until
 # each region holds exactly one chain's flops. Flops sort by their leaf's
 # centre first, so at most one leaf is split at each cut.
 proc regions {flops lengths} {

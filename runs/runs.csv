@@ -29,3 +29,4 @@ date,rtl,stage,cells,cell_area_um2,core_um,utilization_pct,setup_wns_ps,setup_tn
 2026-12-25,scan port budgets (commit 27fee37),grt,120845,17801,175.12x227.61,62,-40.7,-48.1,5.2,0,,2026-12-25-scan-budgets-shift-hold.rst,zero overflow; same synthesized netlist as the closure build
 2026-12-25,scan port budgets (commit 27fee37),drt (extracted),120845,17801,175.12x227.61,62,-19.5,-61.6,2.7,,0,2026-12-25-scan-budgets-shift-hold.rst,0 router violations (23 min 52 s; 18.7 GB peak)
 2026-12-25,scan port budgets (commit 27fee37),eco (shift hold 3 buffers; useful skew on 13 pins; hold),120868,17803,175.12x227.61,61.3,1.7,0.0,4.0,,0,2026-12-25-scan-budgets-shift-hold.rst,signoff PASS 29 passed (make signoff of 135df45; also --release); every own check passes
+2026-12-25,frozen RTL; balanced trees of release 1.1 (branch scanorder),cts (scan order by clock arrival + post-tree repair + shift hold),114608,17116,175.12x227.61,60.0,-16.3,-40.9,5.0,,,2026-12-25-scan-order.rst,hold buffers feeding SI 294 against 2756 and 5117 in all against 7494; later stages not run

@@ -188,7 +188,8 @@ Other targets:
 |---|---|
 | `make synth`, `floorplan`, `scan`, `macros`, `pins`, `pdn`, `place` | one flow stage each, with its checkpoint under build/demod |
 | `make stitch`, `make check-chains` | scan chains stitched by location, and their structure traced from scan_in to scan_out |
-| `make cts` | clock trees, root balancing at SS alone, repair, shift-mode hold repair |
+| `make check-chains-cts`, `make check-chains-final` | chains as re-ordered after the tree, traced through hold buffers on the tree stage's and the final database |
+| `make cts` | clock trees, root balancing at SS alone, scan order by clock arrival, repair, shift-mode hold repair |
 | `make grt`, `drt` | global route with repair, detailed route with fill and extraction |
 | `make eco` | repair on the routed database (shift-mode hold in a session of its own, scan_mode repeaters, useful skew for the last setup misses, functional hold, threshold-voltage swaps in a last session); its outputs in build/demod/eco are the final views |
 | `make gds` | GDS of the final views, streamed by KLayout |
