@@ -20,6 +20,9 @@ other cell takes the unit of the nearest register over signal nets, with
 clock, scan enable, scan mode and supply nets left out. The percentages are
 shares of the logic cells, and the macros carry their instance names. The
 same database with its wires is doc/layout_final.png (`make picture-final`).
+It leaves out the fillers, decaps, tap cells and the M1 and M2 rails, and
+shades each signal metal by the share of its tracks in use, so the macro
+channels and the dense areas stand out. Its legend names the colours.
 
 ## Status
 
@@ -150,7 +153,7 @@ The project needs these tools on the path:
 | Yosys with `read_slang` | synthesis |
 | Verilator | the bench, through `signoff` |
 | Icarus Verilog | unit tests and own simulations |
-| KLayout Python module (`$PYTHON_EXE`) | the layout picture |
+| KLayout Python module with NumPy (`$PYTHON_EXE`) | the layout pictures |
 | Python 3 with NumPy | the reference model and case generator |
 | ASAP7 platform (`$FLOW_HOME/platforms/asap7`) | cells, macros, technology |
 
