@@ -150,7 +150,11 @@ FILL_CELLS        := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_
 # ----------------------------------------------------------------------------
 # Repair on the routed database
 # ----------------------------------------------------------------------------
-ECO_HOLD_MARGIN_PS := 5
+# Both margins keep the routed block at least as good as release 1.1
+# (setup +1.7 ps at SS, hold +4.0 ps at FF), since the detailed route of the
+# repaired nets takes a few ps of either.
+ECO_SETUP_MARGIN_PS := 4
+ECO_HOLD_MARGIN_PS := 8
 ECO_SHIFT_HOLD_MARGIN_PS := 5
 ECO_BUFFER_PORTS   := scan_mode
 ECO_SWAP_ROUNDS    := 8

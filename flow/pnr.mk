@@ -72,11 +72,11 @@ $(BUILD)/final/final.odb: $(BUILD)/final/inputs.md5
 # session with the shift SDC, then the functional repairs and the route. Its outputs are the block's
 # final views.
 export SKEW_BUFFER SKEW_ROUNDS SKEW_STEP_PS SKEW_LIMIT_PS SKEW_LAUNCH_MARGIN_PS
-export ECO_HOLD_MARGIN_PS ECO_SHIFT_HOLD_MARGIN_PS ECO_BUFFER_PORTS ECO_UNROUTE_PINS ECO_SWAP_ROUNDS ECO_HOLD_GUARD_PS
+export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SHIFT_HOLD_MARGIN_PS ECO_BUFFER_PORTS ECO_UNROUTE_PINS ECO_SWAP_ROUNDS ECO_HOLD_GUARD_PS
 
 eco: $(BUILD)/eco/final.odb
 $(BUILD)/eco/inputs.md5: $(BUILD)/final/final.odb FORCE
-	$(call stamp,$(BUILD)/final/final.odb $(BUILD)/final/final.spef $(FLOW_TCL) flow/eco_shift.tcl flow/eco.tcl flow/eco_run.sh flow/eco_swap.tcl flow/port_buffers.tcl flow/useful_skew.tcl flow/vt_swap.tcl flow/pnr_report.tcl $(FUNC_SDC) $(SHIFT_SDC),$(DONT_USE) $(ECO_SHIFT_HOLD_MARGIN_PS) $(ECO_BUFFER_PORTS) $(ECO_UNROUTE_PINS) $(PORT_BUFFER) $(ECO_SWAP_ROUNDS) $(ECO_HOLD_GUARD_PS) $(SKEW_BUFFER) $(SKEW_ROUNDS) $(SKEW_STEP_PS) $(SKEW_LIMIT_PS) $(SKEW_LAUNCH_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(SETUP_REPAIR_TNS) $(ECO_HOLD_MARGIN_PS) $(REPAIR_UTILIZATION) $(HOLD_CELLS) $(DRT_END_ITERATION) $(FILL_CELLS))
+	$(call stamp,$(BUILD)/final/final.odb $(BUILD)/final/final.spef $(FLOW_TCL) flow/eco_shift.tcl flow/eco.tcl flow/eco_run.sh flow/eco_swap.tcl flow/port_buffers.tcl flow/useful_skew.tcl flow/vt_swap.tcl flow/pnr_report.tcl $(FUNC_SDC) $(SHIFT_SDC),$(DONT_USE) $(ECO_SHIFT_HOLD_MARGIN_PS) $(ECO_BUFFER_PORTS) $(ECO_UNROUTE_PINS) $(PORT_BUFFER) $(ECO_SWAP_ROUNDS) $(ECO_HOLD_GUARD_PS) $(SKEW_BUFFER) $(SKEW_ROUNDS) $(SKEW_STEP_PS) $(SKEW_LIMIT_PS) $(SKEW_LAUNCH_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(SETUP_REPAIR_TNS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(REPAIR_UTILIZATION) $(HOLD_CELLS) $(DRT_END_ITERATION) $(FILL_CELLS))
 $(BUILD)/eco/final.odb: $(BUILD)/eco/inputs.md5
 	STAGE_DIR=$(@D) INPUT=$(BUILD)/final/final.odb SPEF=$(BUILD)/final/final.spef SHIFT_SDC=$(SHIFT_SDC) \
 	  $(OPENROAD) -log $(@D)/eco_shift.log flow/eco_shift.tcl

@@ -32,7 +32,7 @@ proc useful_skew {buffer_cell rounds step_ps skew_limit_ps launch_margin_ps} {
 
   set total 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set paths [find_timing_paths -path_delay max -corner ss -slack_max 0 \
+    set paths [find_timing_paths -path_delay max -corner ss -slack_max [expr {$::env(ECO_SETUP_MARGIN_PS) * 1e-12}] \
       -group_path_count 100000 -endpoint_path_count 1]
     set ends {}
     foreach path $paths {

@@ -16,7 +16,7 @@ proc faster_twin {master} {
 proc vt_swap {rounds hold_guard_ps} {
   set total 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set paths [find_timing_paths -path_delay max -corner ss -slack_max 0 \
+    set paths [find_timing_paths -path_delay max -corner ss -slack_max [expr {$::env(ECO_SETUP_MARGIN_PS) * 1e-12}] \
       -group_path_count 100000 -endpoint_path_count 1]
     if {![llength $paths]} break
     # Path ends go stale once hold slack is asked for, so the cells are

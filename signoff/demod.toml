@@ -177,3 +177,24 @@ reason = "held from the acknowledge toggle, and read on aclk only after the sync
 workload = "case=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# ----------------------------------------------------------------------------
+# Release 1.2 goals
+# ----------------------------------------------------------------------------
+# Area and power recovered from hold repair, with no slack given up against
+# release 1.1 (setup +1.739 ps at SS, hold +3.95 ps at FF)
+[[goal]]
+figure = "placed_cells"
+max = 117500
+
+[[goal]]
+figure = "power_mw"
+max = 79.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.001739
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.00395
