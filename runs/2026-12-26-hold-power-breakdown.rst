@@ -1,6 +1,6 @@
-=====================================================
+==========================================================
 Run record: power and hold buffers of release 1.1 by cause
-=====================================================
+==========================================================
 
 Runs
 ====
@@ -123,10 +123,11 @@ mean register latency would remove this class.
 Other
 -----
 
-The other chains feed logic ahead of a register, mostly with a 50 ps
-margin at the capture pin, which points at SRAM address and control paths
-through a gate. Their skew is 20 ps at FF (median), and 16 of 18 paths
-would pass without their chain.
+The other chains feed a gate ahead of their endpoint. In the sample, 12 of
+18 still end at SRAM write data (9 on the tap SRAMs, all on clk_half), and
+the rest end at D pins of plain flops, 4 of them crossings out of clk_core.
+Their skew is 20 ps at FF (median), and 16 of 18 paths would pass without
+their chain. The SRAM and crossing fixes above would remove most of them.
 
 Not measured
 ============
