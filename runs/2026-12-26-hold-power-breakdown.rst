@@ -34,7 +34,6 @@ Registers                               16,583      0.75        17.03       0.04
 Combinational, without hold buffers     246,386     3.83        3.71        0.13                    7.67        9.5%
 Hold buffers                            7,509       0.13        0.18        0.00                    0.31        0.4%
 Macros                                  10          0.14        19.68       1.29        19.00       40.12       49.8%
-======================================  ==========  ==========  ==========  ==========  ==========  ==========  ========
 Total                                   271,913     11.39       48.59       1.52        19.00       80.51       100.0%
 ======================================  ==========  ==========  ==========  ==========  ==========  ==========  ========
 
