@@ -108,10 +108,16 @@ CTS_NETS           := core_clk half_clk quarter_clk axi_clk
 # routed, against 60 allowed.
 CTS_CLUSTER_SIZE   := 16
 CTS_CLUSTER_UM     := 25
+# The leaf buffers carried 11 of the clock network's 14.6 mW in release 1.1
+# as BUFx12f, at 28.8 ps worst clock slew at TT against 60 allowed. A
+# BUFx6f draws half the internal power and loads its parent with half the
+# input capacitance.
+CTS_LEAF_BUFFER    := BUFx6f_ASAP7_75t_SL
 CTS_DELAY_BUFFER   := BUFx4f_ASAP7_75t_SL
 CTS_BALANCE_PS     := 15
 CTS_BALANCE_MAX    := 16
 SRAM_CLOCK_PINS    := clk rclk wclk
+SRAM_CLOCK_LEVELS  := 3
 # Chains are re-ordered on the balanced trees. A hop may rise by this much
 # in clock arrival at FF, which also sets the window of leaves walked
 # together.

@@ -69,6 +69,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_UM) \
+  -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
   -balance_levels \
   -repair_clock_nets \
   -no_insertion_delay \
@@ -130,8 +131,11 @@ foreach entry $sram_pins {
   }
 
   # A pin hung on the leaf net itself took that net's slew at TT to 139 ps,
-  # so each SRAM pin gets a leaf buffer of its own beside it, driven from
-  # the chosen leaf's parent net.
+  # so each SRAM pin gets a leaf buffer of its own beside it. The buffer is
+  # driven from SRAM_CLOCK_LEVELS levels above the chosen leaf, because the
+  # macros need 50 ps of hold at every input and clocked with the flops
+  # they took 1,178 hold buffers. Their inputs have over 200 ps of setup
+  # slack at SS.
   set leaf_buffer {}
   foreach candidate [$best getITerms] {
     if {[$candidate getIoType] eq "OUTPUT"} {
@@ -139,7 +143,17 @@ foreach entry $sram_pins {
     }
   }
   set parent [[$leaf_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_drive_$sram_count]
+  for {set level 1} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+    set upper {}
+    foreach candidate [$parent getITerms] {
+      if {[$candidate getIoType] eq "OUTPUT"} {
+        set upper [$candidate getInst]
+      }
+    }
+    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} break
+    set parent [[$upper findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] sram_clock_drive_$sram_count]
   set net    [odb::dbNet_create $block sram_clock_$sram_count]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
