@@ -202,8 +202,17 @@ chains are stitched each scan flop's SI is looped to its own QN. Each tie
 load gets a tie cell of its own after global placement.
 
 The tree builder builds only the nets after the four scan clock muxes, with
-BUFx12f SLVT buffers, and the clock buffer, gates and muxes of the group are
-swapped to SLVT. The root delays that balance clk_half, clk_quarter and aclk
+BUFx12f SLVT buffers above the leaves and BUFx6f SLVT leaf buffers of at
+most 16 flops within 25 um, and the clock buffer, gates and muxes of the
+group are swapped to SLVT. The BUFx6f leaves draw about half the internal
+power of BUFx12f ones at a worst clock pin slew near 30 ps at TT. Each SRAM
+clock pin gets a BUFx12f of its own beside the macro, driven from three
+tree levels above the nearest leaf, so that the SRAMs are clocked ahead of
+the registers that write them and their 50 ps input hold needs fewer
+buffers. Hold repair, and only hold repair, may use the HB2xp67 to HB4xp67
+delay cells, which give about 2.6 times the delay of a BUFx2 at FF for 1.4
+times its area (run record "hold repair recovery at the tree stage and in
+the trial"). The root delays that balance clk_half, clk_quarter and aclk
 to the largest mean register latency are set in a session with only the SS
 corner loaded, because with both corners loaded OpenSTA gave the divided
 clocks about 15 ps less latency at SS than sign-off reads. aclk is balanced

@@ -720,6 +720,8 @@ Target                      Check                                        Limit
 ``own-checks``              divider phase, four-state reset and scan     as in sections 9 and the unit
                             exit on the RTL, handoff latency             sections
 ``check-chains``            chain structure from scan_in to scan_out     16 chains, one lockup latch
+``check-chains-final``      chains of the final database traced through  equal to the tree stage's chain
+                            hold buffers                                 report
 ``scan-shift-final``        shift simulation of every chain, final       length and inversion of the chain
                             netlist                                      report
 ``divider-phase-final``     divider phase after every reset and on       clk_half and clk_quarter rise on
@@ -731,6 +733,8 @@ Target                      Check                                        Limit
                             SS and FF                                    clocks, skew 80 ps
 ``utilization``             starting and final utilization, cells,       starting 54% within one point
                             outline
+``hold-buffers``            hold buffers in the final database by what   at most 3,750 (release 1.2)
+                            they feed
 =========================== ============================================ =====================================
 
 The timing checks load one corner in each OpenROAD session, because with
