@@ -254,25 +254,49 @@ if {$step eq "netlist"} {
 # Liberty model and SDC (OpenSTA)
 # ----------------------------------------------------------------------------
 # The model is instantiated in a wrapper with the block's own port names,
-# so the SDC reads as it does on the block. Clocks generated on pins inside
-# the block have no pin in the model, so those commands are not read here.
-# The flat step reads them on the netlist.
+# so the SDC of its mode and corner reads as it does on the block. Clocks
+# generated on pins inside the block have no pin in the model, so those
+# commands are not read here. The flat step reads them on the netlist.
 if {$step eq "model"} {
   set corner $::env(CORNER)
+  set mode   $::env(MODE)
+  set model  [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
   suppress_msg 1212
   define_corners $corner
-  quiet_read "$design\_$corner.lib" { read_liberty $views/${design}_$corner.lib }
+  quiet_read "$model.lib" { read_liberty $views/$model.lib }
+  set cell [get_lib_cells -quiet */$design]
+  if {[llength $cell] != 1} {
+    fail "$model.lib holds [llength $cell] cells named $design"
+  }
   foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
     read_liberty $lib
   }
-  set cell [get_lib_cells -quiet ${design}_$corner/$design]
-  if {![llength $cell]} {
-    fail "no cell $design in library ${design}_$corner"
+
+  # Scan port arcs on scan_clk
+  set ports [bus_ports $views/$design.v]
+  set arcs {}
+  foreach arc_set [$cell timing_arc_sets] {
+    set from [$arc_set from]
+    if {$from eq "NULL"} continue
+    dict lappend arcs "[$from name] [[$arc_set to] name]" [$arc_set role]
+  }
+  set scan_bits [lsearch -all -inline -regexp [bit_names $ports] {^scan_(in|out|en|mode)(\[|$)}]
+  set bare {}
+  foreach bit $scan_bits {
+    set roles [expr {[dict exists $arcs "scan_clk $bit"] ? [dict get $arcs "scan_clk $bit"] : {}}]
+    set needed [expr {[string match scan_out* $bit] ? {{Reg Clk to Q}} : {setup hold}}]
+    foreach role $needed {
+      if {$role ni $roles} {
+        lappend bare $bit
+        break
+      }
+    }
+  }
+  if {$mode eq "shift" && [llength $bare]} {
+    fail "[llength $bare] of [llength $scan_bits] scan ports without their arcs on scan_clk: [join [lsort -dictionary $bare] {, }]"
   }
 
-  set ports [bus_ports $views/$design.v]
-  set wrapper $views/work/${design}_wrapper.v
-  set file [open $wrapper w]
+  set file [open $views/work/${design}_wrapper.v w]
   puts $file "module ${design}_wrapper ([join [lmap port $ports {lindex $port 2}] {, }]);"
   foreach port $ports {
     lassign $port direction range name
@@ -281,11 +305,10 @@ if {$step eq "model"} {
   puts $file "  $design u_$design ([join [lmap port $ports {format .%s(%s) [lindex $port 2] [lindex $port 2]}] {, }]);"
   puts $file "endmodule"
   close $file
-  read_verilog $wrapper
+  read_verilog $views/work/${design}_wrapper.v
   link_design ${design}_wrapper
 
-  set sdc $views/${design}_func.sdc
-  set file [open $sdc]
+  set file [open $views/${design}_${mode}_$corner.sdc]
   set text [read $file]
   close $file
   set commands {}
@@ -302,12 +325,12 @@ if {$step eq "model"} {
     append commands $command
     set command ""
   }
-  set model_sdc $views/work/${design}_func_model_$corner.sdc
+  set model_sdc $views/work/${design}_${mode}_model_$corner.sdc
   set file [open $model_sdc w]
   puts -nonewline $file $commands
   close $file
   set allowed [lmap clock $inside {format {clock '%s' not found} $clock}]
-  set skipped [quiet_read "$design\_func.sdc" { read_sdc $model_sdc } $allowed]
+  set skipped [quiet_read "${design}_${mode}_$corner.sdc" { read_sdc $model_sdc } $allowed]
 
   # Port arcs of the model
   set setup_ports 0
@@ -339,28 +362,47 @@ if {$step eq "model"} {
   if {!$setup_ports || !$output_ports} {
     fail "the model times $setup_ports inputs and $output_ports outputs"
   }
+
   # Slacks are read before the next search, which frees the path ends.
+  if {$mode eq "func"} {
+    set samples {
+      "sample_valid setup" max {-from sample_valid}
+      "sample_valid hold"  min {-from sample_valid}
+      "sym_valid setup"    max {-to sym_valid}
+      "sym_valid hold"     min {-to sym_valid}
+      "s_axi_wvalid setup" max {-from s_axi_wvalid}
+      "s_axi_rvalid hold"  min {-to s_axi_rvalid}
+    }
+  } else {
+    set samples {
+      "scan_in[0] setup"   max {-from {scan_in[0]}}
+      "scan_in[15] hold"   min {-from {scan_in[15]}}
+      "scan_out[0] setup"  max {-to {scan_out[0]}}
+      "scan_out[15] hold"  min {-to {scan_out[15]}}
+    }
+  }
   set slacks {}
-  foreach {label side filter} {
-    "sample_valid setup" max {-from sample_valid}
-    "sample_valid hold"  min {-from sample_valid}
-    "sym_valid setup"    max {-to sym_valid}
-    "sym_valid hold"     min {-to sym_valid}
-    "s_axi_wvalid setup" max {-from s_axi_wvalid}
-    "s_axi_rvalid hold"  min {-to s_axi_rvalid}
-  } {
+  foreach {label side filter} $samples {
     set path [lindex [find_timing_paths {*}$filter -path_delay $side] 0]
     if {$path eq ""} {
       fail "the model has no $label path"
     }
     lappend slacks [format "%s %.1f" $label [get_property $path slack]]
   }
-  report_checks -path_delay min_max -group_path_count 2 > $views/work/readback_model_$corner.rpt
+  report_checks -path_delay min_max -group_path_count 2 > $views/work/readback_model_${mode}_$corner.rpt
 
-  note [format "%-10s read_liberty %s_%s.lib, wrapper linked, %s_func.sdc read" \
-    "Model $corner" $design $corner $design]
-  note [format "%-10s not read with the model: clocks %s (pins inside the block), %d messages" \
-    "" [join $inside { and }] [llength $skipped]]
+  note [format "%-10s read_liberty %s.lib, wrapper linked, %s_%s_%s.sdc read" \
+    "Model $mode $corner" $model $design $mode $corner]
+  if {[llength $inside]} {
+    note [format "%-10s not read with the model: clocks %s (pins inside the block), %d messages" \
+      "" [join $inside { and }] [llength $skipped]]
+  }
+  if {$mode eq "shift"} {
+    note [format "%-10s every one of the %d scan_in, scan_out, scan_en and scan_mode bits has its arcs on scan_clk" \
+      "" [llength $scan_bits]]
+  } else {
+    note [format "%-10s scan ports without arcs on scan_clk: %d of %d" "" [llength $bare] [llength $scan_bits]]
+  }
   note [format "%-10s %d inputs and %d outputs timed; slack ps: %s" \
     "" $setup_ports $output_ports [join $slacks {, }]]
   note [format "%-10s without a path in the model: %s" "" [join $untimed_text {, }]]
@@ -389,7 +431,8 @@ if {$step eq "flat"} {
     fail "$design.spef leaves $bare of $drivers drivers without parasitics"
   }
 
-  quiet_read "$design\_$mode.sdc" { read_sdc $views/${design}_$mode.sdc }
+  set sdc ${design}_${mode}_$corner.sdc
+  quiet_read $sdc { read_sdc $views/$sdc }
 
   set summary {}
   if {$mode eq "func"} {
@@ -405,7 +448,10 @@ if {$step eq "flat"} {
       }
     }
   }
+  # Worst slack of the ports and of all endpoints; a negative or missing
+  # figure fails the step once every figure is in the log.
   set worst {}
+  set misses {}
   foreach {label side direction ports} {
     "input setup"  max -from all_inputs
     "input hold"   min -from all_inputs
@@ -418,21 +464,38 @@ if {$step eq "flat"} {
     }
     if {![llength $slacks]} {
       lappend worst "$label -"
-    } else {
-      lappend worst [format "%s %.1f" $label [tcl::mathfunc::min {*}$slacks]]
+      lappend misses "no $label path"
+      continue
+    }
+    set slack [tcl::mathfunc::min {*}$slacks]
+    lappend worst [format "%s %.1f" $label $slack]
+    if {$slack < 0} {
+      lappend misses [format "%s %.1f ps" $label $slack]
+    }
+  }
+  set overall {}
+  foreach {label side} {setup max hold min} {
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    lappend overall [format "%s %.1f" $label $slack]
+    if {$slack < 0} {
+      lappend misses [format "%s %.1f ps" $label $slack]
     }
   }
   report_checks -path_delay min_max -from [all_inputs] > $views/work/readback_flat_${mode}_$corner.rpt
   report_checks -path_delay min_max -to [all_outputs] >> $views/work/readback_flat_${mode}_$corner.rpt
+  report_checks -path_delay min_max >> $views/work/readback_flat_${mode}_$corner.rpt
 
-  note [format "%-10s %s.v linked, %s.spef read (%d of %d drivers bare), %s_%s.sdc read" \
-    "Flat $mode $corner" $design $design $bare $drivers $design $mode]
+  note [format "%-10s %s.v linked, %s.spef read (%d of %d drivers bare), %s read" \
+    "Flat $mode $corner" $design $design $bare $drivers $sdc]
   if {[llength $summary]} {
     note [format "%-10s paths among the related clocks: %s" "" [join $summary {, }]]
   }
   note [format "%-10s worst port slack ps: %s" "" [join $worst {, }]]
+  note [format "%-10s worst slack of all endpoints ps: %s" "" [join $overall {, }]]
+  if {[llength $misses]} {
+    fail "with $sdc: [join $misses {, }]"
+  }
 }
-
 
 set file [open $part w]
 puts $file [join $lines \n]

@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff_model.tcl : Liberty timing model of the block at one corner
+# handoff_model.tcl : Liberty timing model of one mode and corner
 # ============================================================================
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -7,6 +7,10 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set corner $::env(CORNER)
 if {$corner ni {ss ff}} {
   error "corner '$corner' is neither ss nor ff"
+}
+set mode $::env(MODE)
+if {$mode ni {func shift}} {
+  error "mode '$mode' is neither func nor shift"
 }
 
 # ----------------------------------------------------------------------------
@@ -21,6 +25,28 @@ foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
 read_db $::env(INPUT)
 
 read_sdc $::env(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Scan controls in shift
+# ----------------------------------------------------------------------------
+# The shift SDC holds scan_en and scan_mode by case analysis, which would
+# leave both without arcs. Here scan_en is timed against scan_clk, as it
+# switches between shift and capture. scan_mode reaches only the four clock
+# muxes, so their functional inputs are disabled in its place, and each
+# select gets the checks of a clock gate (stable from the rise of scan_clk
+# to its fall), the rule for changing scan_mode with scan_clk low.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  set muxes [get_cells u_clock_reset/u_*_mux/u_cell]
+  if {[llength $muxes] != 4} {
+    error "[llength $muxes] clock muxes, not 4"
+  }
+  set_disable_timing -from A1 -to Y $muxes
+  foreach mux [lmap cell $muxes {get_full_name $cell}] {
+    set_data_check -rise_from $mux/B1 -to $mux/B2 -setup 0
+    set_data_check -fall_from $mux/B1 -to $mux/B2 -hold 0
+  }
+}
 
 # A SPEF from another netlist annotates almost nothing. Drivers without
 # loads carry no parasitics, so up to 1% of the drivers may be left bare.
@@ -41,6 +67,7 @@ if {$bare > 0.01 * $drivers} {
 # Model
 # ----------------------------------------------------------------------------
 set design [[ord::get_db_block] getName]
-write_timing_model -library_name ${design}_$corner -cell_name $design $::env(OUT_FILE).new
+set library [file rootname [file tail $::env(OUT_FILE)]]
+write_timing_model -library_name $library -cell_name $design $::env(OUT_FILE).new
 file rename -force $::env(OUT_FILE).new $::env(OUT_FILE)
 puts "handoff_model: $::env(OUT_FILE)"
