@@ -29,8 +29,12 @@ File                        Content
 ``demod.spef``              parasitics of the final layout, one extraction for SS and FF
 ``demod_ss.lib``            timing model at SS (0.63 V, 100 C), functional mode
 ``demod_ff.lib``            timing model at FF, functional mode
-``demod_func.sdc``          functional mode constraints, self-contained
-``demod_shift.sdc``         scan shift mode constraints, self-contained
+``demod_shift_ss.lib``      timing model at SS, scan shift mode
+``demod_shift_ff.lib``      timing model at FF, scan shift mode
+``demod_func_ss.sdc``       functional mode constraints at SS, self-contained
+``demod_func_ff.sdc``       functional mode constraints at FF, self-contained
+``demod_shift_ss.sdc``      scan shift mode constraints at SS, self-contained
+``demod_shift_ff.sdc``      scan shift mode constraints at FF, self-contained
 ``demod.pins``              pin-order file (``flow/demod.pins``)
 ``demod_slack_pairs.rpt``   worst slack for every clock pair, both modes, SS and FF
 ``readback.rpt``            result of the read-back of every view
@@ -220,65 +224,99 @@ section 10.2).
 
 The budgets of the interface specification count from the clock arrival
 at a reference register near the mean of the port registers, late in a
-maximum delay and early in a minimum one. The hand-off SDC writes them as
-numbers from the clock pin. Each input budget adds, and each output budget
-subtracts, the reference arrival at SS of section 4. The results are given
-in the next table, in ps (run record "scan port budgets and shift-mode hold in the repair stage").
+maximum delay and early in a minimum one. The flow SDC picks that register
+when it is read, at the corner of the session. The hand-off SDCs write the
+budgets as numbers from the clock pin instead, so each mode has one SDC for
+each corner. Each input budget adds, and each output budget subtracts, the
+reference arrival of section 4 at the file's own corner. The results are
+given in the next table, in ps (run record "hand-off constraints by corner
+and shift-mode models").
 
-================= ========== ============ ============ ============ ============
-Ports             Clock      Budget max   Budget min   SDC max      SDC min
-================= ========== ============ ============ ============ ============
-``sample_*`` in   clk_core   355          0            687.4        280.6
-``sym_*`` out     clk_core   400          0            67.6         -280.6
-``report_*`` out  clk_core   400          0            67.6         -280.6
-``s_axi_*`` in    aclk       890          0            1188.5       258.4
-``s_axi_*`` out   aclk       890          0            591.5        -258.4
-``scan_in`` in    clk_core   355          0            687.4        280.6
-``scan_out`` out  clk_core   400          0            67.6         -280.6
-================= ========== ============ ============ ============ ============
+================= ========== ====== ====== ======= ======= ======= =======
+Ports             Clock      Budget Budget SS max  SS min  FF max  FF min
+                             max    min
+================= ========== ====== ====== ======= ======= ======= =======
+``sample_*`` in   clk_core   355    0      687.4   280.6   567.4   181.6
+``sym_*`` out     clk_core   400    0      67.6    -280.6  187.6   -181.6
+``report_*`` out  clk_core   400    0      67.6    -280.6  187.6   -181.6
+``s_axi_*`` in    aclk       890    0      1188.5  258.4   1072.4  159.0
+``s_axi_*`` out   aclk       890    0      591.5   -258.4  707.6   -159.0
+``scan_in`` in    clk_core   355    0      687.4   280.6   567.4   181.6
+``scan_out`` out  clk_core   400    0      67.6    -280.6  187.6   -181.6
+================= ========== ====== ====== ======= ======= ======= =======
 
 In shift mode every data and scan port has 2,000 ps outside the block on
-``scan_clk``, which gives 2,354.7 ps and 304.1 ps on the inputs and 1,645.3
-ps and -304.1 ps on the outputs. The scan ports carry no data in
-functional mode; their functional budgets are those of the other clk_core
-ports, so that every port is timed in both modes. ``rst_n`` and ``aresetn`` are bounded by
-one period of the mode's clock and have no hold check. Every input is
-driven by BUFx2_ASAP7_75t_R and every output loaded with 10 fF. On the
-flat netlist at SS the hand-off SDCs give the port slacks of the flow SDCs
-to within 0.1 ps in both modes (run record "hand-off views").
+``scan_clk``. This gives 2,354.7 ps and 304.1 ps on the inputs and
+1,645.3 ps and -304.1 ps on the outputs at SS, and 2,243.1 ps, 208.9 ps,
+1,756.9 ps and -208.9 ps at FF. The scan ports carry no data in functional
+mode, and their functional budgets are those of the other clk_core ports,
+so that every port is timed in both modes. ``rst_n`` and ``aresetn`` are
+bounded by one period of the mode's clock and have no hold check. Every
+input is driven by BUFx2_ASAP7_75t_R and every output loaded with 10 fF.
 
-The numbers are exact at SS. At FF the early arrival is 99.0 ps shorter on
-clk_core, 99.4 ps on aclk and 95.2 ps on scan_clk, so the SDC places the
-outside registers late there. A hold check at FF with these numbers is
-optimistic on the inputs and pessimistic on the outputs by that much, and
-the worst output hold reads -44.6 ps at FF on the flat netlist in the
-read-back. A top-level hold check at FF should take the FF early arrivals
-of section 4 into the minimum delays (181.6 ps on clk_core and 159.0 ps on
-aclk).
+Each SDC is right at its own corner only, because the reference arrival at
+FF is about 100 ps shorter than at SS. The top level must read the SS files
+in its slow analyses and the FF files in its fast ones, with one corner
+loaded in each session, because OpenSTA with several corners loaded gives
+a generated clock the latency of one corner at all of them. Port delays
+were preferred to a clock latency that carries the reference arrival. SDC
+sets a latency for every corner alike, so a latency would need a file per
+corner as well, and the port delays leave the clocks exactly as the block
+was signed off with them. On the flat netlist with the hand-off SPEF, each
+SDC gives the port and endpoint slacks of the sign-off run at its mode and
+corner to within 0.1 ps (section 9).
 
 8 Timing views
 ==============
 
 The Liberty models are written by OpenSTA ``write_timing_model`` from the
-final database with its extracted parasitics, one corner in each session,
-in functional mode. Each input has setup and hold arcs and each output a
-clock-to-output arc, all related to ``clk_core`` or ``aclk`` as the block
-sees them, clock tree included. The model SDC leaves out the port driving
-cell, which the tool would otherwise count into every arc. The models
-carry no arcs for ports that are unused or held in functional mode, and
-none for ``scan_in[15:7]`` and ``scan_out[14:7]``, whose chains run on
-clk_half and clk_quarter, which have no pin. The arcs carry no derate, so
-the derates of the top level apply to them. With the hand-off SDC, the SS
-model gives 148.4 ps of setup slack on ``report_valid`` where the flat
-netlist gives 130.0 ps, so the model reads that output about 18 ps
-optimistic (run record "hand-off views").
+final database with its extracted parasitics, one mode and corner in each
+session, each from the hand-off SDC of that mode and corner without its
+port driving cell, which the tool would otherwise count into every arc.
+Each input has setup and hold arcs and each output a clock-to-output arc,
+related to the clock ports as the block sees them, clock tree included.
+The arcs carry no derate, so the derates of the top level apply to them.
+The arcs of the scan ports in each model are given in the next table (run
+record "hand-off constraints by corner and shift-mode models").
 
-The SDC files are generated from ``constraints/demod_func.sdc`` and
-``constraints/demod_shift.sdc`` by ``flow/handoff_sdc.py`` and say so in
-their header. They source no other file, keep every exception with its
-written reason, create clk_half and clk_quarter on the two gate outputs,
-and time every crossing among the three related clocks. Read with the
-Liberty model, the two generated clocks find no pin and are left out.
+======================= ======================= ======================= ============= =============
+Models                  ``scan_in``             ``scan_out``            ``scan_en``   ``scan_mode``
+======================= ======================= ======================= ============= =============
+``demod_ss.lib``,       [6:0] on clk_core       [6:0] on clk_core,      none          none
+``demod_ff.lib``                                [15] on aclk
+``demod_shift_ss.lib``, [15:0] on scan_clk      [15:0] on scan_clk      scan_clk      scan_clk
+``demod_shift_ff.lib``
+======================= ======================= ======================= ============= =============
+
+The functional models carry no arcs for ports that are unused or held in
+functional mode, and none for ``scan_in[15:7]`` and ``scan_out[14:7]``,
+whose chains run on clk_half and clk_quarter, which have no pin. In the
+shift models every chain runs on ``scan_clk``. The shift SDC holds
+``scan_en`` and ``scan_mode`` by case analysis, so the shift models are
+written with both left free. ``scan_en`` is then timed against
+``scan_clk``, as it is when it switches between shift and capture, and it
+also has arcs on ``clk_core`` from the test enables of the two clock gates.
+``scan_mode`` reaches only the selects of the four clock muxes, so each
+select is checked like a clock gate, with setup to the rising edge of
+``scan_clk`` and hold to its falling edge. These arcs state the rule of
+section 6 that ``scan_mode`` changes only while ``scan_clk`` is low. With
+``scan_en`` free, the shift models also carry the capture paths of the
+data ports on ``scan_clk``. Read with the shift SDC, whose case analysis
+holds both pins, the arcs of ``scan_en`` and ``scan_mode`` are not timed.
+
+With the earlier single functional SDC, the SS model gave 148.4 ps of
+setup slack on ``report_valid`` where the flat netlist gives 130.0 ps, so
+the model reads that output about 18 ps optimistic (run record "hand-off
+views").
+
+The four SDC files are generated from ``constraints/demod_func.sdc`` and
+``constraints/demod_shift.sdc`` by ``flow/handoff_sdc.py``, one mode and
+corner at a time, and say so in their header, which also lists the
+reference registers and their arrivals at that corner. They source no
+other file, keep every exception with its written reason, create clk_half
+and clk_quarter on the two gate outputs, and time every crossing among the
+three related clocks. Read with the Liberty model, the two generated
+clocks find no pin and are left out.
 
 The SPEF is the one extraction of the repair stage at the rules file's
 single corner, and the flow reads it for SS and FF alike.
@@ -303,11 +341,24 @@ Points for the top level:
   of the block inside the top can read hold a few ps worse than the block
   alone, so the top level should time the block flat, with its netlist and
   SPEF, before it relies on the models.
+* Each hand-off SDC is right at its own corner only, so the SS and FF
+  files must be read in sessions of their own corner (section 7).
 * The SRAM views are typical only (section 8), so every SRAM path is an
   estimate.
 
-``make handoff`` on the signed-off build ended with HANDOFF READBACK PASS.
-In its flat functional timing the worst port slacks at SS were 149.5 ps
-input setup, 25.7 ps input hold, 90.6 ps output setup and 110.7 ps output
-hold. The output hold at FF reads -44.6 ps, for the reason given in
-section 7.
+``make handoff`` on the final database of the signed-off build ended with
+HANDOFF READBACK PASS (run record "hand-off constraints by corner and
+shift-mode models"). It times the flat netlist with the hand-off SPEF in
+both modes at SS and FF, each with its own corner's SDC, and fails on any
+negative slack. Its worst slacks are given in the next table, in ps, and
+each equals the figure of the sign-off run to within 0.1 ps.
+
+============ =========== ========== ============ =========== ============= ============
+Mode, corner Input setup Input hold Output setup Output hold All endpoints All endpoints
+                                                             setup         hold
+============ =========== ========== ============ =========== ============= ============
+func, SS     149.5       25.7       90.6         110.7       1.7           19.0
+func, FF     280.8       9.1        173.5        54.4        173.5         4.0
+shift, SS    7,171.6     23.2       7,326.1      106.2       626.2         19.0
+shift, FF    7,424.4     11.5       7,415.9      51.2        743.1         4.0
+============ =========== ========== ============ =========== ============= ============

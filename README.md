@@ -201,7 +201,7 @@ Other targets:
 | `make slack-pairs`, `clock-figures`, `utilization` | per-pair slack in both modes at SS and FF, insertion and skew, utilization |
 | `make picture`, `picture-final`, `picture-units` | doc/layout_placed.png, doc/layout_final.png and doc/layout_units.png |
 | `make hold-buffers` | count, chains and location of the hold buffers in the final database |
-| `make handoff` | the views for the top level (GDS, LEF, netlist, SPEF, SS and FF Liberty models, func and shift SDC, pin order, per-pair slack) in build/demod/handoff, each read back by the tool that uses it (integration notes) |
+| `make handoff` | the views for the top level (GDS, LEF, netlist, SPEF, SS and FF Liberty models of both modes, func and shift SDC for each corner, pin order, per-pair slack) in build/demod/handoff, each read back by the tool that uses it (integration notes) |
 
 A stage is redone only when the content of its inputs or its own settings
 change. build/ may be a link to a cache folder. `signoff run` takes
