@@ -29,3 +29,4 @@ date,rtl,stage,cells,cell_area_um2,core_um,utilization_pct,setup_wns_ps,setup_tn
 2026-12-25,scan port budgets (commit 27fee37),grt,120845,17801,175.12x227.61,62,-40.7,-48.1,5.2,0,,2026-12-25-scan-budgets-shift-hold.rst,zero overflow; same synthesized netlist as the closure build
 2026-12-25,scan port budgets (commit 27fee37),drt (extracted),120845,17801,175.12x227.61,62,-19.5,-61.6,2.7,,0,2026-12-25-scan-budgets-shift-hold.rst,0 router violations (23 min 52 s; 18.7 GB peak)
 2026-12-25,scan port budgets (commit 27fee37),eco (shift hold 3 buffers; useful skew on 13 pins; hold),120868,17803,175.12x227.61,61.3,1.7,0.0,4.0,,0,2026-12-25-scan-budgets-shift-hold.rst,signoff PASS 29 passed (make signoff of 135df45; also --release); every own check passes
+2026-12-26,scan port budgets (commit 27fee37),handoff (release 1.1 eco database; SDC per mode and corner; shift-mode models),120868,,175.12x227.61,,1.7,,4.0,,,2026-12-26-handoff-per-corner.rst,read-back passes in both modes at SS and FF with every flat figure within 0.1 ps of sign-off; the release 1.1 SDC fails it at FF (output hold -44.6 ps)
