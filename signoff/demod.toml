@@ -153,13 +153,12 @@ scheme = "synchroniser"
 from = ["u_axi_regs.request_reg", "u_config_regs.acknowledge_reg", "u_clock_reset.core_copy[0].u_copy.reset_reg"]
 reason = "request toggle to clk_core, acknowledge toggle and modem reset back to aclk, each through sync_bit"
 
-# Ahead of the qualified entry below, which would take this crossing first.
 [[crossing]]
 scheme = "other"
-from = ["u_axi_regs.request_data[*]_reg"]
+from = ["u_axi_regs.s_axi_rdata[20]_reg"]
 to = ["scan_out[15]"]
 modes = ["func"]
-reason = "chain 15 ends on this aclk register, and its scan_out is sampled by the tester in shift mode only, so the functional SDC's clk_core budget on the port carries no data"
+reason = "chain 15 ends on this aclk register in the order that the tree stage gives the chains, and its scan_out is sampled by the tester in shift mode only, so the functional SDC's clk_core budget on the port carries no data"
 
 [[crossing]]
 scheme = "qualified"
