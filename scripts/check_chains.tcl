@@ -40,8 +40,8 @@ proc domain_of {term} {
 }
 
 # Scan-input load of a net: SI of a scan flop, D of a lockup latch or A of an
-# output buffer. Buffers are looked through, because the hold repairs after
-# the tree put them ahead of scan inputs.
+# output buffer. Buffers and HB delay cells are looked through, because the
+# hold repairs after the tree put them ahead of scan inputs.
 proc chain_loads {net {depth 0}} {
   set loads {}
   foreach term [$net getITerms] {
@@ -52,19 +52,19 @@ proc chain_loads {net {depth 0}} {
         ([string match DLL* $cell] && $pin eq "D") ||
         ([string match scan_out_buffer_* [$inst getName]] && $pin eq "A")} {
       lappend loads $term
-    } elseif {[string match BUF* $cell] && $pin eq "A" && $depth < 32} {
+    } elseif {[regexp {^(BUF|HB)} $cell] && $pin eq "A" && $depth < 32} {
       set loads [concat $loads [chain_loads [[$inst findITerm Y] getNet] [expr {$depth + 1}]]]
     }
   }
   return $loads
 }
 
-# A net and the nets that it reaches through buffers
+# A net and the nets that it reaches through buffers and delay cells
 proc buffered_nets {net {depth 0}} {
   set nets [list $net]
   foreach term [$net getITerms] {
     set inst [$term getInst]
-    if {$depth < 32 && [string match BUF* [[$inst getMaster] getName]] && [[$term getMTerm] getName] eq "A"} {
+    if {$depth < 32 && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$term getMTerm] getName] eq "A"} {
       set nets [concat $nets [buffered_nets [[$inst findITerm Y] getNet] [expr {$depth + 1}]]]
     }
   }
