@@ -98,9 +98,67 @@ slew at TT on placement parasitics was 27.7 ps (30.2 ps with BUFx12f on
 the same estimate, 28.8 ps at sign-off in release 1.1), and clk_core's
 insertion at SS 337.9 ps.
 
-4 Not checked
+4 Trial build
 =============
 
-The tree-stage trials did not route, so none of their figures is a
-sign-off figure. Hold buffers that later stages remove or add are not in
-the table.
+All four changes were then built from the tree stage to the GDS with
+``make pnr reports`` at 8 threads in a clean clone of commit 7cad296, on a
+folder that held copies of the release 1.1 stages up to ``stitch``. A fresh
+build of the same commit gives byte-identical databases for those stages
+(the synthesized netlist and the floorplan, power grid, tree and global
+route databases of the release build were compared by checksum). The
+stage figures are given in the next table, in ps.
+
+=======  ========  ==========  ============  ============  ==================================
+Stage    Cells     Area um2    Setup WNS     Hold WNS      Note
+=======  ========  ==========  ============  ============  ==================================
+cts      112,253   16,840      -15.2         +4.8          placement parasitics
+grt      114,549   17,251      -34.8         +5.1          global route parasitics
+drt      114,549   17,251      -18.9         -0.3          extracted, 0 router violations
+eco      114,659   17,274      +3.3          +8.3          14 clock pins delayed, 110 cells
+=======  ========  ==========  ============  ============  ==================================
+
+The detailed route of the repair stage stopped twice with DRT-1231, on
+``u_coherent/offset[15]_reg/SE`` and then on
+``u_equalizer/product_tap[0][6]_reg/SE``, and ``flow/eco_run.sh`` routed it
+clean at the third attempt with both nets unrouted up front. Shift-mode
+hold on the extracted parasitics of the detailed route went from -5.8 ps to
++5.1 ps at FF with one buffer.
+
+``signoff run --record`` of the layout checks on this build passed every
+check it ran but two. Crossings failed because chain 15 now ends on
+``u_axi_regs.s_axi_rdata[20]_reg`` and its listed crossing to
+``scan_out[15]`` still named the register of the stitched order; with the
+entry renamed the check passed on the same build. Goals failed only on the
+throughput figure, which that partial run did not measure. Its figures
+against release 1.1 are given in the next table.
+
+==================================  ============  ============
+Figure                              Release 1.1   Trial
+==================================  ============  ============
+Power at the bench workload, TT     80.5 mW       76.2 mW
+Clock network power                 14.6 mW       10.5 mW
+Final standard cells                120,868       114,659
+Hold buffers in the final database  7,509         1,325
+Setup, SS                           +1.7 ps       +3.3 ps
+Hold, FF (worst of both modes)      +4.0 ps       +6.6 ps
+Worst clock pin slew, TT            28.8 ps       27.5 ps
+clk_core insertion, SS              330.4 ps      314.1 ps
+Worst crossing skew                 72.1 ps       66.2 ps
+Wire length                         604 mm        598 mm
+==================================  ============  ============
+
+The hold buffers of the trial feed SRAM inputs (300), scan inputs (219),
+data pins (34) and other pins (772). ``make signoff-own`` on the trial
+passed every own check but ``check-chains-final``, which traced only 751
+scan flops because it looked through buffers and not through the HB delay
+cells, while the shift simulation of the final netlist passed all 16
+chains. With the delay cells looked through it traces all 16,555 flops
+and equals the tree stage's chain report.
+
+5 Not checked
+=============
+
+The tree-stage trials did not route, so their figures are not sign-off
+figures. The trial's sign-off run left out the function checks (the RTL is
+unchanged) and its DRC ran on the default draw of windows only.

@@ -31,3 +31,7 @@ date,rtl,stage,cells,cell_area_um2,core_um,utilization_pct,setup_wns_ps,setup_tn
 2026-12-25,scan port budgets (commit 27fee37),eco (shift hold 3 buffers; useful skew on 13 pins; hold),120868,17803,175.12x227.61,61.3,1.7,0.0,4.0,,0,2026-12-25-scan-budgets-shift-hold.rst,signoff PASS 29 passed (make signoff of 135df45; also --release); every own check passes
 2026-12-25,frozen RTL; balanced trees of release 1.1,cts (scan order by clock arrival + post-tree repair + shift hold),114608,17116,175.12x227.61,60.0,-16.3,-40.9,5.0,,,2026-12-25-scan-order.rst,hold buffers feeding SI 294 against 2756 and 5117 in all against 7494; later stages not run
 2026-12-26,scan port budgets (commit 27fee37),handoff (release 1.1 eco database; SDC per mode and corner; shift-mode models),120868,,175.12x227.61,,1.7,,4.0,,,2026-12-26-handoff-per-corner.rst,read-back passes in both modes at SS and FF with every flat figure within 0.1 ps of sign-off; the release 1.1 SDC fails it at FF (output hold -44.6 ps)
+2026-12-26,frozen RTL; trial of commit 7cad296 on the release 1.1 placement,cts (delay cells; SRAM drivers 3 levels up; BUFx6f leaves; scan order),112253,16840,175.12x227.61,,-15.2,-15.2,4.8,,,2026-12-26-hold-recovery.rst,1282 hold buffers at the tree stage against 7494
+2026-12-26,frozen RTL; trial of commit 7cad296 on the release 1.1 placement,grt,114549,17251,175.12x227.61,,-34.8,-52.4,5.1,0,,2026-12-26-hold-recovery.rst,zero overflow
+2026-12-26,frozen RTL; trial of commit 7cad296 on the release 1.1 placement,drt (extracted),114549,17251,175.12x227.61,,-18.9,-81.4,-0.3,,0,2026-12-26-hold-recovery.rst,0 router violations
+2026-12-26,frozen RTL; trial of commit 7cad296 on the release 1.1 placement,eco (DRT-1231 twice; routed at the third attempt),114659,17274,175.12x227.61,59.9,3.3,0.0,8.3,,0,2026-12-26-hold-recovery.rst,layout checks of signoff pass but crossings (old chain-15 entry) and goals (bench not run); 76.2 mW; 1325 hold buffers
