@@ -26,74 +26,83 @@ channels and the dense areas stand out. Its legend names the colours.
 
 ## Status
 
-The block is signed off. Release 1.1 is declared at commit 135df45, the
-commit of its `make signoff`, and replaces release 1.0 (commit c8eda4a),
-which had ended in SIGNOFF FAIL.
+The block is signed off as release 1.2, declared at commit 40d3eca, the
+commit of its `make signoff`. Release 1.2 replaces release 1.1 (commit
+135df45). It keeps the RTL (commit 61d9dbe, unchanged since RTL freeze),
+the outline and every limit of the specification, and recovers most of the
+cells, area and power that hold repair and the clock tree spent in release
+1.1 (run records "power and hold buffers of release 1.1 by cause" and "hold
+repair recovery at the tree stage and in the trial"):
 
-The figures below come from that build (run record "scan port budgets and
-shift-mode hold in the repair stage"). Every stage ran at 8 threads on one
-empty cache folder:
+- Hold repair uses the HB delay cells, which the platform's dont-use list
+  had barred.
+- Each SRAM clock driver hangs three tree levels above its leaf, so the
+  SRAMs are clocked ahead of the registers that write them.
+- The scan chains are ordered after the clock tree by leaf buffer and clock
+  arrival.
+- The leaf buffers of the clock tree are BUFx6f in place of BUFx12f.
+- The repair stage keeps 4 ps of setup and 8 ps of hold margin.
 
-- `make drt` in a clean clone of commit 27fee37 built every stage from
-  synthesis to detailed route.
-- The later commits change only the repair stage, the sign-off record, the
-  pictures and the pending list. The content stamps therefore kept the
-  earlier stages in the clones of c14daba and 135df45.
-- `make signoff` in a clean clone of 135df45 ran the repair stage's
-  outputs through `signoff run` and every own check.
-- The commits after 135df45 change only the README, the documents and the
-  run records.
+The hand-off views now give one SDC for each mode and corner and timing
+models of shift mode (integration notes, sections 7 to 9).
 
-The verdicts:
+The figures below come from one `make signoff` of commit 40d3eca, started
+in a clean clone on an empty build folder at 8 threads and not touched
+while it ran (run record "release 1.2 build"). The verdicts:
 
-- `signoff run` of 135df45 (in `make signoff`): SIGNOFF PASS, 29 checks
-  passed, none open. Not applicable: frozen, antenna, rebuilt, levels and
-  faults, each with the command's reason.
+- `signoff run` (in `make signoff`): SIGNOFF PASS.
 - Every own check of `make signoff` passed, and the target ended with exit
   status 0.
-- `signoff run --release` of 135df45 on the same build: SIGNOFF PASS, 29
-  checks passed.
-- `signoff run --record` of c14daba on the same build wrote
-  runs/signoff.csv. Its only failures were the three pending rows that
-  nothing failed under any more, and signoff/pending is now empty.
-- The RTL is that of commit 61d9dbe, unchanged since RTL freeze.
-- The outline is frozen with the RTL: a core of 175.122 um by 227.61 um in
-  a die of 179.44 um by 231.93 um (41,618 um2), at 54.2% starting
-  utilization.
+- `signoff run --release` on the same build: SIGNOFF PASS.
+- `make handoff` on the same build: HANDOFF READBACK PASS.
+- The drc check was run again with other draws of windows on the same GDS.
 
-The targets and their figures are given in the next table.
+The targets of the specification are given in the next table, with the
+figures of both releases.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Bench, 12 runs against the reference model | all pass | 17 of 17 items pass | `signoff run`, bench |
-| Sustained throughput (`bench_msym_per_s`) | at least 32.0 | 32.0 | same |
-| Gate-level simulation of the final netlist | all pass | 24 of 24 | `signoff run`, gatesim |
-| Equivalence, synthesized and final netlist | proved | 6 of 6 | `signoff run`, equiv |
-| Comparison of the final netlist with the RTL | proved | 7 of 7 items | `signoff run`, rtl |
-| Coverage of all runs together | 90% of lines and of branches | 96.7% lines, 93.9% branches | `signoff run`, coverage |
-| Mutants caught, all modules and control | at least 85% and 70% | 86.7% (26 of 30) and 75% | `signoff run`, mutants |
-| Crossings | every crossing listed | 8 of 8 items | `signoff run`, crossings |
-| Port budgets and SDC limits, both modes | every port with a budget | 22 of 22 items (scan ports 355 ps in and 400 ps out in functional mode) | `signoff run`, sdc |
-| Setup, functional mode, SS | 0 ps or better | +1.7 ps | `signoff run`, slack |
-| Hold, functional mode, SS, TT and FF | 0 ps or better | +19.0, +9.1 and +4.0 ps | same |
-| Hold, shift mode, SS, TT and FF | 0 ps or better | +19.0, +9.1 and +4.0 ps | same |
-| Per-pair slack, both modes, SS and FF | 0 ps or better | every pair met: functional +1.7 setup and +19.0 hold at SS, +4.0 hold at FF; shift +19.0 hold at SS and +4.0 at FF | `make slack-pairs` |
-| Slew and capacitance, every corner and mode | 320 ps, Liberty limits | 0 pins over (worst 290.8 ps at SS) | `signoff run`, electrical |
-| Clock pin slew at TT | at most 60 ps | 28.8 ps worst of 16,583 pins | `signoff run`, clocks |
-| Clock insertion at SS | at most 350 ps clk_core, 420 ps clk_half and clk_quarter | 330.4 ps clk_core, 317.2 ps clk_half, 303.4 ps clk_quarter (worst register) | `make clock-figures` |
-| Clock skew in each domain and at each crossing, SS and FF | at most 80 ps | 45.1 ps in a domain (clk_quarter, SS), 72.1 ps at a crossing (clk_core to clk_quarter, SS) | same |
-| Static IR drop | at most 2% per rail | 1.89% (VSS) | `signoff run`, ir |
-| DRC | no class beyond a stock block's | 0 | `signoff run`, drc |
-| LVS (metal and vias traced to cell pins) | clean | 7 of 7 items | `signoff run`, lvs |
-| Router rules on the database | clean | 0 violations | `signoff run`, routing |
-| Power at the bench workload, TT | reported | 80.5 mW | `signoff run`, power |
-| SLVT share | at most 28% of cells | 9.2% of 120,581 cells | `make vt-share-final` |
-| Standard cells | 104,000 ceiling; 1.5 times allowed at synthesis | 113,597 synthesized, 120,868 final | `signoff run`, size |
-| Die area | at most 41,618 um2 | 41,618 um2 | `signoff run`, goals |
-| Starting and final utilization | 54% starting | 54.2% starting, 61.3% final | `make utilization` |
-| Handoff latency | fixed, at most 12 clk_core cycles | 9 cycles over 89 decisions | `make own-checks` |
-| Divider phase, RTL and final netlist | same clk_core edge after every reset and on leaving shift | pass on both (37 releases each) | `make own-checks`, `make divider-phase-final` |
-| Scan shift, final netlist | every chain | 16 of 16 chains | `make scan-shift-final` |
+| Target | Limit | Release 1.1 (135df45) | Release 1.2 (40d3eca) | Source |
+|---|---|---|---|---|
+| Bench, 12 runs against the reference model | all pass | 17 of 17 items | 17 of 17 items | `signoff run`, bench |
+| Sustained throughput (`bench_msym_per_s`) | at least 32.0 | 32.0 | 32.0 | same |
+| Gate-level simulation of the final netlist | all pass | 24 of 24 | 24 of 24 | `signoff run`, gatesim |
+| Equivalence, synthesized and final netlist | proved | 6 of 6 | 6 of 6 | `signoff run`, equiv |
+| Comparison of the final netlist with the RTL | proved | 7 of 7 items | 7 of 7 items | `signoff run`, rtl |
+| Coverage of all runs together | 90% of lines and of branches | 96.7% lines, 93.9% branches | 96.7% lines, 93.9% branches | `signoff run`, coverage |
+| Mutants caught, all modules and control | at least 85% and 70% | 86.7% (26 of 30) and 75% | 86.7% (26 of 30) and 75% | `signoff run`, mutants |
+| Crossings | every crossing listed | 8 of 8 items | 8 of 8 items | `signoff run`, crossings |
+| Port budgets and SDC limits, both modes | every port with a budget | 22 of 22 items | 22 of 22 items | `signoff run`, sdc |
+| Setup, functional mode, SS | 0 ps or better | +1.7 ps | +3.3 ps | `signoff run`, slack |
+| Hold, functional mode, SS, TT and FF | 0 ps or better | +19.0, +9.1, +4.0 ps | +25.2, +15.4, +7.7 ps | same |
+| Hold, shift mode, SS, TT and FF | 0 ps or better | +19.0, +9.1, +4.0 ps | +16.7, +14.1, +6.6 ps | same |
+| Per-pair slack, both modes, SS and FF | 0 ps or better | every pair met | every pair met | `make slack-pairs` |
+| Slew and capacitance, every corner and mode | 320 ps, Liberty limits | 0 over (worst 290.8 ps) | 0 over (worst 289.8 ps) | `signoff run`, electrical |
+| Clock pin slew at TT | at most 60 ps | 28.8 ps | 27.5 ps | `signoff run`, clocks |
+| Clock insertion at SS, clk_core, clk_half, clk_quarter | at most 350, 420, 420 ps | 330.4, 317.2, 303.4 ps | 314.1, 322.1, 288.2 ps | `make clock-figures` |
+| Clock skew in a domain and at a crossing, SS and FF | at most 80 ps | 45.1 and 72.1 ps | 38.6 and 66.2 ps | same |
+| Static IR drop | at most 2% per rail | 1.89% | 1.88% | `signoff run`, ir |
+| DRC | no class beyond a stock block's | 0 | 0 | `signoff run`, drc |
+| LVS (metal and vias traced to cell pins) | clean | 7 of 7 items | 7 of 7 items | `signoff run`, lvs |
+| Router rules on the database | clean | 0 violations | 0 violations | `signoff run`, routing |
+| Power at the bench workload, TT | reported | 80.5 mW | 76.2 mW | `signoff run`, power |
+| SLVT share | at most 28% of cells | 9.2% | 9.6% | `make vt-share-final` |
+| Standard cells | 104,000 ceiling; 1.5 times at synthesis | 113,597 synthesized, 120,868 final | 113,597 synthesized, 114,659 final | `signoff run`, size |
+| Die area | at most 41,618 um2 | 41,618 um2 | 41,618 um2 | `signoff run`, goals |
+| Starting and final utilization | 54% starting | 54.2%, 61.3% | 54.2%, 59.9% | `make utilization` |
+| Handoff latency | fixed, at most 12 clk_core cycles | 9 cycles | 9 cycles | `make own-checks` |
+| Divider phase, RTL and final netlist | same clk_core edge after every reset and on leaving shift | pass (37 releases) | pass (37 releases) | `make own-checks`, `make divider-phase-final` |
+| Scan shift, final netlist | every chain | 16 of 16 chains | 16 of 16 chains | `make scan-shift-final` |
+
+The release's own targets are given in the next table. The four that
+`signoff run` measures are goals in signoff/demod.toml, and
+`make hold-buffers` fails above its limit.
+
+| Release target | Release 1.1 | Release 1.2 target | Release 1.2 | Source |
+|---|---|---|---|---|
+| Hold buffers in the final database | 7,509 | at most 3,750 | 1,325 | `make hold-buffers` |
+| Final standard cells | 120,868 | at most 117,500 | 114,659 | `signoff run`, goals |
+| Power at the bench workload, TT | 80.5 mW | at most 79.0 mW | 76.2 mW | same |
+| Setup at SS and hold at FF, both modes | +1.7 ps, +4.0 ps | 0 ps or better and no worse than 1.1 | +3.3 ps, +6.6 ps | same |
+| CI time, clean clone | 27 min on 15 cores | toward 20 min | see Open | .ci/run |
 
 ### Closed
 
@@ -106,31 +115,28 @@ The targets and their figures are given in the next table.
   names kept, floorplan at the frozen outline, scan swap with the reset
   flops off the chains, macros on the track grid, pins, power grid,
   placement with port buffers, scan stitching (16 chains, one lockup latch,
-  scan_in buffers), clock trees with a divider buffer and SRAM leaf buffers,
-  balanced at SS alone, shift-mode hold repair, global and detailed route,
-  fill, extraction, a repair stage on the routed database and the GDS.
-- `signoff run` and `signoff run --release`: SIGNOFF PASS, 29 checks,
-  with every class of the command passing in both modes.
-- Every own check of `make signoff`: scan shift through 16 of 16 chains, the
-  four-state reset, the divider phase on the RTL and on the final netlist,
-  per-pair slack in both modes at SS and FF, insertion and skew,
-  utilization, SLVT share and handoff latency.
-- The repair stage repairs shift-mode hold on the extracted parasitics of
-  the detailed route before its functional repairs. The functional SDC
-  gives the scan ports the clk_core port budgets.
-- `make handoff` writes and reads back the views for the top level
-  (integration notes).
+  scan_in buffers), clock trees with BUFx6f leaves, a divider buffer and
+  SRAM clock drivers above the leaves, balanced at SS alone, scan order by
+  clock arrival, hold repair with delay cells in both modes, global and
+  detailed route, fill, extraction, a repair stage on the routed database
+  and the GDS.
+- `signoff run` and `signoff run --release`: SIGNOFF PASS, with every
+  class of the command passing in both modes.
+- Every own check of `make signoff`: chain structure on the stitched and
+  final databases, scan shift through 16 of 16 chains, the four-state
+  reset, the divider phase on the RTL and on the final netlist, per-pair
+  slack in both modes at SS and FF, insertion and skew, utilization, SLVT
+  share, handoff latency and the hold buffer limit.
+- `make handoff` writes and reads back the views for the top level, with
+  SDC and timing models for each mode at SS and FF (integration notes).
 
 ### Open
 
 No sign-off item is open, and signoff/pending is empty. These points
 remain:
 
-- Hold at FF is +4.0 ps in both modes. A top level that times the block
-  flat may read hold inside the block a few ps worse than the block alone,
-  so it should time the block flat (integration notes, section 9).
-- Setup at SS is +1.7 ps, on a carry chain in sync whose cells are all
-  SLVT and whose capture flops take a delayed clock.
+- CI time: see the run record "release 1.2 build" for the trial of this
+  release. The aim of 20 minutes has not been worked on in this release.
 - Four mutants of the all-modules draw survive (the bar of 26 of 30 is met
   with no margin). They change only SRAM pins or when a load reaches them,
   and the bench check refuses a checker bound to the macro models
@@ -138,9 +144,18 @@ remain:
 - The guard carrier-offset estimate is noisy, so the cases run at 36 dB SNR
   (verification section 7).
 - The SRAM views exist at the typical corner only and carry a 10% derate,
-  so every figure that involves an SRAM is an estimate.
-- 7,509 hold buffers remain, 6.2% of the cells (`make hold-buffers`): 2,756 feed scan inputs, 1,178 feed SRAM inputs, and 3,315 feed data and other pins. Ordering the chains along the tree leaves, which could remove many of the scan-input ones, was not tried.
-- CI takes 27 minutes on the whole machine (15 cores, clean clone of b2f0340) and 33 to 37 minutes when pinned to 7 cores beside a sign-off run, against an aim of 20. In the layout half, synthesis took 6 minutes and placement 11 in the sign-off build.
+  so every figure that involves an SRAM is an estimate. Their 50 ps input
+  hold is what the remaining 300 hold buffers on SRAM inputs pay for.
+- The trees are balanced at SS. At FF clk_half arrives about 10 ps after
+  clk_core on average, which the crossing hold repair pays for. Balancing
+  at FF would take clk_core's insertion at SS over its 350 ps limit
+  (run record "hold repair recovery at the tree stage and in the trial").
+- Hold at FF is +6.6 ps. A top level that times the block flat may read
+  hold inside the block a few ps worse than the block alone, so it should
+  time the block flat (integration notes, section 9).
+- `make slack-pairs` reads its SDC before the parasitics, so its port
+  paths may count from another reference register than the sign-off run's
+  and read 2 to 5 ps apart from it.
 
 ## Tools
 
@@ -192,7 +207,7 @@ Other targets:
 | `make synth`, `floorplan`, `scan`, `macros`, `pins`, `pdn`, `place` | one flow stage each, with its checkpoint under build/demod |
 | `make stitch`, `make check-chains` | scan chains stitched by location, and their structure traced from scan_in to scan_out |
 | `make check-chains-cts`, `make check-chains-final` | chains as re-ordered after the tree, traced through hold buffers on the tree stage's and the final database |
-| `make cts` | clock trees, root balancing at SS alone, scan order by clock arrival, repair, shift-mode hold repair |
+| `make cts` | clock trees with BUFx6f leaves and SRAM clock drivers above the leaves, root balancing at SS alone, scan order by clock arrival, repair, shift-mode hold repair |
 | `make grt`, `drt` | global route with repair, detailed route with fill and extraction |
 | `make eco` | repair on the routed database (shift-mode hold in a session of its own, scan_mode repeaters, useful skew for the last setup misses, functional hold, threshold-voltage swaps in a last session); its outputs in build/demod/eco are the final views |
 | `make gds` | GDS of the final views, streamed by KLayout |
@@ -204,7 +219,7 @@ Other targets:
 | `make divider-phase-final` | divider-phase simulation on the final netlist |
 | `make slack-pairs`, `clock-figures`, `utilization` | per-pair slack in both modes at SS and FF, insertion and skew, utilization |
 | `make picture`, `picture-final`, `picture-units` | doc/layout_placed.png, doc/layout_final.png and doc/layout_units.png |
-| `make hold-buffers` | count, chains and location of the hold buffers in the final database |
+| `make hold-buffers` | count, chains and location of the hold buffers in the final database; fails above 3,750 |
 | `make handoff` | the views for the top level (GDS, LEF, netlist, SPEF, SS and FF Liberty models of both modes, func and shift SDC for each corner, pin order, per-pair slack) in build/demod/handoff, each read back by the tool that uses it (integration notes) |
 
 A stage is redone only when the content of its inputs or its own settings
