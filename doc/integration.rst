@@ -10,8 +10,8 @@ combo chip, placed next to the modem controller with its long edge facing
 west. It runs at 1.125 GHz on ``clk_core`` with ten SRAM macros inside, and
 every port is on the west or the south edge. The block is signed off
 (section 9). Unless another run is named with a figure, every figure below
-comes from the signed-off build of commit 135df45 or from ``make handoff``
-on its final database (run record "scan port budgets and shift-mode hold in the repair stage").
+comes from the release 1.2 build of commit 40d3eca or from ``make handoff``
+on its final database (run record "release 1.2 build").
 
 ``make handoff`` builds the views below into ``build/demod/handoff/`` from
 the final database of a build (``build/demod/eco``) and the build's own
@@ -95,14 +95,14 @@ IR-drop limit of 2% per rail is the block's share alone. The drop of the
 top-level grid up to those pins adds to it, and the chip's budget for each
 rail must cover both levels, so the top grid may drop at most the chip's
 limit less 2%. The
-figures of the sign-off run are given in the next table (run record "scan port budgets and shift-mode hold in the repair stage").
+figures of the sign-off run are given in the next table (run record "release 1.2 build").
 
 =====================================  ================================
 Quantity                               Sign-off run
 =====================================  ================================
-Power at the bench workload, TT        80.5 mW
+Power at the bench workload, TT        76.2 mW
 Static drop on VDD                     1.70% (11.9 mV) at ``u_delay``
-Static drop on VSS                     1.89% (13.2 mV) at ``u_delay``
+Static drop on VSS                     1.88% (13.2 mV) at ``u_delay``
 SRAM power assumed for the drop        2.0 mW each 256x64, 2.5 mW the
                                        64x256, 1.5 mW each 128x64
 =====================================  ================================
@@ -142,17 +142,17 @@ The register clock latencies of each clock are given in the next table,
 in ps. The mean is midway between early and late over every register, and
 the reference register is the one nearest the mean that the port budgets
 count from. Latencies are from ``make handoff`` and insertion and skew
-from ``make clock-figures``, both on the signed-off build (run record "scan port budgets and shift-mode hold in the repair stage").
+from ``make clock-figures``, both on the release 1.2 build (run record "release 1.2 build").
 
 =========== ====== ====== =============== =============== ========= ======
 Clock       Mean   Mean   Reference,      Reference,      Insertion Skew
             at SS  at FF  SS early, late  FF early, late  at SS     at SS
 =========== ====== ====== =============== =============== ========= ======
-clk_core    306.5  197.0  280.6, 332.4    181.6, 212.4    330.4     35.5
-clk_half                                                  317.2     32.7
-clk_quarter                                               303.4     45.1
-aclk        278.5  170.8  258.4, 298.5    159.0, 182.4    281.2     6.0
-scan_clk    329.4  226.0  304.1, 354.7    208.9, 243.1
+clk_core    291.5  183.8  266.8, 316.1    169.3, 198.3    314.1     33.9
+clk_half                                                  322.1     38.6
+clk_quarter                                               288.2     32.3
+aclk        282.5  172.3  262.0, 302.9    160.6, 184.1    285.1     5.8
+scan_clk    315.6  212.9  290.3, 340.8    197.4, 228.4
 =========== ====== ====== =============== =============== ========= ======
 
 5 Resets
@@ -229,26 +229,25 @@ when it is read, at the corner of the session. The hand-off SDCs write the
 budgets as numbers from the clock pin instead, so each mode has one SDC for
 each corner. Each input budget adds, and each output budget subtracts, the
 reference arrival of section 4 at the file's own corner. The results are
-given in the next table, in ps (run record "hand-off constraints by corner
-and shift-mode models").
+given in the next table, in ps (run record "release 1.2 build").
 
 ================= ========== ====== ====== ======= ======= ======= =======
 Ports             Clock      Budget Budget SS max  SS min  FF max  FF min
                              max    min
 ================= ========== ====== ====== ======= ======= ======= =======
-``sample_*`` in   clk_core   355    0      687.4   280.6   567.4   181.6
-``sym_*`` out     clk_core   400    0      67.6    -280.6  187.6   -181.6
-``report_*`` out  clk_core   400    0      67.6    -280.6  187.6   -181.6
-``s_axi_*`` in    aclk       890    0      1188.5  258.4   1072.4  159.0
-``s_axi_*`` out   aclk       890    0      591.5   -258.4  707.6   -159.0
-``scan_in`` in    clk_core   355    0      687.4   280.6   567.4   181.6
-``scan_out`` out  clk_core   400    0      67.6    -280.6  187.6   -181.6
+``sample_*`` in   clk_core   355    0      671.1   266.8   553.3   169.3
+``sym_*`` out     clk_core   400    0      83.9    -266.8  201.7   -169.3
+``report_*`` out  clk_core   400    0      83.9    -266.8  201.7   -169.3
+``s_axi_*`` in    aclk       890    0      1192.9  262.0   1074.1  160.6
+``s_axi_*`` out   aclk       890    0      587.1   -262.0  705.9   -160.6
+``scan_in`` in    clk_core   355    0      671.1   266.8   553.3   169.3
+``scan_out`` out  clk_core   400    0      83.9    -266.8  201.7   -169.3
 ================= ========== ====== ====== ======= ======= ======= =======
 
 In shift mode every data and scan port has 2,000 ps outside the block on
-``scan_clk``. This gives 2,354.7 ps and 304.1 ps on the inputs and
-1,645.3 ps and -304.1 ps on the outputs at SS, and 2,243.1 ps, 208.9 ps,
-1,756.9 ps and -208.9 ps at FF. The scan ports carry no data in functional
+``scan_clk``. This gives 2,340.8 ps and 290.3 ps on the inputs and
+1,659.2 ps and -290.3 ps on the outputs at SS, and 2,228.4 ps, 197.4 ps,
+1,771.6 ps and -197.4 ps at FF. The scan ports carry no data in functional
 mode, and their functional budgets are those of the other clk_core ports,
 so that every port is timed in both modes. ``rst_n`` and ``aresetn`` are
 bounded by one period of the mode's clock and have no hold check. Every
@@ -329,15 +328,17 @@ estimate.
 9 Status
 ========
 
-The block is signed off. ``make signoff`` in a clean clone of commit 135df45
-ran every stage's result through ``signoff run``, which ended with SIGNOFF
-PASS and 29 checks passed. Every own check passed too. ``signoff run
---release`` on the same build also gave SIGNOFF PASS, and signoff/pending
-is empty (run record "scan port budgets and shift-mode hold in the repair stage").
+The block is signed off as release 1.2. One ``make signoff`` in a clean
+clone of commit 40d3eca, on an empty build folder, built every stage and
+ran the result through ``signoff run``, which ended with SIGNOFF PASS.
+Every own check passed too. ``signoff run --release`` on the same build
+also gave SIGNOFF PASS, and signoff/pending is empty (run record "release
+1.2 build").
 
 Points for the top level:
 
-* Hold at FF is +4.0 ps in both modes, and setup at SS +1.7 ps. Flat timing
+* Hold at FF is +7.7 ps in functional and +6.6 ps in shift mode, and
+  setup at SS +3.3 ps. Flat timing
   of the block inside the top can read hold a few ps worse than the block
   alone, so the top level should time the block flat, with its netlist and
   SPEF, before it relies on the models.
@@ -346,9 +347,8 @@ Points for the top level:
 * The SRAM views are typical only (section 8), so every SRAM path is an
   estimate.
 
-``make handoff`` on the final database of the signed-off build ended with
-HANDOFF READBACK PASS (run record "hand-off constraints by corner and
-shift-mode models"). It times the flat netlist with the hand-off SPEF in
+``make handoff`` on the final database of the release 1.2 build ended with
+HANDOFF READBACK PASS (run record "release 1.2 build"). It times the flat netlist with the hand-off SPEF in
 both modes at SS and FF, each with its own corner's SDC, and fails on any
 negative slack. Its worst slacks are given in the next table, in ps, and
 each equals the figure of the sign-off run to within 0.1 ps.
@@ -357,8 +357,8 @@ each equals the figure of the sign-off run to within 0.1 ps.
 Mode, corner Input setup Input hold Output setup Output hold All endpoints All endpoints
                                                              setup         hold
 ============ =========== ========== ============ =========== ============= ============
-func, SS     149.5       25.7       90.6         110.7       1.7           19.0
-func, FF     280.8       9.1        173.5        54.4        173.5         4.0
-shift, SS    7,171.6     23.2       7,326.1      106.2       626.2         19.0
-shift, FF    7,424.4     11.5       7,415.9      51.2        743.1         4.0
+func, SS     96.9        25.2       125.7        112.6       3.3           25.2
+func, FF     287.5       7.8        216.6        55.1        216.6         7.8
+shift, SS    7,181.2     16.7       7,316.6      102.3       624.4         16.7
+shift, FF    7,432.2     9.6        7,464.2      46.1        742.1         6.6
 ============ =========== ========== ============ =========== ============= ============
