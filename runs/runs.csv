@@ -35,3 +35,4 @@ date,rtl,stage,cells,cell_area_um2,core_um,utilization_pct,setup_wns_ps,setup_tn
 2026-12-26,frozen RTL; trial of commit 7cad296 on the release 1.1 placement,grt,114549,17251,175.12x227.61,,-34.8,-52.4,5.1,0,,2026-12-26-hold-recovery.rst,zero overflow
 2026-12-26,frozen RTL; trial of commit 7cad296 on the release 1.1 placement,drt (extracted),114549,17251,175.12x227.61,,-18.9,-81.4,-0.3,,0,2026-12-26-hold-recovery.rst,0 router violations
 2026-12-26,frozen RTL; trial of commit 7cad296 on the release 1.1 placement,eco (DRT-1231 twice; routed at the third attempt),114659,17274,175.12x227.61,59.9,3.3,0.0,8.3,,0,2026-12-26-hold-recovery.rst,layout checks of signoff pass but crossings (old chain-15 entry) and goals (bench not run); 76.2 mW; 1325 hold buffers
+2026-12-26,frozen RTL; release 1.2 build of commit 40d3eca (make signoff from an empty folder),eco,114659,17274,175.12x227.61,59.9,3.3,0.0,8.3,,0,2026-12-26-release-1-2.rst,signoff PASS 29 passed; every own check passes; 76.2 mW; 1325 hold buffers; every stage database equal to the trial's
