@@ -743,9 +743,8 @@ its SS latency came out about 15 ps short. They read the extraction of the
 repair stage. The SDCs set no transition limit on clock paths, so no clock
 slew check is made.
 
-The results of the signed-off build of commit 135df45 (run record "scan
-port budgets and shift-mode hold in the repair stage") are given in the
-next table.
+The results of the release 1.2 build of commit 40d3eca (run record
+"release 1.2 build") are given in the next table.
 
 =========================== ========================================================== ======
 Target                      Result                                                     Pass
@@ -753,14 +752,17 @@ Target                      Result                                              
 ``own-checks``              divider phase 37 releases, reset, scan exit from 8         yes
                             states, handoff 9 cycles over 89 decisions
 ``check-chains``            16,555 scan flops on 16 chains                             yes
+``check-chains-final``      16,555 scan flops, equal to the tree stage's report        yes
 ``scan-shift-final``        16 of 16 chains at their lengths and inversions            yes
 ``divider-phase-final``     37 releases, each on clk_core edge 26                      yes
-``vt-share-final``          9.2% of 120,581 cells                                      yes
-``slack-pairs``             every pair met in both modes at SS and FF: setup +1.7 ps   yes
-                            at SS, hold +19.0 ps at SS and +4.0 ps at FF
-``clock-figures``           insertion 330.4, 317.2 and 303.4 ps at SS; skew at most    yes
-                            45.1 ps in a domain and 72.1 ps at a crossing
-``utilization``             54.2% starting, 61.3% final                                yes
+``vt-share-final``          9.6% of 114,372 cells                                      yes
+``slack-pairs``             every pair met in both modes at SS and FF: setup +3.3 ps   yes
+                            at SS, hold +27.5 ps at SS and +9.3 ps at FF, shift hold
+                            +6.6 ps at FF
+``clock-figures``           insertion 314.1, 322.1 and 288.2 ps at SS; skew at most    yes
+                            38.6 ps in a domain and 66.2 ps at a crossing
+``utilization``             54.2% starting, 59.9% final                                yes
+``hold-buffers``            1,325 hold buffers                                         yes
 =========================== ========================================================== ======
 
 The reset flops are off the scan chains in this build, and

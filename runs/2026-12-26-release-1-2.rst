@@ -130,7 +130,27 @@ favours dense windows and seldom takes the sparse ones along the SRAMs.
 5 Hand-off
 ==========
 
-@HANDOFF@
+``make handoff`` on this build, from the same commit, wrote the views and
+read them back in 12 minutes at 6 threads::
+
+  Flat func ff demod.v linked, demod.spef read (188 of 115612 drivers bare), demod_func_ff.sdc read
+             worst port slack ps: input setup 287.5, input hold 7.8, output setup 216.6, output hold 55.1
+             worst slack of all endpoints ps: setup 216.6, hold 7.8
+  HANDOFF READBACK PASS
+
+The read-back times the flat netlist in both modes at SS and FF, each with
+its own corner's SDC, and reads the shift-mode models, in which every one
+of the 34 scan_in, scan_out, scan_en and scan_mode bits has its arcs on
+scan_clk. Its report and its latency measurements equal those of the same
+target on the trial build, from which the integration notes took their
+figures. The failures of the read-back on the release 1.1 SDC and on a
+functional model in place of a shift model are in the run record
+"hand-off constraints by corner and shift-mode models".
+
+``signoff run --release`` on this build, with an output folder of its own,
+ended with ``SIGNOFF PASS demod: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``.
+
 
 6 Not checked
 =============
@@ -138,5 +158,6 @@ favours dense windows and seldom takes the sparse ones along the SRAMs.
 The SRAM views remain typical only, so every SRAM figure is an estimate.
 The drc draws did not reach every window, and the windows over the SRAMs
 hold only their LEF pins. CI was not timed on an otherwise idle machine in
-this release.
+this release. The trial of .ci/run on a clean clone of commit 40d3eca
+passed in 25.7 minutes on 7 cores beside the release build.
 

@@ -55,7 +55,10 @@ while it ran (run record "release 1.2 build"). The verdicts:
   status 0.
 - `signoff run --release` on the same build: SIGNOFF PASS.
 - `make handoff` on the same build: HANDOFF READBACK PASS.
-- The drc check was run again with other draws of windows on the same GDS.
+- The drc check was run again with four other draws of windows on the same
+  GDS (`--seed 1` to `4`), which with the sign-off run's draw covered 267 of
+  the die's 432 windows, all clean. Five more draws on the trial build,
+  whose final DEF is the same, took it to 323 (`scripts/drc_windows.py`).
 
 The targets of the specification are given in the next table, with the
 figures of both releases.
@@ -102,7 +105,7 @@ The release's own targets are given in the next table. The four that
 | Final standard cells | 120,868 | at most 117,500 | 114,659 | `signoff run`, goals |
 | Power at the bench workload, TT | 80.5 mW | at most 79.0 mW | 76.2 mW | same |
 | Setup at SS and hold at FF, both modes | +1.7 ps, +4.0 ps | 0 ps or better and no worse than 1.1 | +3.3 ps, +6.6 ps | same |
-| CI time, clean clone | 27 min on 15 cores | toward 20 min | see Open | .ci/run |
+| CI time, clean clone | 27 min on 15 cores | toward 20 min | 25.7 min on 7 cores beside a build (not worked on) | .ci/run |
 
 ### Closed
 
@@ -135,8 +138,10 @@ The release's own targets are given in the next table. The four that
 No sign-off item is open, and signoff/pending is empty. These points
 remain:
 
-- CI time: see the run record "release 1.2 build" for the trial of this
-  release. The aim of 20 minutes has not been worked on in this release.
+- CI time: .ci/run passed on a clean clone of 40d3eca in 25.7 minutes on
+  7 cores beside the release build. The layout half (synthesis and
+  placement) is the longer one, and the aim of 20 minutes was not worked
+  on in this release.
 - Four mutants of the all-modules draw survive (the bar of 26 of 30 is met
   with no margin). They change only SRAM pins or when a load reaches them,
   and the bench check refuses a checker bound to the macro models
