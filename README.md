@@ -50,7 +50,13 @@ The figures below come from one `make signoff` of commit 40d3eca, started
 in a clean clone on an empty build folder at 8 threads and not touched
 while it ran (run record "release 1.2 build"). The verdicts:
 
-- `signoff run` (in `make signoff`): SIGNOFF PASS.
+- `signoff run` (in `make signoff`): SIGNOFF PASS, 29 checks passed.
+  Not applicable: frozen, antenna, rebuilt, levels and faults, each with
+  the command's reason.
+- runs/signoff.csv was recorded (`--record`) on the trial build of the
+  same flow before this build started, so that this build's record check
+  could compare with it. Every stage database of the two builds is the same
+  byte for byte, and every figure of their sign-off reports is equal.
 - Every own check of `make signoff` passed, and the target ended with exit
   status 0.
 - `signoff run --release` on the same build: SIGNOFF PASS.
