@@ -111,7 +111,7 @@ The release's own targets are given in the next table. The four that
 | Final standard cells | 120,868 | at most 117,500 | 114,659 | `signoff run`, goals |
 | Power at the bench workload, TT | 80.5 mW | at most 79.0 mW | 76.2 mW | same |
 | Setup at SS and hold at FF, both modes | +1.7 ps, +4.0 ps | 0 ps or better and no worse than 1.1 | +3.3 ps, +6.6 ps | same |
-| CI time, clean clone | 27 min on 15 cores | toward 20 min | 25.7 min on 7 cores beside a build (not worked on) | .ci/run |
+| CI time, clean clone | 27 min on 15 cores | toward 20 min | 25.7 and 30.0 min in two trials (not worked on) | .ci/run |
 
 ### Closed
 
@@ -145,7 +145,8 @@ No sign-off item is open, and signoff/pending is empty. These points
 remain:
 
 - CI time: .ci/run passed on a clean clone of 40d3eca in 25.7 minutes on
-  7 cores beside the release build. The layout half (synthesis and
+  7 cores beside the release build, and on a clean clone of d5dda6b in
+  30.0 minutes on 14 cores. The layout half (synthesis and
   placement) is the longer one, and the aim of 20 minutes was not worked
   on in this release.
 - Four mutants of the all-modules draw survive (the bar of 26 of 30 is met
