@@ -56,7 +56,7 @@ endef
 # ----------------------------------------------------------------------------
 slack-pairs:
 	@mkdir -p $(OWN_REPORTS)/logs $(OWN_REPORTS)/parts
-	@rm -f $(OWN_REPORTS)/parts/slack_*
+	@rm -f $(OWN_REPORTS)/parts/slack_* $(OWN_REPORTS)/parts/ports_*
 	$(call timing_session,scripts/slack_pairs.tcl,func,ss)
 	$(call timing_session,scripts/slack_pairs.tcl,func,ff)
 	$(call timing_session,scripts/slack_pairs.tcl,shift,ss)
@@ -81,4 +81,48 @@ utilization:
 	INPUT=$(INPUT) FLOORPLAN=$(FLOORPLAN) OUT_DIR=$(OWN_REPORTS) \
 	  $(OPENROAD) scripts/utilization.tcl
 
-.PHONY: slack-pairs clock-figures utilization
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The spare check needs the unit of every cell, which unit_table.tcl gives
+# in a session of its own on the same database.
+SPARE_FAIL := $(OWN_REPORTS)/spare_fail
+
+export SPARE_PREFIX SPARE_PITCH_UM
+
+spare-map: $(OWN_REPORTS)/spare_map.csv
+
+$(OWN_REPORTS)/spare_map.csv: $(INPUT) scripts/spare_map.tcl
+	@mkdir -p $(OWN_REPORTS)/logs
+	INPUT=$(INPUT) OUT_FILE=$@ $(OPENROAD) -log $(OWN_REPORTS)/logs/spare_map.log scripts/spare_map.tcl
+
+check-spares:
+	@mkdir -p $(OWN_REPORTS)/logs
+	INPUT=$(INPUT) TABLE=$(OWN_REPORTS)/spare_units.txt \
+	  $(OPENROAD) -log $(OWN_REPORTS)/logs/spare_units.log scripts/unit_table.tcl
+	INPUT=$(INPUT) UNIT_TABLE=$(OWN_REPORTS)/spare_units.txt REPORT=$(OWN_REPORTS)/spares.rpt \
+	  $(OPENROAD) -log $(OWN_REPORTS)/logs/check_spares.log scripts/check_spares.tcl
+
+# One cluster is taken out of a copy of the database, and the check must
+# fail on the copy and name that cluster's grid point.
+check-spares-fails:
+	@rm -rf $(SPARE_FAIL)
+	@mkdir -p $(SPARE_FAIL)/logs
+	INPUT=$(INPUT) OUTPUT=$(SPARE_FAIL)/dropped.odb \
+	  $(OPENROAD) -log $(SPARE_FAIL)/logs/spare_drop.log scripts/spare_drop.tcl
+	INPUT=$(SPARE_FAIL)/dropped.odb TABLE=$(SPARE_FAIL)/spare_units.txt \
+	  $(OPENROAD) -log $(SPARE_FAIL)/logs/spare_units.log scripts/unit_table.tcl
+	@cluster=$$(sed -n 's/^spare_drop: removed \([^ ]*\) .*/\1/p' $(SPARE_FAIL)/logs/spare_drop.log); \
+	if [ -z "$$cluster" ]; then echo "CHECK FAIL: spare_drop.tcl removed no cluster"; exit 1; fi; \
+	INPUT=$(SPARE_FAIL)/dropped.odb UNIT_TABLE=$(SPARE_FAIL)/spare_units.txt REPORT=$(SPARE_FAIL)/spares.rpt \
+	  $(OPENROAD) -log $(SPARE_FAIL)/logs/check_spares.log scripts/check_spares.tcl > /dev/null; \
+	status=$$?; \
+	grep '^CHECK FAIL' $(SPARE_FAIL)/spares.rpt; \
+	if [ $$status -ne 0 ] && grep -q "^CHECK FAIL: grid point $$cluster " $(SPARE_FAIL)/spares.rpt; then \
+	  echo "SPARE CHECK FAILS AS EXPECTED: exit status $$status, grid point of $$cluster reported"; \
+	else \
+	  echo "CHECK FAIL: the spare check did not fail for the missing cluster $$cluster (exit status $$status)"; \
+	  exit 1; \
+	fi
+
+.PHONY: slack-pairs clock-figures utilization check-spares check-spares-fails spare-map

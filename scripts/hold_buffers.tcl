@@ -3,16 +3,25 @@
 # ============================================================================
 read_db $::env(INPUT)
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set prefix $::env(SPARE_PREFIX)
+if {$prefix eq ""} {
+  puts "HOLD BUFFERS FAIL: SPARE_PREFIX is empty"
+  exit 1
+}
 
 # Cells and hold buffers
+# Spare cells and their ties are left out. They carry no path until a metal
+# fix uses them, so they belong neither in the cell count behind the share
+# nor, as the spare delay cells would, among the hold buffers of the limit.
 set cells 0
 set holds {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isFiller] || [$master isBlock]} continue
   if {[string match TAPCELL* [$master getName]] || [string match DECAP* [$master getName]]} continue
+  if {[string match $prefix* [$inst getName]]} continue
   incr cells
   if {[string match hold* [$inst getName]]} {
     lappend holds $inst

@@ -35,21 +35,43 @@ if {[info exists ::env(CORNER)]} {
     read_liberty $lib
   }
   read_db $::env(INPUT)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # Parasitics and constraints
+  # The port budgets count from the register nearest the mean clock
+  # arrival, which the SDC measures while it is read. The parasitics are
+  # therefore read ahead of the SDC, in the order of the sign-off timing
+  # check, so that both pick the same reference register. They are read
+  # again after the SDC, because its port loads reach the reduced net
+  # models only on a second read.
+  proc read_parasitics {} {
+    if {$::env(SPEF) eq ""} {
+      estimate_parasitics -global_routing
+    } else {
+      read_spef $::env(SPEF)
+    }
+  }
+
+  sta::with_output_to_variable bare { report_parasitic_annotation }
+  if {$::env(SPEF) eq ""} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+  read_parasitics
 
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+  read_parasitics
 
   # A SPEF written from another netlist annotates almost nothing, and the
   # nets left bare would time without wires. More than 1% of the drivers
   # left bare therefore stops the session.
-  sta::with_output_to_variable bare { report_parasitic_annotation }
-  if {$::env(SPEF) eq ""} {
-    estimate_parasitics -global_routing
-  } else {
-    read_spef $::env(SPEF)
-  }
   sta::with_output_to_variable left { report_parasitic_annotation }
   if {![regexp {Found (\d+) unannotated drivers} $bare -> drivers] ||
       ![regexp {Found (\d+) unannotated drivers} $left -> unannotated]} {
@@ -121,12 +143,44 @@ if {[info exists ::env(CORNER)]} {
       {*}[pair_slack $from $to min] $note]
   }
 
-  # Written under a temporary name, so a session that stops leaves no part.
+  # Port paths
+  # Each endpoint counts with its worst path. A path from an input port
+  # counts as an input, one ending on an output port as an output.
+  set ports {}
+  foreach side {max min} {
+    set worst_input  -
+    set worst_output -
+    foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+      set slack [expr {[sta::time_ui_sta [get_property $end slack]] * 1e12}]
+      set start [get_property $end startpoint]
+      if {[$start is_top_level_port] && [sta::pin_direction $start] eq "input"} {
+        set worst_input [expr {$worst_input eq "-" ? $slack : min($worst_input, $slack)}]
+      }
+      if {[[$end pin] is_top_level_port]} {
+        set worst_output [expr {$worst_output eq "-" ? $slack : min($worst_output, $slack)}]
+      }
+    }
+    foreach figure [list $worst_input $worst_output] {
+      lappend ports [expr {$figure eq "-" ? "-" : [format %.3f $figure]}]
+    }
+  }
+  set references {}
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lappend references [split $key ,]
+  }
+  lassign $ports input_setup output_setup input_hold output_hold
+  set port_row [list $mode $corner $input_setup $input_hold $output_setup $output_hold $references]
+
+  # Written under temporary names, so a session that stops leaves no part.
   file mkdir $parts
+  foreach {name text} [list slack_${mode}_${corner}.txt [join $rows \n] \
+                            ports_${mode}_${corner}.txt $port_row] {
+    set file [open $parts/$name.new w]
+    puts $file $text
+    close $file
+  }
+  file rename -force $parts/ports_${mode}_${corner}.txt.new $parts/ports_${mode}_${corner}.txt
   set part $parts/slack_${mode}_${corner}.txt
-  set file [open $part.new w]
-  puts $file [join $rows \n]
-  close $file
   file rename -force $part.new $part
   puts "slack_pairs: $mode at $corner written to $part"
   exit 0
@@ -179,6 +233,39 @@ foreach mode {func shift} {
       puts $report [format "%-6s %-6s %-12s %-12s %10s %10s %9s %10s %10s %9s  %s" $mode $corner \
         $launch $capture $setup_worst $setup_total $setup_count $hold_worst $hold_total $hold_count $note]
     }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Port paths
+# ----------------------------------------------------------------------------
+puts $report ""
+puts $report "Worst path at an endpoint from an input port or to an output port, ps"
+puts $report ""
+puts $report [format "%-6s %-6s %12s %12s %12s %12s  %s" mode corner "input setup" "input hold" \
+  "output setup" "output hold" "reference registers"]
+foreach mode {func shift} {
+  foreach corner {ss ff} {
+    set part $parts/ports_${mode}_${corner}.txt
+    if {![file exists $part]} {
+      lappend problems "$mode at $corner has no port figures (see its session log)"
+      continue
+    }
+    set file [open $part]
+    set row [string trim [read $file]]
+    close $file
+    if {[catch {llength $row} count] || $count != 7} {
+      lappend problems "$mode at $corner: unreadable port row '$row'"
+      continue
+    }
+    lassign $row - - input_setup input_hold output_setup output_hold references
+    foreach figure [list $input_setup $input_hold $output_setup $output_hold] {
+      if {![string is double -strict $figure]} {
+        lappend problems "$mode at $corner: port figure '$figure' not understood"
+      }
+    }
+    puts $report [format "%-6s %-6s %12s %12s %12s %12s  %s" $mode $corner $input_setup $input_hold \
+      $output_setup $output_hold [join [lmap pair $references {format "%s (%s)" [lindex $pair 1] [lindex $pair 0]}] ", "]]
   }
 }
 

@@ -1,0 +1,462 @@
+# ============================================================================
+# check_spares.tcl : spare clusters against the spare convention
+# ============================================================================
+read_db $::env(INPUT)
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set prefix $::env(SPARE_PREFIX)
+set pitch  $::env(SPARE_PITCH_UM)
+
+set max_pitch_um   20
+set max_tie_loads  7
+set min_share_pct  1.0
+set bin_um         5.0
+set dense_units    {u_equalizer u_coherent u_sync}
+
+# Least mix of one cluster: class, cell name pattern, count
+set mix {
+  inverter {^INVx}        2
+  nand2    {^NAND2x}      2
+  nor2     {^NOR2x}       2
+  aoi22    {^AOI22x}      1
+  oai22    {^OAI22x}      1
+  xor2     {^XN?OR2x}     1
+  buffer   {^BUFx}        1
+  delay    {^HB[0-9]}     1
+  flop     {^(SDF|DFF)}   2
+}
+
+set failures {}
+proc failure {text} {
+  lappend ::failures $text
+}
+
+proc stop {text} {
+  puts "CHECK FAIL: $text"
+  exit 1
+}
+
+if {$prefix eq ""} {
+  stop "SPARE_PREFIX is empty"
+}
+if {![string is double -strict $pitch] || $pitch <= 0} {
+  stop "SPARE_PITCH_UM '$pitch' is no length"
+}
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+}
+
+proc is_clocked {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
+proc is_physical {master} {
+  set name [$master getName]
+  return [expr {[$master isFiller] || [$master getType] in {CORE_WELLTAP ENDCAP} ||
+                [regexp {^(FILLER|DECAP|TAPCELL)} $name]}]
+}
+
+# ----------------------------------------------------------------------------
+# Instances
+# ----------------------------------------------------------------------------
+set pattern    "^[string map {. \\.} $prefix]x(\\d+)y(\\d+)_(\[a-z\]+)\\d+\$"
+set cells      0
+set macros     {}
+set registers  {}
+set spares     {}
+set ties       {}
+set by_class   {}
+set by_cell    {}
+set tie_cells  {}
+set clusters   {}
+set cell_centres {}
+set unparsed   {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  if {[is_physical $master]} continue
+  incr cells
+  set name [$inst getName]
+  if {![string match $prefix* $name]} {
+    if {[$master getType] eq "CORE" && [is_clocked $master] && [$inst isPlaced]} {
+      lappend registers [list [string map {\\ {}} $name] {*}[centre $inst]]
+    }
+    continue
+  }
+  if {![regexp $pattern $name -> column row kind]} {
+    lappend unparsed $name
+    continue
+  }
+  set cluster [string range $name 0 [expr {[string last _ $name] - 1}]]
+  dict lappend cell_centres $cluster [centre $inst]
+  if {![dict exists $clusters $cluster]} {
+    dict set clusters $cluster {}
+  }
+  set cell [$master getName]
+  if {[regexp {^TIE(LO|HI)x} $cell]} {
+    lappend ties $inst
+    dict set tie_cells $cell 1
+    continue
+  }
+  set class ""
+  foreach {candidate cell_pattern count} $mix {
+    if {[regexp $cell_pattern $cell]} {
+      set class $candidate
+      break
+    }
+  }
+  if {$class eq ""} {
+    failure "$name is a $cell, which is no cell of the spare mix"
+    continue
+  }
+  lappend spares $inst
+  dict incr by_class $class
+  dict set by_cell $class $cell 1
+  dict update clusters $cluster entry {
+    dict incr entry $class
+  }
+}
+if {[llength $unparsed]} {
+  stop "[llength $unparsed] names with the spare prefix are not <cluster>_<kind><index>:\
+    [join [lrange $unparsed 0 4] {, }]"
+}
+if {![dict size $clusters]} {
+  stop "no instance named $prefix* in $::env(INPUT)"
+}
+if {![llength $registers]} {
+  stop "no placed register in $::env(INPUT)"
+}
+
+# ----------------------------------------------------------------------------
+# Mix of each cluster
+# ----------------------------------------------------------------------------
+set short {}
+dict for {cluster entry} $clusters {
+  foreach {class cell_pattern count} $mix {
+    set found [expr {[dict exists $entry $class] ? [dict get $entry $class] : 0}]
+    if {$found < $count} {
+      lappend short "$cluster $found $class"
+    }
+  }
+}
+foreach entry $short {
+  lassign $entry cluster found class
+  failure "$cluster holds $found $class, fewer than the convention's mix"
+}
+
+# ----------------------------------------------------------------------------
+# Ties and open outputs
+# ----------------------------------------------------------------------------
+# Every input of a spare must hang on a net driven by a tie cell alone, and
+# every output must be without a net, so that the spare costs no timing.
+set bare_inputs  {}
+set untied       {}
+set driven       {}
+set tie_nets     {}
+foreach inst [concat $spares $ties] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL"} {
+        lappend bare_inputs $pin
+        continue
+      }
+      set drivers [lmap other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        [[$other getInst] getMaster] getName
+      }]
+      if {[llength $drivers] != 1 || ![regexp {^TIE(LO|HI)x} [lindex $drivers 0]] ||
+          [llength [$net getBTerms]]} {
+        lappend untied "$pin on [$net getName]"
+        continue
+      }
+      dict set tie_nets [$net getName] $net
+    } elseif {[$iterm isOutputSignal]} {
+      if {[lsearch -exact $ties $inst] >= 0} {
+        if {$net ne "NULL"} {
+          dict set tie_nets [$net getName] $net
+        }
+      } elseif {$net ne "NULL"} {
+        lappend driven "$pin drives [$net getName]"
+      }
+    }
+  }
+}
+set most_loads 0
+set crowded {}
+dict for {name net} $tie_nets {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  set most_loads [expr {max($most_loads, $loads)}]
+  if {$loads > $max_tie_loads} {
+    lappend crowded "$name $loads"
+  }
+}
+foreach {list text} [list $bare_inputs "spare inputs without a net" \
+                          $untied "spare inputs on a net that no tie cell alone drives" \
+                          $driven "spare outputs on a net" \
+                          $crowded "tie nets with more than $max_tie_loads loads"] {
+  if {[llength $list]} {
+    failure "[llength $list] $text: [join [lrange $list 0 4] {, }]"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Grid
+# ----------------------------------------------------------------------------
+# The grid is that of flow/spares.tcl, in database units: whole pitches
+# from the core's south-west corner, each point half a pitch in, and no
+# point inside a macro, its halo or a placement blockage.
+set core      [$block getCoreArea]
+set step      [expr {round($pitch * $dbu)}]
+set halo      [expr {round($::env(MACRO_HALO_UM) * $dbu)}]
+set keep_outs {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set points  {}
+set columns [expr {([$core xMax] - [$core xMin]) / $step}]
+set grid_rows [expr {([$core yMax] - [$core yMin]) / $step}]
+for {set row 0} {$row < $grid_rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {[$core xMin] + $step / 2 + $column * $step}]
+    set y [expr {[$core yMin] + $step / 2 + $row * $step}]
+    set open 1
+    foreach box $keep_outs {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set open 0
+        break
+      }
+    }
+    if {$open} {
+      dict set points [format "%sx%02dy%02d" $prefix $column $row] [list [microns $x] [microns $y]]
+    }
+  }
+}
+
+if {$pitch > $max_pitch_um} {
+  failure "grid pitch $pitch um is above $max_pitch_um um"
+}
+set extra {}
+dict for {cluster point} $points {
+  if {![dict exists $clusters $cluster]} {
+    lassign $point x y
+    failure [format "grid point %s at (%.2f, %.2f) um holds no cluster" $cluster $x $y]
+  }
+}
+dict for {cluster centres} $cell_centres {
+  set x [expr {[tcl::mathop::+ {*}[lmap point $centres {lindex $point 0}]] / [llength $centres]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $centres {lindex $point 1}]] / [llength $centres]}]
+  dict set centre_of $cluster [list $x $y]
+  if {![dict exists $points $cluster]} {
+    lappend extra $cluster
+    continue
+  }
+  lassign [dict get $points $cluster] grid_x grid_y
+  if {abs($x - $grid_x) > $pitch / 2 || abs($y - $grid_y) > $pitch / 2} {
+    failure [format "%s is centred at (%.2f, %.2f) um, more than half a pitch from its grid point" \
+      $cluster $x $y]
+  }
+}
+if {[llength $extra]} {
+  failure "[llength $extra] clusters on no open grid point: [join [lrange $extra 0 4] {, }]"
+}
+
+# ----------------------------------------------------------------------------
+# Share of the standard cells
+# ----------------------------------------------------------------------------
+set share [expr {100.0 * [llength $spares] / $cells}]
+if {$share < $min_share_pct} {
+  failure [format "spares are %.2f%% of the standard cells, below %.1f%%" $share $min_share_pct]
+}
+
+# ----------------------------------------------------------------------------
+# Clusters by unit area
+# ----------------------------------------------------------------------------
+# Each cell of the unit table counts its area in the 5 um bin that holds its
+# centre, and a bin belongs to the unit with the most cell area in it. A
+# unit's placed area is the area of its bins. The block's is that of every
+# bin that belongs to a unit, and each cluster counts in the bin of its
+# centre.
+set table_cells 0
+set bins        {}
+set unit_bins   {}
+set unit_clusters {}
+set file [open $::env(UNIT_TABLE)]
+while {[gets $file line] >= 0} {
+  switch [lindex $line 0] {
+    die {
+      lassign [lrange $line 1 4] die_x die_y
+    }
+    cell {
+      incr table_cells
+      lassign [lrange $line 1 5] x0 y0 x1 y1 label
+      if {![string match u_* $label]} continue
+      set bin "[expr {int(floor((($x0 + $x1) / 2 - $die_x) / $bin_um))}]\
+               [expr {int(floor((($y0 + $y1) / 2 - $die_y) / $bin_um))}]"
+      dict set bins $bin $label [expr {[dict exists $bins $bin $label] ? [dict get $bins $bin $label] : 0.0} \
+        + ($x1 - $x0) * ($y1 - $y0)]
+    }
+    macro {}
+    default {
+      close $file
+      stop "unit table line '$line' not understood"
+    }
+  }
+}
+close $file
+set instances [expr {[llength [$block getInsts]] - [llength $macros]}]
+if {![info exists die_x] || $table_cells != $instances} {
+  stop "unit table $::env(UNIT_TABLE) lists $table_cells cells, the database $instances"
+}
+
+set owner {}
+dict for {bin areas} $bins {
+  set best ""
+  foreach label [lsort [dict keys $areas]] {
+    if {$best eq "" || [dict get $areas $label] > [dict get $areas $best]} {
+      set best $label
+    }
+  }
+  dict set owner $bin $best
+  dict incr unit_bins $best
+}
+dict for {cluster point} $centre_of {
+  lassign $point x y
+  set bin "[expr {int(floor(($x - $die_x) / $bin_um))}] [expr {int(floor(($y - $die_y) / $bin_um))}]"
+  if {[dict exists $owner $bin]} {
+    dict incr unit_clusters [dict get $owner $bin]
+    dict incr unit_clusters block
+  }
+}
+dict set unit_bins block [dict size $owner]
+
+proc density {unit} {
+  set clusters [expr {[dict exists $::unit_clusters $unit] ? [dict get $::unit_clusters $unit] : 0}]
+  set area [expr {[dict get $::unit_bins $unit] * $::bin_um * $::bin_um}]
+  return [list $clusters $area [expr {1000.0 * $clusters / $area}]]
+}
+
+set block_density [lindex [density block] 2]
+foreach unit $dense_units {
+  if {![dict exists $unit_bins $unit]} {
+    failure "unit $unit owns no bin"
+    continue
+  }
+  lassign [density $unit] count area value
+  if {$value < $block_density} {
+    failure [format "%s has %.3f clusters per 1000 um2, fewer than the block's %.3f" \
+      $unit $value $block_density]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Distance from the registers
+# ----------------------------------------------------------------------------
+# Clusters are sorted by x, so the search from each register stops once the
+# x distance alone exceeds the best found.
+set sorted [lsort -real -index 0 [dict values $centre_of]]
+set xs [lmap point $sorted {lindex $point 0}]
+set farthest 0.0
+foreach register $registers {
+  lassign $register name x y
+  set start [expr {max(0, [lsearch -sorted -real -bisect $xs $x])}]
+  set best 1e30
+  for {set i $start} {$i < [llength $sorted]} {incr i} {
+    lassign [lindex $sorted $i] cx cy
+    if {$cx - $x > $best} break
+    set best [expr {min($best, hypot($cx - $x, $cy - $y))}]
+  }
+  for {set i [expr {$start - 1}]} {$i >= 0} {incr i -1} {
+    lassign [lindex $sorted $i] cx cy
+    if {$x - $cx > $best} break
+    set best [expr {min($best, hypot($cx - $x, $cy - $y))}]
+  }
+  if {$best > $farthest} {
+    set farthest $best
+    set farthest_at $register
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set lines {}
+lappend lines "Spare cells by the spare convention"
+lappend lines [format "%-24s %s" database $::env(INPUT)]
+lappend lines [format "%-24s %s" "unit table" $::env(UNIT_TABLE)]
+lappend lines [format "%-24s %s" prefix $prefix]
+lappend lines ""
+lappend lines "Spare cells by class, with the least count of any cluster against the mix."
+lappend lines ""
+lappend lines [format "%-10s %-44s %7s %9s %7s" class cells count "least" needed]
+foreach {class cell_pattern count} $mix {
+  set least [expr {1 << 30}]
+  dict for {cluster entry} $clusters {
+    set least [expr {min($least, [dict exists $entry $class] ? [dict get $entry $class] : 0)}]
+  }
+  set names [expr {[dict exists $by_cell $class] ? [join [lsort [dict keys [dict get $by_cell $class]]] " "] : "-"}]
+  set total [expr {[dict exists $by_class $class] ? [dict get $by_class $class] : 0}]
+  lappend lines [format "%-10s %-44s %7d %9d %7d" $class $names $total $least $count]
+}
+lappend lines [format "%-10s %-44s %7d" tie [join [lsort [dict keys $tie_cells]] " "] [llength $ties]]
+lappend lines ""
+lappend lines "Figures of the block, with their limits."
+lappend lines ""
+lappend lines [format "%-44s %12s %12s" figure value limit]
+lappend lines [format "%-44s %12d %12s" "clusters" [dict size $clusters] ""]
+lappend lines [format "%-44s %12d %12s" "open grid points" [dict size $points] ""]
+lappend lines [format "%-44s %12s %12s" "grid pitch, um" $pitch "at most $max_pitch_um"]
+lappend lines [format "%-44s %12d %12s" "spare cells, ties apart" [llength $spares] ""]
+lappend lines [format "%-44s %12d %12s" "standard cells" $cells ""]
+lappend lines [format "%-44s %11.2f%% %12s" "spare share of the standard cells" $share "at least $min_share_pct%"]
+lappend lines [format "%-44s %12d %12s" "tie nets of the spares" [dict size $tie_nets] ""]
+lappend lines [format "%-44s %12d %12s" "most loads on a tie net" $most_loads "at most $max_tie_loads"]
+lappend lines [format "%-44s %12d %12s" "registers" [llength $registers] ""]
+lappend lines [format "%-44s %12.2f %12s" "farthest register from a cluster, um" $farthest ""]
+lappend lines [format "%-44s %s" "  register" [format "%s at (%.2f, %.2f) um" {*}$farthest_at]]
+lappend lines ""
+lappend lines "Clusters by placed area of the densest units and of the block."
+lappend lines ""
+lappend lines [format "%-14s %10s %16s %26s" unit clusters "placed area um2" "clusters per 1000 um2"]
+foreach unit [concat block $dense_units] {
+  if {![dict exists $unit_bins $unit]} continue
+  lassign [density $unit] count area value
+  lappend lines [format "%-14s %10d %16.0f %26.3f" $unit $count $area $value]
+}
+lappend lines ""
+foreach text $failures {
+  lappend lines "CHECK FAIL: $text"
+}
+lappend lines [expr {[llength $failures] ? "SPARES FAIL" : "SPARES PASS"}]
+
+set file [open $::env(REPORT) w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
+exit [expr {[llength $failures] > 0}]
