@@ -76,6 +76,25 @@ CLOCK_GROUP_UM   := 12
 CLOCK_GROUP      := u_clock_reset/u_*_gate/* u_clock_reset/u_*_mux/* \
                     u_clock_reset/u_core_buffer/* u_clock_reset/divider_count* \
                     u_clock_reset/u_divider_sync/*
+# Soft placement bounds ahead of global placement (flow/place_bounds.tcl);
+# empty for none.
+PLACE_BOUNDS     :=
+
+# Spare cells for metal-only fixes. One cluster sits on each grid point of
+# the standard-cell area, packed in rows of SPARE_SPAN_UM, its inputs tied
+# low through tie cells of at most SPARE_TIE_LOADS inputs each.
+SPARE_PREFIX     := spare_
+SPARE_PITCH_UM   := 15
+SPARE_SPAN_UM    := 3
+SPARE_TIE        := TIELOx1_ASAP7_75t_L
+SPARE_TIE_LOADS  := 8
+SPARE_CELLS      := inv INVx2_ASAP7_75t_L inv INVx2_ASAP7_75t_L \
+                    nand NAND2x1_ASAP7_75t_L nand NAND2x1_ASAP7_75t_L \
+                    nor NOR2x1_ASAP7_75t_L nor NOR2x1_ASAP7_75t_L \
+                    aoi AOI22x1_ASAP7_75t_L oai OAI22x1_ASAP7_75t_L \
+                    xor XOR2x1_ASAP7_75t_L buf BUFx2_ASAP7_75t_L \
+                    delay HB4xp67_ASAP7_75t_R \
+                    flop SDFHx1_ASAP7_75t_L flop SDFHx1_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -133,7 +152,9 @@ SETUP_REPAIR_TNS   := 0
 # in hold repair, where one HB4xp67 gives about 2.6 times the delay of a
 # BUFx2 at FF for 1.4 times its area.
 HOLD_CELLS         := HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
-HOLD_MARGIN_PS     := 5
+# Hold margins of every stage build in the +6 ps at FF that a top level
+# timing the block flat needs, plus 3 ps for the route of repaired nets.
+HOLD_MARGIN_PS     := 9
 REPAIR_UTILIZATION := 75
 # Shift-mode hold repair after the functional one; the margin covers the
 # change from placement to routed parasitics on the short chain links.
@@ -156,12 +177,11 @@ FILL_CELLS        := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_
 # ----------------------------------------------------------------------------
 # Repair on the routed database
 # ----------------------------------------------------------------------------
-# Both margins keep the routed block at least as good as release 1.1
-# (setup +1.7 ps at SS, hold +4.0 ps at FF), since the detailed route of the
-# repaired nets takes a few ps of either.
-ECO_SETUP_MARGIN_PS := 4
-ECO_HOLD_MARGIN_PS := 8
-ECO_SHIFT_HOLD_MARGIN_PS := 5
+# The detailed route of the repaired nets takes a few ps of either slack.
+# The hold margins, shift mode too, keep +6 ps at FF after it.
+ECO_SETUP_MARGIN_PS      := 4
+ECO_HOLD_MARGIN_PS       := 9
+ECO_SHIFT_HOLD_MARGIN_PS := 9
 ECO_BUFFER_PORTS   := scan_mode
 ECO_SWAP_ROUNDS    := 8
 ECO_HOLD_GUARD_PS  := 15

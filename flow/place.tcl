@@ -117,6 +117,10 @@ puts [format "place: %d clock generation cells at (%.1f, %.1f) um" [llength $mem
 # buffers again where it needs to. The hand-placed clock cells are held
 # while the buffers go and released before the placer's own repair, which
 # stops on dont_touch loads (RSZ-3006).
+if {$::env(PLACE_BOUNDS) ne ""} {
+  source flow/place_bounds.tcl
+}
+
 set clock_cells [get_cells -quiet $::env(CLOCK_GROUP)]
 set_dont_touch $clock_cells
 remove_buffers
@@ -147,6 +151,13 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # the tree sees the scan ports' final wiring.
 source flow/port_buffers.tcl
 puts "place: [buffer_bare_ports $::env(PORT_BUFFER)] port buffers"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# They go in after the tie repair, which would take up their tie cells, and
+# ahead of legalization, which moves the placed logic off them.
+source flow/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Electrical repair and legalization

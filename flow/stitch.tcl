@@ -17,8 +17,10 @@ foreach domain $domains {
   set members($domain) {}
 }
 
+# Spare flops have no clock and join a chain only through a later metal fix.
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} continue
   set clock_net [[$inst findITerm CLK] getNet]
   set domain ""
   foreach term [$clock_net getITerms] {

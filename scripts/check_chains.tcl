@@ -155,9 +155,15 @@ close $report
 # ----------------------------------------------------------------------------
 # Every scan flop on exactly one chain
 # ----------------------------------------------------------------------------
+# Spare flops are on no chain until a metal fix puts them there.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   incr scan_flops
   if {[[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
     lappend failures "[$inst getName] shifts into itself"
@@ -167,7 +173,7 @@ if {[dict size $visited] != $scan_flops} {
   lappend failures "[dict size $visited] of $scan_flops scan flops on the chains"
 }
 
-puts "chains: [dict size $visited] of $scan_flops scan flops on $chains chains"
+puts "chains: [dict size $visited] of $scan_flops scan flops on $chains chains, $spare_flops spare flops left out"
 if {[llength $failures]} {
   foreach failure [lrange $failures 0 19] {
     puts "CHECK FAIL: $failure"

@@ -348,6 +348,7 @@ result [expr {![llength $problems]}] "supply layers" \
 # ----------------------------------------------------------------------------
 set scan_enable [$block findNet scan_en]
 set scanned 0
+set spare_flops 0
 set problems {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -358,7 +359,10 @@ foreach inst [$block getInsts] {
       set excluded 1
     }
   }
-  if {[string match SDFH* $master]} {
+  if {[string match "$::env(SPARE_PREFIX)*" $name]} {
+    # Spare flops hold SE low until a metal fix uses them
+    incr spare_flops
+  } elseif {[string match SDFH* $master]} {
     incr scanned
     if {$excluded} {
       lappend problems "$name is on a chain"
@@ -371,7 +375,7 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {![llength $problems] && $scanned > 0}] "scan flops" \
-  [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : "$scanned SDFH on scan_en, exclusions off the chains"}]
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : "$scanned SDFH on scan_en, exclusions off the chains, $spare_flops spare flops left out"}]
 
 # ----------------------------------------------------------------------------
 # Clock generation group

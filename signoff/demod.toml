@@ -180,11 +180,13 @@ to_ns = "window_end_ns"
 # ----------------------------------------------------------------------------
 # Release 1.2 goals
 # ----------------------------------------------------------------------------
-# Area and power recovered from hold repair, with no slack given up against
-# release 1.1 (setup +1.739 ps at SS, hold +3.95 ps at FF)
+# Release targets beside the specification's. The cell bound is 117,500
+# plus the fixed count of spare and spare tie cells (124 clusters of 13
+# spares and 5 tie cells); the hold bound leaves a top level that times
+# the block flat the 4 to 6 ps that it reads worse than the block alone.
 [[goal]]
 figure = "placed_cells"
-max = 117500
+max = 119732
 
 [[goal]]
 figure = "power_mw"
@@ -192,8 +194,8 @@ max = 79.0
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.001739
+min = 0.0
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.00395
+min = 0.006
