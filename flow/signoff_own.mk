@@ -88,8 +88,6 @@ utilization:
 # in a session of its own on the same database.
 SPARE_FAIL := $(OWN_REPORTS)/spare_fail
 
-export SPARE_PREFIX SPARE_PITCH_UM
-
 spare-map: $(OWN_REPORTS)/spare_map.csv
 
 $(OWN_REPORTS)/spare_map.csv: $(INPUT) scripts/spare_map.tcl

@@ -69,7 +69,7 @@ proc is_physical {master} {
 # ----------------------------------------------------------------------------
 # Instances
 # ----------------------------------------------------------------------------
-set pattern    "^[string map {. \\.} $prefix]x(\\d+)y(\\d+)_(\[a-z\]+)\\d+\$"
+set pattern    "^[string map {. \\.} $prefix]x\\d+y\\d+_\[a-z\]+\\d+\$"
 set cells      0
 set macros     {}
 set registers  {}
@@ -81,6 +81,8 @@ set tie_cells  {}
 set clusters   {}
 set cell_centres {}
 set unparsed   {}
+set loose      0
+set touchable  0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -96,7 +98,7 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  if {![regexp $pattern $name -> column row kind]} {
+  if {![regexp $pattern $name]} {
     lappend unparsed $name
     continue
   }
@@ -104,6 +106,9 @@ foreach inst [$block getInsts] {
   dict lappend cell_centres $cluster [centre $inst]
   if {![dict exists $clusters $cluster]} {
     dict set clusters $cluster {}
+  }
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    incr loose
   }
   set cell [$master getName]
   if {[regexp {^TIE(LO|HI)x} $cell]} {
@@ -123,6 +128,9 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend spares $inst
+  if {$class ne "flop" && ![$inst isDoNotTouch]} {
+    incr touchable
+  }
   dict incr by_class $class
   dict set by_cell $class $cell 1
   dict update clusters $cluster entry {
@@ -143,18 +151,16 @@ if {![llength $registers]} {
 # ----------------------------------------------------------------------------
 # Mix of each cluster
 # ----------------------------------------------------------------------------
-set short {}
-dict for {cluster entry} $clusters {
-  foreach {class cell_pattern count} $mix {
-    set found [expr {[dict exists $entry $class] ? [dict get $entry $class] : 0}]
-    if {$found < $count} {
-      lappend short "$cluster $found $class"
+foreach {class cell_pattern count} $mix {
+  set short {}
+  dict for {cluster entry} $clusters {
+    if {![dict exists $entry $class] || [dict get $entry $class] < $count} {
+      lappend short $cluster
     }
   }
-}
-foreach entry $short {
-  lassign $entry cluster found class
-  failure "$cluster holds $found $class, fewer than the convention's mix"
+  if {[llength $short]} {
+    failure "[llength $short] clusters hold fewer than $count $class: [join [lrange $short 0 4] {, }]"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -435,13 +441,19 @@ lappend lines [format "%-44s %12s %12s" "grid pitch, um" $pitch "at most $max_pi
 lappend lines [format "%-44s %12d %12s" "spare cells, ties apart" [llength $spares] ""]
 lappend lines [format "%-44s %12d %12s" "standard cells" $cells ""]
 lappend lines [format "%-44s %11.2f%% %12s" "spare share of the standard cells" $share "at least $min_share_pct%"]
+lappend lines [format "%-44s %12d %12s" "spare and tie cells not FIRM" $loose ""]
+lappend lines [format "%-44s %12d %12s" "logic spares without dont_touch" $touchable ""]
 lappend lines [format "%-44s %12d %12s" "tie nets of the spares" [dict size $tie_nets] ""]
 lappend lines [format "%-44s %12d %12s" "most loads on a tie net" $most_loads "at most $max_tie_loads"]
 lappend lines [format "%-44s %12d %12s" "registers" [llength $registers] ""]
-lappend lines [format "%-44s %12.2f %12s" "farthest register from a cluster, um" $farthest ""]
+lappend lines [format "%-44s %12.2f %12s" "farthest register from a cluster centre, um" $farthest ""]
 lappend lines [format "%-44s %s" "  register" [format "%s at (%.2f, %.2f) um" {*}$farthest_at]]
 lappend lines ""
-lappend lines "Clusters by placed area of the densest units and of the block."
+lappend lines "Clusters by placed area of the densest units and of the block. A unit's placed"
+lappend lines "area is that of the 5 um bins, counted from the die origin, in which its cells"
+lappend lines "have more area than those of any other unit, each cell counting in the bin of"
+lappend lines "its centre. The block's is that of every bin that a unit owns, and a cluster"
+lappend lines "counts in the bin of its centre."
 lappend lines ""
 lappend lines [format "%-14s %10s %16s %26s" unit clusters "placed area um2" "clusters per 1000 um2"]
 foreach unit [concat block $dense_units] {

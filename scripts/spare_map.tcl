@@ -7,7 +7,7 @@ set dbu    [$block getDbUnitsPerMicron]
 set prefix $::env(SPARE_PREFIX)
 set out    $::env(OUT_FILE)
 
-# Registers nearest each cluster that vote for its unit
+# A cluster takes the unit that holds most of its nearest registers.
 set voters 8
 
 proc fail {reason} {
@@ -103,6 +103,9 @@ dict for {cluster points} $members {
     set sure {}
     foreach entry $near {
       if {[lindex $entry 0] <= $reach * $bin} { lappend sure $entry }
+    }
+    if {[llength $near] == [llength $registers]} {
+      set sure $near
     }
     if {[llength $sure] >= $voters || [llength $near] == [llength $registers]} break
   }
