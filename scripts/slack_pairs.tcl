@@ -161,7 +161,10 @@ if {[info exists ::env(CORNER)]} {
       }
     }
     foreach figure [list $worst_input $worst_output] {
-      lappend ports [expr {$figure eq "-" ? "-" : [format %.3f $figure]}]
+      if {$figure ne "-"} {
+        set figure [format %.3f $figure]
+      }
+      lappend ports $figure
     }
   }
   set references {}
@@ -173,15 +176,13 @@ if {[info exists ::env(CORNER)]} {
 
   # Written under temporary names, so a session that stops leaves no part.
   file mkdir $parts
-  foreach {name text} [list slack_${mode}_${corner}.txt [join $rows \n] \
-                            ports_${mode}_${corner}.txt $port_row] {
-    set file [open $parts/$name.new w]
+  set part $parts/slack_${mode}_${corner}.txt
+  foreach {path text} [list $parts/ports_${mode}_${corner}.txt $port_row $part [join $rows \n]] {
+    set file [open $path.new w]
     puts $file $text
     close $file
+    file rename -force $path.new $path
   }
-  file rename -force $parts/ports_${mode}_${corner}.txt.new $parts/ports_${mode}_${corner}.txt
-  set part $parts/slack_${mode}_${corner}.txt
-  file rename -force $part.new $part
   puts "slack_pairs: $mode at $corner written to $part"
   exit 0
 }
