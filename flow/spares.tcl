@@ -163,8 +163,7 @@ proc tie_inputs {cluster inputs tie_index_name keep} {
       $iterm connect $net
     }
     if {$keep} {
-      $tie setDoNotTouch 1
-      $net setDoNotTouch 1
+      lappend ::held $tie $net
     }
     lappend ties $tie
   }
@@ -174,6 +173,7 @@ proc tie_inputs {cluster inputs tie_index_name keep} {
 set core     [$block getCoreArea]
 set columns  [expr {([$core xMax] - [$core xMin]) / $spare_pitch}]
 set lines    [expr {([$core yMax] - [$core yMin]) / $spare_pitch}]
+set held     {}
 set clusters 0
 set spares   0
 set ties     0
@@ -197,9 +197,7 @@ for {set row_index 0} {$row_index < $lines} {incr row_index} {
       lappend inputs {*}[input_terms $inst]
     }
     set members [concat $logic [tie_inputs $cluster $inputs tie_index 1]]
-    foreach inst $logic {
-      $inst setDoNotTouch 1
-    }
+    lappend held {*}$logic
 
     # A dont_touch flop stops the tree builder (ODB-0370), so the flops and
     # their ties stay free and are held by their FIRM placement alone.
@@ -216,5 +214,11 @@ for {set row_index 0} {$row_index < $lines} {incr row_index} {
     incr spares [expr {[llength $members] - $tie_index}]
   }
 }
+# Supplies first, since no pin of a dont_touch cell can be connected
+global_connect
+foreach object $held {
+  $object setDoNotTouch 1
+}
+
 puts [format "spares: %d clusters at %.1f um pitch, %d spare cells, %d tie cells" \
   $clusters [expr {double($spare_pitch) / $dbu}] $spares $ties]
