@@ -81,8 +81,8 @@ CLOCK_GROUP      := u_clock_reset/u_*_gate/* u_clock_reset/u_*_mux/* \
 PLACE_BOUNDS     :=
 
 # Spare cells for metal-only fixes. One cluster sits on each grid point of
-# the standard-cell area, packed in rows of SPARE_SPAN_UM, its inputs tied
-# low through tie cells of at most SPARE_TIE_LOADS inputs each.
+# the standard-cell area, packed in rows of SPARE_SPAN_UM, its data inputs
+# tied low through tie cells of at most SPARE_TIE_LOADS inputs each.
 SPARE_PREFIX     := spare_
 SPARE_PITCH_UM   := 15
 SPARE_SPAN_UM    := 3
@@ -95,6 +95,8 @@ SPARE_CELLS      := inv INVx2_ASAP7_75t_L inv INVx2_ASAP7_75t_L \
                     xor XOR2x1_ASAP7_75t_L buf BUFx2_ASAP7_75t_L \
                     delay HB4xp67_ASAP7_75t_R \
                     flop SDFHx1_ASAP7_75t_L flop SDFHx1_ASAP7_75t_L
+# Clock nets of the spare flops, one for each flop of a cluster
+SPARE_FLOP_CLOCKS := core_clk half_clk
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -199,14 +199,27 @@ for {set row_index 0} {$row_index < $lines} {incr row_index} {
     set members [concat $logic [tie_inputs $cluster $inputs tie_index 1]]
     lappend held {*}$logic
 
-    # A dont_touch flop stops the tree builder (ODB-0370), so the flops and
-    # their ties stay free and are held by their FIRM placement alone.
-    foreach {kind master} $flop_cells {
+    # The flops hang on the clock nets ahead of the tree, so that the tree
+    # builder balances them and sign-off times their clock pins. A
+    # dont_touch flop stops the tree builder (ODB-0370), so the flops and
+    # their tie cell stay free and are held by their FIRM placement alone.
+    set flops {}
+    foreach {kind master} $flop_cells clock $::env(SPARE_FLOP_CLOCKS) {
       set index [expr {[dict exists $count $kind] ? [dict get $count $kind] : 0}]
       dict set count $kind [expr {$index + 1}]
       set inst [odb::dbInst_create $block $master ${cluster}_$kind$index]
-      lappend members $inst {*}[tie_inputs $cluster [input_terms $inst] tie_index 0]
+      [$inst findITerm CLK] connect [$block findNet $clock]
+      lappend flops $inst
     }
+    set inputs {}
+    foreach inst $flops {
+      foreach iterm [input_terms $inst] {
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+          lappend inputs $iterm
+        }
+      }
+    }
+    lappend members {*}$flops {*}[tie_inputs $cluster $inputs tie_index 0]
 
     place_cluster $members $grid_x $grid_y
     incr clusters

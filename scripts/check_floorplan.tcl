@@ -359,7 +359,7 @@ foreach inst [$block getInsts] {
       set excluded 1
     }
   }
-  if {[string match "$::env(SPARE_PREFIX)*" $name]} {
+  if {[string match SDFH* $master] && [string match "$::env(SPARE_PREFIX)*" $name]} {
     # Spare flops hold SE low until a metal fix uses them
     incr spare_flops
   } elseif {[string match SDFH* $master]} {

@@ -17,36 +17,16 @@ read_sdc $::env(SDC_FILE)
 set report $::env(STAGE_DIR)/check_setup.rpt
 check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks -verbose > $report
 set handle [open $report]
-set lines [split [read $handle] "\n"]
+set text [read $handle]
 close $handle
-
-# Spare flops have their clock pin tied low until a metal fix uses them, so
-# their pins are the only ones taken out of the lists below.
-set section ""
-set counts [dict create]
-set spare_pins 0
-foreach line $lines {
-  if {[regexp {^Warning: There (?:are|is) ([0-9]+) (.*)$} $line -> count section]} {
-    dict set counts $section $count
-    continue
-  }
-  set item [string trim $line]
-  if {$item ne "" && $section ne "" && [string match "$::env(SPARE_PREFIX)*" $item]} {
-    incr spare_pins
-    dict incr counts $section -1
-  }
-}
 set open_ends 0
-dict for {section count} $counts {
-  if {[string match "unconstrained endpoint*" $section]} {
-    set open_ends $count
-  } elseif {$count > 0 && [regexp {unclocked register|no clock|combinational loop} $section]} {
-    lappend failures "check_setup: $count $section ($report)"
-  }
-}
-puts "check: unconstrained endpoints $open_ends, spare flop pins left out $spare_pins"
+regexp {There (?:are|is) ([0-9]+) unconstrained endpoint} $text match open_ends
+puts "check: unconstrained endpoints $open_ends"
 if {$open_ends > 0} {
   lappend failures "unconstrained endpoints: $open_ends"
+}
+if {[regexp {unclocked register|no clock|combinational loop} $text]} {
+  lappend failures "check_setup reports unclocked registers, missing clocks or loops ($report)"
 }
 
 # ----------------------------------------------------------------------------

@@ -182,11 +182,11 @@ to_ns = "window_end_ns"
 # ----------------------------------------------------------------------------
 # Release targets beside the specification's. The cell bound is 117,500
 # plus the fixed count of spare and spare tie cells (124 clusters of 13
-# spares and 5 tie cells); the hold bound leaves a top level that times
+# spares and 4 tie cells), and the hold bound leaves a top level that times
 # the block flat the 4 to 6 ps that it reads worse than the block alone.
 [[goal]]
 figure = "placed_cells"
-max = 119732
+max = 119608
 
 [[goal]]
 figure = "power_mw"
