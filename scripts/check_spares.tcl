@@ -168,8 +168,13 @@ foreach {class cell_pattern count} $mix {
 # ----------------------------------------------------------------------------
 # Every input of a spare must hang on a net driven by a tie cell alone, and
 # every output must be without a net, so that the spare costs no timing.
+# A spare flop's clock pin is the exception and must be on a clock net,
+# because sign-off's constrained check fails a register clock pin that no
+# clock reaches.
 set bare_inputs  {}
 set untied       {}
+set unclocked    {}
+set clocked      0
 set driven       {}
 set tie_nets     {}
 foreach inst [concat $spares $ties] {
@@ -180,6 +185,14 @@ foreach inst [concat $spares $ties] {
     if {[$iterm isInputSignal]} {
       if {$net eq "NULL"} {
         lappend bare_inputs $pin
+        continue
+      }
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {[$net getSigType] eq "CLOCK"} {
+          incr clocked
+        } else {
+          lappend unclocked "$pin on [$net getName]"
+        }
         continue
       }
       set drivers [lmap other [$net getITerms] {
@@ -217,6 +230,7 @@ dict for {name net} $tie_nets {
 }
 foreach {list text} [list $bare_inputs "spare inputs without a net" \
                           $untied "spare inputs on a net that no tie cell alone drives" \
+                          $unclocked "spare clock pins on no clock net" \
                           $driven "spare outputs on a net" \
                           $crowded "tie nets with more than $max_tie_loads loads"] {
   if {[llength $list]} {
@@ -443,6 +457,7 @@ lappend lines [format "%-44s %12d %12s" "standard cells" $cells ""]
 lappend lines [format "%-44s %11.2f%% %12s" "spare share of the standard cells" $share "at least $min_share_pct%"]
 lappend lines [format "%-44s %12d %12s" "spare and tie cells not FIRM" $loose ""]
 lappend lines [format "%-44s %12d %12s" "logic spares without dont_touch" $touchable ""]
+lappend lines [format "%-44s %12d %12s" "spare flop clock pins on a clock net" $clocked ""]
 lappend lines [format "%-44s %12d %12s" "tie nets of the spares" [dict size $tie_nets] ""]
 lappend lines [format "%-44s %12d %12s" "most loads on a tie net" $most_loads "at most $max_tie_loads"]
 lappend lines [format "%-44s %12d %12s" "registers" [llength $registers] ""]
