@@ -96,6 +96,7 @@ $(OWN_REPORTS)/spare_map.csv: $(INPUT) scripts/spare_map.tcl
 
 check-spares:
 	@mkdir -p $(OWN_REPORTS)/logs
+	@rm -f $(OWN_REPORTS)/spares.rpt $(OWN_REPORTS)/spare_units.txt
 	INPUT=$(INPUT) TABLE=$(OWN_REPORTS)/spare_units.txt \
 	  $(OPENROAD) -log $(OWN_REPORTS)/logs/spare_units.log scripts/unit_table.tcl
 	INPUT=$(INPUT) UNIT_TABLE=$(OWN_REPORTS)/spare_units.txt REPORT=$(OWN_REPORTS)/spares.rpt \
