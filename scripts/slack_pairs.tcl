@@ -37,12 +37,10 @@ if {[info exists ::env(CORNER)]} {
   read_db $::env(INPUT)
 
   # Parasitics and constraints
-  # The port budgets count from the register nearest the mean clock
-  # arrival, which the SDC measures while it is read. The parasitics are
-  # therefore read ahead of the SDC, in the order of the sign-off timing
-  # check, so that both pick the same reference register. They are read
-  # again after the SDC, because its port loads reach the reduced net
-  # models only on a second read.
+  # The SDC picks the register nearest the mean clock arrival as the port
+  # reference while it is read, so the parasitics go in first, as in the
+  # sign-off timing check. They are read again after the SDC, whose port
+  # loads reach the reduced net models only then.
   proc read_parasitics {} {
     if {$::env(SPEF) eq ""} {
       estimate_parasitics -global_routing
