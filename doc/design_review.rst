@@ -192,3 +192,73 @@ findings are given in the next table.
        section 2.1).
      - bench run ``+case=length0``; ``tests/unit/run_sync.py`` length-0
        header
+
+2 Findings on the release 1.3 plan
+==================================
+
+The plan for release 1.3 (spare cells, a metal-only ECO stage proven by a
+neutral patch, and the findings of the release 1.2 review) was read once
+against the requirements and the flow before work on it started. Its five
+findings are given in the next table, with the fix built into the flow and
+the check or run that shows each one closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 9 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SR-1
+     - Spare scan flops placed before the stitch, with their clock pins
+       tied, are taken up by the stitch, which stops on a flop with no
+       clock, and are counted missing by the chain checks. The
+       placed-database gate reports them as unclocked registers.
+     - serious
+     - Every spare and spare tie cell carries the prefix ``spare_`` and is
+       inserted after the tie repair. The stitch, ``check-chains`` and
+       ``check-floorplan`` leave the prefix out, each with its reason in the
+       script. The spare flops hang on the clk_core and clk_half nets ahead
+       of the tree, because a tied clock pin also fails the sign-off timing
+       check (floorplan and clocking, section 8).
+     - ``check-placed``, ``check-floorplan``, ``make early`` and the chain
+       checks of the release build
+   * - SR-2
+     - One tie cell per spare input adds about twice the spares in tie
+       cells, and one tie cell per cluster puts 30 dont_touch loads on a
+       net that the electrical repair then tries to buffer.
+     - serious
+     - A tie cell feeds at most 8 inputs, three for the logic spares of a
+       cluster and one for its two flops. The cell goal is 117,500 plus the
+       fixed count of spare and tie cells (2,108).
+     - ``check-spares``; the ``placed_cells`` goal of the sign-off
+       configuration
+   * - SR-3
+     - An ECO configuration that includes the block's sign-off
+       configuration cannot override its files, so it reads the unpatched
+       final database and the frozen check finds no change.
+     - serious
+     - The ECO configuration includes the locked limits file and states its
+       own design, files, goals and frozen table.
+     - run record "metal-only ECO with a neutral patch" (cells added and
+       nets rerouted of the frozen check)
+   * - SR-4
+     - The repair stage keeps 5 ps of hold margin in shift mode, so a shift
+       path can end at +5.3 ps, which the flow accepts and the +6.0 ps
+       target fails. A metal-only hold fix also needs a delay cell among the
+       spares.
+     - serious
+     - Every hold repair of the flow keeps 9 ps, shift mode included, which
+       leaves 3 ps for the route of the repaired nets. Each cluster holds
+       one HB4xp67 delay cell.
+     - ``hold_slack_ns`` goal of +6.0 ps in the sign-off configuration;
+       ``check-spares``
+   * - SR-5
+     - The release build's record check compares with the committed
+       release 1.2 figures, which the spares change.
+     - moderate
+     - The figures are recorded on a trial build whose databases equal the
+       release build byte for byte, and committed before the release build.
+     - run record "release 1.3 build"

@@ -254,3 +254,77 @@ within 0.05 of 1.3, macro count, orientation and positions, halos, channels
 and buffer strips, every pin on its edge and layer in file order, signal
 layers M2 to M7, supply pins on M9, the scan flop swap and the clock
 generation group. It does not trace scan chains.
+
+8 Spare cells
+=============
+
+Spare cells allow a fault found after tape-out to be fixed by changing only
+metal and via masks. They are inserted by ``flow/spares.tcl`` in the place
+stage, after global placement, the tie repair and the port buffers, and
+before the electrical repair and legalization. Legalization then moves the
+placed logic off them, and neither the tie repair nor the scan stitch can
+take them up.
+
+One cluster contains the cells given in the next table. Together they make
+an inversion, an AND, OR, XOR or multiplexer function of two to four inputs
+(a multiplexer is the AOI22 with an inverter), a buffer or a hold delay,
+and a missing register stage or register bit in clk_core, clk_half or
+clk_quarter. The two flops of a cluster are clocked from the clk_core and
+clk_half trees, and a fix that needs the other domain moves the clock pin
+to the nearest leaf buffer of that tree.
+
+==========  =========  ======================  ===========================
+Kind        Count      Cell                    Typical use
+==========  =========  ======================  ===========================
+``inv``     2          INVx2_ASAP7_75t_L       inversion, mux select
+``nand``    2          NAND2x1_ASAP7_75t_L     AND, OR with inverted inputs
+``nor``     2          NOR2x1_ASAP7_75t_L      OR, AND with inverted inputs
+``aoi``     1          AOI22x1_ASAP7_75t_L     2:1 mux, AND-OR of four inputs
+``oai``     1          OAI22x1_ASAP7_75t_L     OR-AND of four inputs
+``xor``     1          XOR2x1_ASAP7_75t_L      XOR, XNOR with an inverter
+``buf``     1          BUFx2_ASAP7_75t_L       repeater, setup fix
+``delay``   1          HB4xp67_ASAP7_75t_R     hold fix
+``flop``    2          SDFHx1_ASAP7_75t_L      register stage or bit
+==========  =========  ======================  ===========================
+
+The clusters lie on a grid of 15 um pitch whose first point is half a pitch
+in from the south-west corner of the core. A grid point inside a macro, its
+2 um halo or a soft blockage (the bank channel, the south channels and the
+strips in front of the macro pins) gets no cluster. The cells of a cluster
+are packed in rows 3 um long around the grid point, nearest rows first, on
+sites clear of tap cells, port buffers and the clock generation group. The
+floorplan holds 124 clusters, with 1,612 spare cells and 496 tie cells, so
+the grid is the same in every unit and the dense units (u_equalizer,
+u_coherent and u_sync) get as many clusters per area as the rest.
+
+Every data input of a spare is tied low through TIELOx1 cells of at most
+eight inputs each, three for the logic spares of a cluster and one for the
+D, SI and SE pins of its two flops, inside the cluster, so no tie net needs
+a buffer. Outputs are open. The flops are hung on the clock nets ahead of
+the tree, so the tree builder balances them with the registers around
+them, and each captures a constant 0. A flop with its clock pin tied
+instead leaves a register clock pin with no clock, which the sign-off
+timing check does not accept (run record "release 1.3 build").
+
+A cluster is named ``spare_xCCyRR`` after its grid column and row. Its
+cells are named after the cluster and their kind (``spare_x03y07_nand1``),
+the tie cells ``_tieN`` and the tie nets ``_lowN``. Every spare and spare
+tie cell carries the prefix ``spare_``, which the flow and its checks use as
+follows.
+
+- Spares and their tie cells are placed FIRM, which every later
+  legalization treats as fixed.
+- The logic spares, their tie cells and tie nets are dont_touch, which
+  keeps sizing, buffering and removal off them. The flops and their tie
+  cells are not, because the tree builder stops on a dont_touch flop
+  (ODB-0370). They are on no timing path, so no repair sizes or buffers
+  them.
+- The scan stitch, ``check-chains`` and ``check-floorplan`` leave the
+  prefix out, because a spare flop holds its scan enable low and is on no
+  chain until a metal fix uses it. ``make hold-buffers`` leaves the delay
+  cells out.
+
+``make spare-map`` writes the spare map from the final database, which
+ships with the hand-off views, and ``make check-spares`` counts the spares
+on it (verification). A metal fix finds the nearest unused spare of a kind
+through the metal-only ECO stage (integration notes).
