@@ -185,8 +185,87 @@ foreach net_name [dict keys $touched] {
 puts "eco: $changed_cells new, resized or moved cells, $removed_cells removed, $destroyed nets unrouted"
 puts $summary "cells new, resized or moved $changed_cells, removed $removed_cells, nets rerouted $destroyed"
 
-# On a routed block the router can stop in pin access with DRT-1231 on a
-# pin of a net that the stage never touched. Those pins are listed in the
+# ----------------------------------------------------------------------------
+# Wires cut on a pin at a gcell edge
+# ----------------------------------------------------------------------------
+# Detailed route cuts its wires at the edges of its routing windows, which
+# are gcell edges. The incremental route takes a pin as reached wherever a
+# cut of its net lies on the pin's metal, and stops with DRT-1231 when the
+# window on that side of the edge holds none of the pin's access points
+# (the M2 scan enable bar of SDFHx1 spans three gcells). Such nets lose
+# their wires here, so that they are routed again from the access points.
+set grid [$block getGCellGrid]
+if {$grid eq "NULL"} {
+  error "eco: the database has no gcell grid"
+}
+set edge_x {}
+foreach x [$grid getGridX] {
+  dict set edge_x $x 1
+}
+set edge_y {}
+foreach y [$grid getGridY] {
+  dict set edge_y $y 1
+}
+
+set decoder [odb::dbWireDecoder]
+set cut_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+
+  set cuts {}
+  set layer ""
+  set x ""
+  set y ""
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_JUNCTION
+        || $opcode == $::odb::dbWireDecoder_SHORT || $opcode == $::odb::dbWireDecoder_VWIRE} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      if {[dict exists $edge_x $x] || [dict exists $edge_y $y]} {
+        lappend cuts [list $layer $x $y]
+      }
+    } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA || $opcode == $::odb::dbWireDecoder_VIA} {
+      if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+      } else {
+        set via [$decoder getVia]
+      }
+      if {$x ne "" && ([dict exists $edge_x $x] || [dict exists $edge_y $y])} {
+        lappend cuts [list [[$via getBottomLayer] getName] $x $y]
+        lappend cuts [list [[$via getTopLayer] getName] $x $y]
+      }
+      set layer [[$decoder getLayer] getName]
+    }
+  }
+  if {$cuts eq {}} continue
+
+  foreach iterm [$net getITerms] {
+    foreach shape [$iterm getGeometries] {
+      lassign $shape pin_layer rect
+      set pin_layer [$pin_layer getName]
+      foreach cut $cuts {
+        lassign $cut cut_layer x y
+        if {$cut_layer eq $pin_layer && $x >= [$rect xMin] && $x <= [$rect xMax]
+            && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+          dict set cut_pins [$net getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+}
+dict for {net_name pin} $cut_pins {
+  odb::dbWire_destroy [[$block findNet $net_name] getWire]
+  incr destroyed
+  puts "eco: [string map {\\ ""} $pin] on $net_name cut at a gcell edge, unrouted"
+}
+puts "eco: [dict size $cut_pins] nets cut on a pin at a gcell edge unrouted"
+puts $summary "nets cut on a pin at a gcell edge [dict size $cut_pins]"
+
+# Pins on which a route still stopped with DRT-1231 are listed in the
 # settings, or found by flow/eco_run.sh in an earlier attempt, and their
 # nets lose their wires so that the route starts them afresh. A second
 # route in the same session after the error went on with thousands of
