@@ -195,7 +195,7 @@ puts $summary "cells new, resized or moved $changed_cells, removed $removed_cell
 # (the M2 scan enable bar of SDFHx1 spans three gcells). Such nets lose
 # their wires here, so that they are routed again from the access points.
 set grid [$block getGCellGrid]
-if {$grid eq "NULL"} {
+if {$grid eq "NULL" || ![llength [$grid getGridX]] || ![llength [$grid getGridY]]} {
   error "eco: the database has no gcell grid"
 }
 set edge_x {}
