@@ -214,7 +214,7 @@ signoff: pnr reports
 	exit $$status
 
 signoff-own: own-checks check-chains check-chains-final scan-shift-final divider-phase-final vt-share-final \
-             slack-pairs clock-figures utilization hold-buffers
+             slack-pairs clock-figures utilization hold-buffers worst-paths
 
 # Count, chains and location of the hold buffers, against the release's
 # limit on their number
@@ -266,3 +266,4 @@ include flow/pnr.mk
 include flow/scan_shift.mk
 include flow/signoff_own.mk
 include flow/handoff.mk
+include flow/worst_paths.mk

@@ -76,8 +76,10 @@ CLOCK_GROUP_UM   := 12
 CLOCK_GROUP      := u_clock_reset/u_*_gate/* u_clock_reset/u_*_mux/* \
                     u_clock_reset/u_core_buffer/* u_clock_reset/divider_count* \
                     u_clock_reset/u_divider_sync/*
-# Soft placement bounds ahead of global placement (flow/place_bounds.tcl);
-# empty for none.
+# Placement clusters ahead of global placement (flow/place_bounds.tcl), as
+# NAME=patterns entries; empty for none. Clusters of the sync channel
+# records were tried for release 1.3 and lost setup at the tree stage (run
+# record "release 1.3 build").
 PLACE_BOUNDS     :=
 
 # Spare cells for metal-only fixes. One cluster sits on each grid point of
