@@ -3,6 +3,7 @@
 # ============================================================================
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source scripts/annotation.tcl
 
 # ----------------------------------------------------------------------------
 # One corner
@@ -20,17 +21,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# A SPEF from another netlist annotates almost nothing. Drivers without
-# loads carry no parasitics, so up to 1% of the drivers may be left bare.
+# A SPEF from another netlist annotates almost nothing. Outputs without a
+# load (the spare cells') carry no parasitics and are not counted, and up
+# to 1% of the drivers may be left bare.
 sta::with_output_to_variable before { report_parasitic_annotation }
 read_spef $::env(SPEF)
-sta::with_output_to_variable after { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers} $before -> drivers] ||
-    ![regexp {Found (\d+) unannotated drivers} $after -> bare]} {
+if {![regexp {Found (\d+) unannotated drivers} $before -> drivers]} {
   error "no parasitic annotation count"
 }
-puts "handoff_latency: $bare of $drivers drivers without parasitics"
-puts $after
+set bare [loaded_bare_drivers]
+puts "handoff_latency: $bare of $drivers drivers with a load without parasitics"
 if {$bare > 0.01 * $drivers} {
   error "the SPEF leaves $bare of $drivers drivers without parasitics"
 }

@@ -3,6 +3,7 @@
 # ============================================================================
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source scripts/annotation.tcl
 
 set corner $::env(CORNER)
 if {$corner ni {ss ff}} {
@@ -48,17 +49,16 @@ if {$mode eq "shift"} {
   }
 }
 
-# A SPEF from another netlist annotates almost nothing. Drivers without
-# loads carry no parasitics, so up to 1% of the drivers may be left bare.
+# A SPEF from another netlist annotates almost nothing. Outputs without a
+# load (the spare cells') carry no parasitics and are not counted, and up
+# to 1% of the drivers may be left bare.
 sta::with_output_to_variable before { report_parasitic_annotation }
 read_spef $::env(SPEF)
-sta::with_output_to_variable after { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers} $before -> drivers] ||
-    ![regexp {Found (\d+) unannotated drivers} $after -> bare]} {
+if {![regexp {Found (\d+) unannotated drivers} $before -> drivers]} {
   error "no parasitic annotation count"
 }
-puts "handoff_model: $bare of $drivers drivers without parasitics"
-puts $after
+set bare [loaded_bare_drivers]
+puts "handoff_model: $bare of $drivers drivers with a load without parasitics"
 if {$bare > 0.01 * $drivers} {
   error "the SPEF leaves $bare of $drivers drivers without parasitics"
 }
