@@ -30,6 +30,7 @@ if {[info exists ::env(CORNER)]} {
 
   set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  source scripts/annotation.tcl
   define_corners $corner
   foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
     read_liberty $lib
@@ -69,10 +70,10 @@ if {[info exists ::env(CORNER)]} {
 
   # A SPEF written from another netlist annotates almost nothing, and the
   # nets left bare would time without wires. More than 1% of the drivers
-  # left bare therefore stops the session.
-  sta::with_output_to_variable left { report_parasitic_annotation }
+  # left bare therefore stops the session. Outputs without a load (the
+  # spare cells') have no wire and are not counted.
   if {![regexp {Found (\d+) unannotated drivers} $bare -> drivers] ||
-      ![regexp {Found (\d+) unannotated drivers} $left -> unannotated]} {
+      [catch {loaded_bare_drivers} unannotated]} {
     fail "no parasitic annotation count"
   }
   if {$unannotated > 0.01 * $drivers} {
