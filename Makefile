@@ -214,7 +214,8 @@ signoff: pnr reports
 	exit $$status
 
 signoff-own: own-checks check-chains check-chains-final scan-shift-final divider-phase-final vt-share-final \
-             slack-pairs clock-figures utilization hold-buffers worst-paths
+             slack-pairs clock-figures utilization hold-buffers worst-paths \
+             spare-map check-spares check-spares-fails
 
 # Count, chains and location of the hold buffers, against the release's
 # limit on their number

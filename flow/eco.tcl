@@ -2,9 +2,20 @@
 # eco.tcl : timing repair on the routed database
 # ============================================================================
 source flow/load.tcl
+
+# Parasitics, then the constraints, then the parasitics again, in the order
+# of the sign-off timing check. The SDC sets the port budgets against the
+# mean register clock arrival at the time it is read, so read ahead of the
+# SPEF a port path came out 4 ps better than sign-off's (hold at FF +9.9
+# against +5.6 ps). The second read reaches the nets whose models the SDC's
+# arrival query fixed.
+read_spef -corner ss $::env(SPEF)
+read_spef -corner ff $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+read_spef -corner ss $::env(SPEF)
+read_spef -corner ff $::env(SPEF)
 source flow/pnr_report.tcl
 
 set block [ord::get_db_block]
@@ -12,9 +23,6 @@ set dbu   [$block getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-read_spef -corner ss $::env(SPEF)
-read_spef -corner ff $::env(SPEF)
 
 set summary [open $stage_dir/eco.rpt w]
 puts $summary "shift-mode hold repair (flow/eco_shift.tcl)"

@@ -2,15 +2,22 @@
 # eco_swap.tcl : threshold-voltage swaps and final views
 # ============================================================================
 source flow/load.tcl
+
+# Parasitics, then the constraints, then the parasitics again, in the order
+# of the sign-off timing check. The SDC sets the port budgets against the
+# mean register clock arrival at the time it is read, so read ahead of the
+# SPEF a port path came out 4 ps better than sign-off's (hold at FF +9.9
+# against +5.6 ps). The second read reaches the nets whose models the SDC's
+# arrival query fixed. The SPEF is the repair session's: a swap keeps the
+# footprint and pins, so the wires and that SPEF stay valid.
+read_spef -corner ss $::env(SPEF)
+read_spef -corner ff $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source flow/pnr_report.tcl
-
-# The parasitics come from the SPEF of the repair session. A swap keeps
-# the footprint and pins, so the wires and that SPEF stay valid.
 read_spef -corner ss $::env(SPEF)
 read_spef -corner ff $::env(SPEF)
+source flow/pnr_report.tcl
 
 # ----------------------------------------------------------------------------
 # Threshold-voltage swaps

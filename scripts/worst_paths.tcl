@@ -39,15 +39,10 @@ if {[info exists ::env(CORNER)]} {
   read_db $::env(INPUT)
   source $::env(PLATFORM_DIR)/setRC.tcl
 
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-  if {[info procs ::clock_arrival::active_edge] eq ""} {
-    fail "$::env(SDC_FILE) did not load the clock arrival procedures"
-  }
-
-  # Parasitics after the SDC, as sign-off reads them. An empty SPEF means
-  # estimated wires for a database that has not been routed in detail.
+  # Parasitics, then the SDC, then the SPEF again, as sign-off reads them:
+  # the SDC sets the port budgets against the clock arrival at read time.
+  # An empty SPEF means estimated wires for a database that has not been
+  # routed in detail.
   sta::with_output_to_variable bare { report_parasitic_annotation }
   if {![regexp {Found (\d+) unannotated drivers} $bare -> drivers]} {
     fail "no parasitic annotation count"
@@ -65,6 +60,16 @@ if {[info exists ::env(CORNER)]} {
     set parasitics "$::env(ESTIMATE) estimate"
   } else {
     fail "ESTIMATE '$::env(ESTIMATE)' is neither placement nor global_routing"
+  }
+
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  if {[info procs ::clock_arrival::active_edge] eq ""} {
+    fail "$::env(SDC_FILE) did not load the clock arrival procedures"
+  }
+  if {$::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
   }
 
   # An output that drives nothing, such as a spare cell's, has no wire to
