@@ -86,7 +86,7 @@ PLACE_BOUNDS     :=
 # the standard-cell area, packed in rows of SPARE_SPAN_UM, its data inputs
 # tied low through tie cells of at most SPARE_TIE_LOADS inputs each.
 SPARE_PREFIX     := spare_
-SPARE_PITCH_UM   := 15
+SPARE_PITCH_UM   := 20
 SPARE_SPAN_UM    := 3
 SPARE_TIE        := TIELOx1_ASAP7_75t_L
 SPARE_TIE_LOADS  := 8
@@ -99,6 +99,8 @@ SPARE_CELLS      := inv INVx2_ASAP7_75t_L inv INVx2_ASAP7_75t_L \
                     flop SDFHx1_ASAP7_75t_L flop SDFHx1_ASAP7_75t_L
 # Clock nets of the spare flops, one for each flop of a cluster
 SPARE_FLOP_CLOCKS := core_clk half_clk
+# Units whose grid squares get a second cluster at their centre
+SPARE_DENSE_UNITS := u_equalizer u_coherent u_sync
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -170,18 +170,97 @@ proc tie_inputs {cluster inputs tie_index_name keep} {
   return $ties
 }
 
+# A grid point inside a keep-out gives its cluster to the nearest point of
+# its square, on a 1 um lattice, that a square of SPARE_SPAN_UM around it
+# leaves clear, so that the standard cells beside the macros and channels
+# keep the block's cluster density.
+proc cluster_site {grid_x grid_y} {
+  global core keep_out spare_pitch spare_span dbu
+  set half   [expr {$spare_span / 2}]
+  set reach  [expr {$spare_pitch / 2 / $dbu}]
+  set points {}
+  for {set i -$reach} {$i <= $reach} {incr i} {
+    for {set j -$reach} {$j <= $reach} {incr j} {
+      lappend points [list [expr {$i * $i + $j * $j}] [expr {$grid_x + $i * $dbu}] [expr {$grid_y + $j * $dbu}]]
+    }
+  }
+  foreach point [lsort -integer -index 0 $points] {
+    lassign $point distance x y
+    if {$x - $half < [$core xMin] || $x + $half > [$core xMax] ||
+        $y - $half < [$core yMin] || $y + $half > [$core yMax]} continue
+    if {![inside_any [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}] $keep_out]} {
+      return [list $x $y]
+    }
+  }
+  return ""
+}
+
 set core     [$block getCoreArea]
-set columns  [expr {([$core xMax] - [$core xMin]) / $spare_pitch}]
-set lines    [expr {([$core yMax] - [$core yMin]) / $spare_pitch}]
+# The grid covers the core with whole pitches and is centred on it, so no
+# edge strip is farther than half a pitch from a column or line.
+set width    [expr {[$core xMax] - [$core xMin]}]
+set height   [expr {[$core yMax] - [$core yMin]}]
+set columns  [expr {($width + $spare_pitch - 1) / $spare_pitch}]
+set lines    [expr {($height + $spare_pitch - 1) / $spare_pitch}]
+set first_x  [expr {[$core xMin] + ($width - ($columns - 1) * $spare_pitch) / 2}]
+set first_y  [expr {[$core yMin] + ($height - ($lines - 1) * $spare_pitch) / 2}]
+
+# Registers by unit, for the squares of the dense units
+set registers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  if {![regexp {^(u_[a-z_]+)} $name -> unit]} continue
+  set box [$inst getBBox]
+  lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $unit]
+}
+
+proc dense_share {x y} {
+  global registers spare_pitch
+  set half  [expr {$spare_pitch / 2}]
+  set all   0
+  set dense 0
+  foreach register $registers {
+    lassign $register rx ry unit
+    if {abs($rx - $x) <= $half && abs($ry - $y) <= $half} {
+      incr all
+      if {$unit in $::env(SPARE_DENSE_UNITS)} {
+        incr dense
+      }
+    }
+  }
+  return [expr {$all ? double($dense) / $all : 0.0}]
+}
+
+# Cluster points are named on a lattice of half a pitch. Every grid point
+# is one, and so is every centre of four grid points whose square holds at
+# least half its registers in the dense units, so the units where most
+# fixes are expected get twice the clusters.
+set points {}
+for {set row_index 0} {$row_index < $lines} {incr row_index} {
+  for {set column 0} {$column < $columns} {incr column} {
+    lappend points [list [expr {2 * $column}] [expr {2 * $row_index}] \
+      [expr {$first_x + $column * $spare_pitch}] [expr {$first_y + $row_index * $spare_pitch}]]
+  }
+}
+for {set row_index 0} {$row_index < $lines - 1} {incr row_index} {
+  for {set column 0} {$column < $columns - 1} {incr column} {
+    set x [expr {$first_x + $column * $spare_pitch + $spare_pitch / 2}]
+    set y [expr {$first_y + $row_index * $spare_pitch + $spare_pitch / 2}]
+    if {[dense_share $x $y] < 0.3} continue
+    lappend points [list [expr {2 * $column + 1}] [expr {2 * $row_index + 1}] $x $y]
+  }
+}
+
 set held     {}
 set clusters 0
 set spares   0
 set ties     0
-for {set row_index 0} {$row_index < $lines} {incr row_index} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set grid_x [expr {[$core xMin] + $spare_pitch / 2 + $column * $spare_pitch}]
-    set grid_y [expr {[$core yMin] + $spare_pitch / 2 + $row_index * $spare_pitch}]
-    if {[inside_any $grid_x $grid_y [expr {$grid_x + 1}] [expr {$grid_y + 1}] $keep_out]} continue
+foreach point $points {
+  lassign $point column row_index grid_x grid_y
+  set site [cluster_site $grid_x $grid_y]
+  if {$site ne ""} {
+    lassign $site grid_x grid_y
 
     set cluster [format "%sx%02dy%02d" $spare_prefix $column $row_index]
     set tie_index 0

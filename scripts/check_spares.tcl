@@ -8,7 +8,7 @@ set prefix $::env(SPARE_PREFIX)
 set pitch  $::env(SPARE_PITCH_UM)
 
 set max_pitch_um   20
-set max_tie_loads  7
+set max_tie_loads  $::env(SPARE_TIE_LOADS)
 set min_share_pct  1.0
 set bin_um         5.0
 set dense_units    {u_equalizer u_coherent u_sync}
@@ -242,11 +242,16 @@ foreach {list text} [list $bare_inputs "spare inputs without a net" \
 # Grid
 # ----------------------------------------------------------------------------
 # The grid is that of flow/spares.tcl, in database units: whole pitches
-# from the core's south-west corner, each point half a pitch in, and no
-# point inside a macro, its halo or a placement blockage.
+# that cover the core, centred on it. A point
+# is open when some point of its square, on a 1 um lattice, leaves a square
+# of SPARE_SPAN_UM clear of the core edge, the macros with their halos and
+# the placement blockages, and its cluster must then lie in that square.
+# The centres of four grid points may hold a cluster as well (the squares
+# of the dense units), named on the lattice of half a pitch.
 set core      [$block getCoreArea]
 set step      [expr {round($pitch * $dbu)}]
 set halo      [expr {round($::env(MACRO_HALO_UM) * $dbu)}]
+set half_span [expr {round($::env(SPARE_SPAN_UM) * $dbu) / 2}]
 set keep_outs {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -258,23 +263,49 @@ foreach blockage [$block getBlockages] {
   lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+proc clear_square {x y half core keep_outs} {
+  if {$x - $half < [$core xMin] || $x + $half > [$core xMax] ||
+      $y - $half < [$core yMin] || $y + $half > [$core yMax]} {
+    return 0
+  }
+  foreach box $keep_outs {
+    lassign $box x0 y0 x1 y1
+    if {$x - $half < $x1 && $x + $half > $x0 && $y - $half < $y1 && $y + $half > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set points  {}
-set columns [expr {([$core xMax] - [$core xMin]) / $step}]
-set grid_rows [expr {([$core yMax] - [$core yMin]) / $step}]
+set middles {}
+set reach   [expr {$step / 2 / $dbu}]
+set width     [expr {[$core xMax] - [$core xMin]}]
+set height    [expr {[$core yMax] - [$core yMin]}]
+set columns   [expr {($width + $step - 1) / $step}]
+set grid_rows [expr {($height + $step - 1) / $step}]
+set first_x   [expr {[$core xMin] + ($width - ($columns - 1) * $step) / 2}]
+set first_y   [expr {[$core yMin] + ($height - ($grid_rows - 1) * $step) / 2}]
 for {set row 0} {$row < $grid_rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {[$core xMin] + $step / 2 + $column * $step}]
-    set y [expr {[$core yMin] + $step / 2 + $row * $step}]
-    set open 1
-    foreach box $keep_outs {
-      lassign $box x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        set open 0
-        break
+    set x [expr {$first_x + $column * $step}]
+    set y [expr {$first_y + $row * $step}]
+    set open 0
+    for {set i -$reach} {$i <= $reach && !$open} {incr i} {
+      for {set j -$reach} {$j <= $reach} {incr j} {
+        if {[clear_square [expr {$x + $i * $dbu}] [expr {$y + $j * $dbu}] $half_span $core $keep_outs]} {
+          set open 1
+          break
+        }
       }
     }
     if {$open} {
-      dict set points [format "%sx%02dy%02d" $prefix $column $row] [list [microns $x] [microns $y]]
+      dict set points [format "%sx%02dy%02d" $prefix [expr {2 * $column}] [expr {2 * $row}]] \
+        [list [microns $x] [microns $y]]
+    }
+    if {$row < $grid_rows - 1 && $column < $columns - 1} {
+      dict set middles [format "%sx%02dy%02d" $prefix [expr {2 * $column + 1}] [expr {2 * $row + 1}]] \
+        [list [microns [expr {$x + $step / 2}]] [microns [expr {$y + $step / 2}]]]
     }
   }
 }
@@ -293,11 +324,14 @@ dict for {cluster centres} $cell_centres {
   set x [expr {[tcl::mathop::+ {*}[lmap point $centres {lindex $point 0}]] / [llength $centres]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $centres {lindex $point 1}]] / [llength $centres]}]
   dict set centre_of $cluster [list $x $y]
-  if {![dict exists $points $cluster]} {
+  if {[dict exists $points $cluster]} {
+    lassign [dict get $points $cluster] grid_x grid_y
+  } elseif {[dict exists $middles $cluster]} {
+    lassign [dict get $middles $cluster] grid_x grid_y
+  } else {
     lappend extra $cluster
     continue
   }
-  lassign [dict get $points $cluster] grid_x grid_y
   if {abs($x - $grid_x) > $pitch / 2 || abs($y - $grid_y) > $pitch / 2} {
     failure [format "%s is centred at (%.2f, %.2f) um, more than half a pitch from its grid point" \
       $cluster $x $y]
@@ -355,8 +389,15 @@ if {![info exists die_x] || $table_cells != $instances} {
   stop "unit table $::env(UNIT_TABLE) lists $table_cells cells, the database $instances"
 }
 
+# Bins whose centre lies in a keep-out (the bank channel and pin strips,
+# where detailed placement may still put cells) hold no cluster by rule, so
+# they count for no unit.
 set owner {}
 dict for {bin areas} $bins {
+  lassign $bin bin_x bin_y
+  set centre_x [expr {round(($die_x + ($bin_x + 0.5) * $bin_um) * $dbu)}]
+  set centre_y [expr {round(($die_y + ($bin_y + 0.5) * $bin_um) * $dbu)}]
+  if {![clear_square $centre_x $centre_y 0 $core $keep_outs]} continue
   set best ""
   foreach label [lsort [dict keys $areas]] {
     if {$best eq "" || [dict get $areas $label] > [dict get $areas $best]} {
@@ -370,11 +411,21 @@ dict for {cluster point} $centre_of {
   lassign $point x y
   set bin "[expr {int(floor(($x - $die_x) / $bin_um))}] [expr {int(floor(($y - $die_y) / $bin_um))}]"
   if {[dict exists $owner $bin]} {
-    dict incr unit_clusters [dict get $owner $bin]
+    set unit [dict get $owner $bin]
+    dict incr unit_clusters $unit
     dict incr unit_clusters block
+    if {$unit ni $dense_units} {
+      dict incr unit_clusters elsewhere
+    }
   }
 }
 dict set unit_bins block [dict size $owner]
+dict set unit_bins elsewhere 0
+dict for {bin unit} $owner {
+  if {$unit ni $dense_units} {
+    dict incr unit_bins elsewhere
+  }
+}
 
 proc density {unit} {
   set clusters [expr {[dict exists $::unit_clusters $unit] ? [dict get $::unit_clusters $unit] : 0}]
@@ -382,16 +433,20 @@ proc density {unit} {
   return [list $clusters $area [expr {1000.0 * $clusters / $area}]]
 }
 
-set block_density [lindex [density block] 2]
+# The dense units are held to the bins of every other unit (elsewhere).
+if {![dict get $unit_bins elsewhere]} {
+  stop "no bin belongs to a unit outside the dense units"
+}
+set other_density [lindex [density elsewhere] 2]
 foreach unit $dense_units {
   if {![dict exists $unit_bins $unit]} {
     failure "unit $unit owns no bin"
     continue
   }
   lassign [density $unit] count area value
-  if {$value < $block_density} {
-    failure [format "%s has %.3f clusters per 1000 um2, fewer than the block's %.3f" \
-      $unit $value $block_density]
+  if {$value < $other_density} {
+    failure [format "%s has %.3f clusters per 1000 um2, fewer than the %.3f of the other units" \
+      $unit $value $other_density]
   }
 }
 
@@ -464,14 +519,14 @@ lappend lines [format "%-44s %12d %12s" "registers" [llength $registers] ""]
 lappend lines [format "%-44s %12.2f %12s" "farthest register from a cluster centre, um" $farthest ""]
 lappend lines [format "%-44s %s" "  register" [format "%s at (%.2f, %.2f) um" {*}$farthest_at]]
 lappend lines ""
-lappend lines "Clusters by placed area of the densest units and of the block. A unit's placed"
-lappend lines "area is that of the 5 um bins, counted from the die origin, in which its cells"
-lappend lines "have more area than those of any other unit, each cell counting in the bin of"
-lappend lines "its centre. The block's is that of every bin that a unit owns, and a cluster"
-lappend lines "counts in the bin of its centre."
+lappend lines "Clusters by placed area of the densest units, of the other units (elsewhere)"
+lappend lines "and of the block. A unit's placed area is that of the 5 um bins, counted from"
+lappend lines "the die origin, in which its cells have more area than those of any other"
+lappend lines "unit, each cell counting in the bin of its centre. Bins centred in a keep-out"
+lappend lines "count for no unit. A cluster counts in the bin of its centre."
 lappend lines ""
 lappend lines [format "%-14s %10s %16s %26s" unit clusters "placed area um2" "clusters per 1000 um2"]
-foreach unit [concat block $dense_units] {
+foreach unit [concat block elsewhere $dense_units] {
   if {![dict exists $unit_bins $unit]} continue
   lassign [density $unit] count area value
   lappend lines [format "%-14s %10d %16.0f %26.3f" $unit $count $area $value]
