@@ -232,7 +232,7 @@ the check or run that shows each one closed.
      - serious
      - A tie cell feeds at most 8 inputs, three for the logic spares of a
        cluster and one for its two flops. The cell goal is 117,500 plus the
-       fixed count of spare and tie cells (2,108).
+       fixed count of spare and tie cells (2,465).
      - ``check-spares``; the ``placed_cells`` goal of the sign-off
        configuration
    * - SR-3

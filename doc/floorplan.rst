@@ -287,15 +287,19 @@ Kind        Count      Cell                    Typical use
 ``flop``    2          SDFHx1_ASAP7_75t_L      register stage or bit
 ==========  =========  ======================  ===========================
 
-The clusters lie on a grid of 15 um pitch whose first point is half a pitch
-in from the south-west corner of the core. A grid point inside a macro, its
-2 um halo or a soft blockage (the bank channel, the south channels and the
-strips in front of the macro pins) gets no cluster. The cells of a cluster
-are packed in rows 3 um long around the grid point, nearest rows first, on
-sites clear of tap cells, port buffers and the clock generation group. The
-floorplan holds 124 clusters, with 1,612 spare cells and 496 tie cells, so
-the grid is the same in every unit and the dense units (u_equalizer,
-u_coherent and u_sync) get as many clusters per area as the rest.
+The clusters lie on a grid of 20 um pitch that covers the core in whole
+pitches and is centred on it, so no edge strip lies more than half a pitch
+from a grid line. A grid point that falls inside a macro, its 2 um halo or
+a soft blockage (the bank channel, the south channels and the strips in
+front of the macro pins) gives its cluster to the nearest point of its
+square, on a 1 um lattice, around which a 3 um square is clear, and a
+square with no such point gets no cluster. The centre of four grid points
+gets a second cluster when at least 30% of the registers in its square
+belong to u_equalizer, u_coherent or u_sync, the units with the densest
+logic, where most fixes are expected. The cells of a cluster are packed in
+rows 3 um long around its point, nearest rows first, on sites clear of tap
+cells, port buffers and the clock generation group. The floorplan holds
+145 clusters, with 1,885 spare cells and 580 tie cells.
 
 Every data input of a spare is tied low through TIELOx1 cells of at most
 eight inputs each, three for the logic spares of a cluster and one for the
@@ -306,7 +310,9 @@ them, and each captures a constant 0. A flop with its clock pin tied
 instead leaves a register clock pin with no clock, which the sign-off
 timing check does not accept (run record "release 1.3 build").
 
-A cluster is named ``spare_xCCyRR`` after its grid column and row. Its
+A cluster is named ``spare_xCCyRR`` after its column and row on a lattice
+of half a pitch, so grid points have even indices and the second clusters
+odd ones. Its
 cells are named after the cluster and their kind (``spare_x03y07_nand1``),
 the tie cells ``_tieN`` and the tie nets ``_lowN``. Every spare and spare
 tie cell carries the prefix ``spare_``, which the flow and its checks use as

@@ -181,12 +181,12 @@ to_ns = "window_end_ns"
 # Release 1.2 goals
 # ----------------------------------------------------------------------------
 # Release targets beside the specification's. The cell bound is 117,500
-# plus the fixed count of spare and spare tie cells (124 clusters of 13
+# plus the fixed count of spare and spare tie cells (145 clusters of 13
 # spares and 4 tie cells), and the hold bound leaves a top level that times
 # the block flat the 4 to 6 ps that it reads worse than the block alone.
 [[goal]]
 figure = "placed_cells"
-max = 119608
+max = 119965
 
 [[goal]]
 figure = "power_mw"
