@@ -733,14 +733,30 @@ Target                      Check                                        Limit
                             SS and FF                                    clocks, skew 80 ps
 ``utilization``             starting and final utilization, cells,       starting 54% within one point
                             outline
-``hold-buffers``            hold buffers in the final database by what   at most 3,750 (release 1.2)
-                            they feed
+``hold-buffers``            hold buffers in the final database by what   at most 3,750
+                            they feed, spare cells left out
+``worst-paths``             ten worst setup paths at SS, five worst      report only
+                            hold paths at FF in each mode, with clock
+                            arrivals and delayed clock pins
+``spare-map``               every spare and spare tie cell with its      every cluster of the final
+                            cell, location, cluster and unit             database
+``check-spares``            spare mix of every cluster, ties, open       full mix, 8 loads a tie, every
+                            outputs, grid, share of the cells, density   open grid point, 1% of the cells,
+                            in the dense units, farthest register        dense units at least the density
+                                                                         of the other units
+``check-spares-fails``      the spare check on a copy of the final       the check must fail and name
+                            database with one cluster removed            that cluster's grid point
 =========================== ============================================ =====================================
 
 The timing checks load one corner in each OpenROAD session, because with
 both corners loaded a divided clock takes its SS latency at FF as well and
 its SS latency came out about 15 ps short. They read the extraction of the
-repair stage. The SDCs set no transition limit on clock paths, so no clock
+repair stage. ``slack-pairs`` and ``worst-paths`` read the parasitics, the
+SDC and the parasitics again, in the order of the sign-off timing check,
+because the SDC sets the port budgets against the clock arrival at the
+register that it picks while it is read. With the SDC read first, the port
+figures of release 1.2 came out up to 6 ps apart from sign-off's, and in
+this order they equal them within 1 fs (run record "release 1.3 build"). The SDCs set no transition limit on clock paths, so no clock
 slew check is made.
 
 The results of the release 1.2 build of commit 40d3eca (run record
