@@ -39,20 +39,12 @@ if {![dict size $centres]} {
 # Register-to-register nets
 # ----------------------------------------------------------------------------
 # SDFHx1 has only QN, and every QN also carries the scan chain, so no net
-# runs from a QN straight to a D pin. A net qualifies when it is the output
-# of the one inverter on a flop's QN and its only load is the D pin of
+# runs from a QN straight to a D pin. A net qualifies when its only load is
+# the D pin of a flop of the unit and its worst setup path at SS starts at
 # another flop of the same unit.
 proc flop {inst} {
   return [expr {[regexp {^(SDFH|DFFH|DFFL)} [[$inst getMaster] getName]] &&
                 ![string match $::env(SPARE_PREFIX)* [$inst getName]]}]
-}
-
-proc only_load {net driver} {
-  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
-  if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
-    return NULL
-  }
-  return [lindex $loads 0]
 }
 
 set candidates {}
@@ -60,37 +52,23 @@ foreach inst [$block getInsts] {
   set name [metal_eco::plain [$inst getName]]
   set unit [lindex [split $name /] 0]
   if {[lsearch -exact $units $unit] < 0 || ![flop $inst]} continue
-  set launch [$inst findITerm QN]
-  if {$launch eq "NULL" || [$launch getNet] eq "NULL"} continue
-  foreach iterm [[$launch getNet] getITerms] {
-    set inverter [$iterm getInst]
-    if {![string match INV* [[$inverter getMaster] getName]] || ![$iterm isInputSignal]} continue
-    set driver [lindex [metal_eco::signal_pins $inverter OUTPUT] 0]
-    set net [$driver getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} continue
-    set load [only_load $net $driver]
-    if {$load eq "NULL" || [[$load getMTerm] getName] ne "D"} continue
-    set load_inst [$load getInst]
-    set load_name [metal_eco::plain [$load_inst getName]]
-    if {![flop $load_inst] || [lindex [split $load_name /] 0] ne $unit} continue
+  set load [$inst findITerm D]
+  set net [$load getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+  set others [lsearch -all -inline -not -exact [$net getITerms] $load]
+  if {[llength $others] != 1 || ![[lindex $others 0] isOutputSignal]} continue
+  set driver [lindex $others 0]
+  set driver_inst [$driver getInst]
 
-    lassign [metal_eco::centre $inverter] x0 y0
-    lassign [metal_eco::centre $load_inst] x1 y1
-    set mid_x [expr {($x0 + $x1) / 2}]
-    set mid_y [expr {($y0 + $y1) / 2}]
-    set nearest {}
-    dict for {cluster entry} $centres {
-      lassign $entry x y
-      set distance [expr {abs($x - $mid_x) + abs($y - $mid_y)}]
-      if {![llength $nearest] || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance $cluster]
-      }
-    }
-    lappend candidates [list $unit [lindex $nearest 0] [lindex $nearest 1] [$net getName] \
-      [metal_eco::plain [$inverter getName]]/[[$driver getMTerm] getName] $load_name/D $name]
-  }
+  lassign [metal_eco::centre $driver_inst] x0 y0
+  lassign [metal_eco::centre $inst] x1 y1
+  dict lappend candidates $unit [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [$net getName] \
+    [metal_eco::plain [$driver_inst getName]]/[[$driver getMTerm] getName] $name/D]
 }
-puts "select_pairs: [llength $candidates] register-to-register nets in [join $units {, }]"
+foreach unit $units {
+  set count [expr {[dict exists $candidates $unit] ? [llength [dict get $candidates $unit]] : 0}]
+  puts "select_pairs: $unit, $count flop D pins on a net of their own"
+}
 
 # ----------------------------------------------------------------------------
 # Timing and choice
@@ -99,29 +77,50 @@ proc worst {net side corner} {
   set paths [find_timing_paths -through [get_nets $net] -path_delay $side -corner $corner \
     -group_path_count 1 -endpoint_path_count 1]
   if {![llength $paths]} {
-    return ""
+    return {}
   }
-  return [get_property [lindex $paths 0] slack]
+  set path [lindex $paths 0]
+  set start [get_full_name [get_property $path startpoint]]
+  return [list [get_property $path slack] [regsub {/[^/]+$} $start ""]]
 }
 
+# Units take their clusters in turn, so each cluster serves one net.
 set chosen {}
-set seen {}
-foreach candidate [lsort -real -index 1 $candidates] {
-  lassign $candidate unit distance cluster net driver load launch
-  if {[dict exists $chosen $unit] || ![dict exists $centres $cluster]} continue
-  set setup [worst $net max ss]
-  set hold  [worst $net min ff]
-  dict lappend seen $unit [list $setup $hold]
-  if {$setup eq "" || $hold eq "" || $setup < $setup_min_ps || $hold < $hold_min_ps} continue
-  dict set chosen $unit [list $net $driver $load $cluster [expr {double($distance) / $dbu}] $setup $hold \
-    [lindex [dict get $centres $cluster] 2] $launch]
-  set centres [dict remove $centres $cluster]
-  if {[dict size $chosen] == [llength $units]} break
+foreach unit $units {
+  if {![dict exists $candidates $unit]} continue
+  set ranked {}
+  foreach candidate [dict get $candidates $unit] {
+    lassign $candidate mid_x mid_y
+    set nearest {}
+    dict for {cluster entry} $centres {
+      lassign $entry x y
+      set distance [expr {abs($x - $mid_x) + abs($y - $mid_y)}]
+      if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $cluster]
+      }
+    }
+    lappend ranked [concat $nearest [lrange $candidate 2 end]]
+  }
+  set tried 0
+  foreach entry [lsort -real -index 0 $ranked] {
+    lassign $entry distance cluster net driver load
+    lassign [worst $net max ss] setup launch
+    lassign [worst $net min ff] hold
+    incr tried
+    if {$setup eq "" || $hold eq "" || $setup < $setup_min_ps || $hold < $hold_min_ps} continue
+    set launch [string map {\\ ""} $launch]
+    if {[lindex [split $launch /] 0] ne $unit || $launch eq [regsub {/D$} $load ""] ||
+        ![flop [metal_eco::instance $launch]]} continue
+    dict set chosen $unit [list $net $driver $load $cluster [expr {double($distance) / $dbu}] $setup $hold \
+      [lindex [dict get $centres $cluster] 2] $launch]
+    set centres [dict remove $centres $cluster]
+    break
+  }
+  puts "select_pairs: $unit, $tried nets timed"
 }
 foreach unit $units {
   if {![dict exists $chosen $unit]} {
-    set tried [expr {[dict exists $seen $unit] ? [dict get $seen $unit] : {}}]
-    error "select_pairs: none of the [llength $tried] nets of $unit tried qualifies, the first [lrange $tried 0 4]"
+    error "select_pairs: no net of $unit qualifies"
   }
 }
 
@@ -131,7 +130,7 @@ foreach unit $units {
 set patch [open $::env(PATCH) w]
 puts $patch "# [string repeat = 76]"
 puts $patch "# [file tail $::env(PATCH)] : inverter pairs on three register-to-register nets"
-puts $patch "# [string repeat = 76]"
+puts $patch "# Nets chosen by eco/select_pairs.tcl on $::env(INPUT)."
 foreach unit $units {
   lassign [dict get $chosen $unit] net driver load cluster distance setup hold inverters launch
   puts [format "select_pairs: %-12s %-12s %-44s %-44s %s %5.1f um  setup %6.1f ps  hold %6.1f ps" \

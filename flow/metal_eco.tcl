@@ -152,11 +152,9 @@ detailed_route \
   -verbose 1
 step_done "detailed route"
 
-set drc_report [open $stage_dir/drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $drc_report]]
-close $drc_report
-if {$violations > 0} {
-  error "metal_eco: $violations routing violations left, see $stage_dir/drc.rpt"
+# The router writes an empty report when no violation is left.
+if {![file exists $stage_dir/drc.rpt] || [file size $stage_dir/drc.rpt] > 0} {
+  error "metal_eco: routing violations left or no report, see $stage_dir/drc.rpt"
 }
 
 lassign [snapshot] places_routed

@@ -63,7 +63,7 @@ proc metal_eco::signal_pins {inst direction} {
   set pins {}
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq $direction} {
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq $direction} {
       lappend pins $iterm
     }
   }

@@ -97,10 +97,10 @@ done
           setup[key, 1], setup[key, 3], hold[key, 1], hold[key, 3],
           setup[key, 2], setup[key, 4], hold[key, 2], hold[key, 4]
       }
-    }' "$dir/slack_start_ss.txt" "$dir/slack_start_ff.txt" "$dir/slack_final_ss.txt" "$dir/slack_final_ff.txt"
+    }' "$dir/slack_start_ss.txt" "$dir/slack_start_ff.txt" "$dir/slack_final_ss.txt" "$dir/slack_final_ff.txt" || exit 1
   echo
   echo "steps, seconds"
   sed 's/^/  /' "$dir/steps.txt"
-} > "$report.new"
+} > "$report.new" || exit 1
 mv "$report.new" "$report"
 cat "$report"
