@@ -14,8 +14,9 @@ on a routed database with a patch from this folder::
     make metal-eco START=build/demod/eco/final.odb PATCH=eco/NAME.tcl
 
 ``START`` defaults to the release database ``build/demod/eco/final.odb``.
-The stage copies it into ``build/demod/metal_eco/NAME/`` and runs these
-steps in that folder:
+It is taken as it stands, and make never rebuilds it for the stage. The
+stage copies it into ``build/demod/metal_eco/NAME/`` and runs these steps
+in that folder:
 
 1. The patch is sourced on the copy. The stage fails if a cell was created,
    removed, moved or resized, or if no connection changed.

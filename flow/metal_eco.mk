@@ -21,11 +21,12 @@ endif
 # ----------------------------------------------------------------------------
 metal-eco: $(METAL_ECO_DIR)/metal_eco.rpt
 
-$(METAL_ECO_DIR)/inputs.md5: $(START) $(PATCH) FORCE
+$(METAL_ECO_DIR)/inputs.md5: $(PATCH) FORCE
 	$(call stamp,$(START) $(PATCH) flow/metal_eco.tcl flow/metal_eco_edit.tcl flow/metal_eco_run.sh flow/metal_eco_timing.tcl flow/gds.py $(FUNC_SDC),$(SPARE_PREFIX) $(METAL_ECO_UNROUTE_PINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(DRT_END_ITERATION) $(FILL_CELLS) $(CELL_GDS) $(GDS_ALLOW_EMPTY))
 
-# The start database is copied first, so that the stage never writes
-# beside it and its timing is read from the same file as the patch.
+# The start database is taken as it stands and is no prerequisite, so that
+# make never rebuilds a release database or a copy of one. It is copied
+# first, so that the stage never writes beside it.
 $(METAL_ECO_DIR)/metal_eco.rpt: $(METAL_ECO_DIR)/inputs.md5
 	find $(@D) -mindepth 1 ! -name inputs.md5 -delete
 	cp $(START) $(@D)/start.odb
@@ -41,7 +42,7 @@ $(METAL_ECO_DIR)/metal_eco.rpt: $(METAL_ECO_DIR)/inputs.md5
 # parasitics, each get a pair of spare inverters.
 START_SPEF ?= $(basename $(START)).spef
 
-neutral-pairs: $(START)
+neutral-pairs:
 	@mkdir -p $(BUILD)/metal_eco
 	STAGE_DIR=$(BUILD)/metal_eco INPUT=$(START) SPEF=$(START_SPEF) SDC_FILE=$(FUNC_SDC) \
 	  PATCH=eco/neutral_pairs.tcl $(OPENROAD) -log $(BUILD)/metal_eco/select_pairs.log eco/select_pairs.tcl
