@@ -130,7 +130,8 @@ foreach unit $units {
 set patch [open $::env(PATCH) w]
 puts $patch "# [string repeat = 76]"
 puts $patch "# [file tail $::env(PATCH)] : inverter pairs on three register-to-register nets"
-puts $patch "# Nets chosen by eco/select_pairs.tcl on $::env(INPUT)."
+puts $patch "# [string repeat = 76]"
+puts $patch "# Nets chosen by eco/select_pairs.tcl on [file join {*}[lrange [file split $::env(INPUT)] end-2 end]]."
 foreach unit $units {
   lassign [dict get $chosen $unit] net driver load cluster distance setup hold inverters launch
   puts [format "select_pairs: %-12s %-12s %-44s %-44s %s %5.1f um  setup %6.1f ps  hold %6.1f ps" \
