@@ -70,8 +70,23 @@ proc metal_eco::signal_pins {inst direction} {
   return $pins
 }
 
-# A spare is unused while every input sits on a spare tie net and its
-# output is open.
+proc metal_eco::on_tie {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    set other [$driver getInst]
+    if {[$driver isOutputSignal] && [string match $::env(SPARE_PREFIX)* [$other getName]] &&
+        [[$other getMaster] getType] eq "CORE_TIELOW"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A spare is unused while its output is open and every input sits on a
+# spare tie net. A spare flop's clock pin may also hang on a clock net.
 proc metal_eco::unused {inst} {
   variable claimed
   if {[lsearch -exact $claimed [$inst getName]] >= 0} {
@@ -83,19 +98,8 @@ proc metal_eco::unused {inst} {
     }
   }
   foreach iterm [signal_pins $inst INPUT] {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-    set tied 0
-    foreach driver [$net getITerms] {
-      set other [$driver getInst]
-      if {[$driver isOutputSignal] && [string match $::env(SPARE_PREFIX)* [$other getName]] &&
-          [[$other getMaster] getType] eq "CORE_TIELOW"} {
-        set tied 1
-      }
-    }
-    if {!$tied} {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} continue
+    if {![on_tie $iterm]} {
       return 0
     }
   }
@@ -134,8 +138,9 @@ proc spare_nearest {kind where} {
   return [lindex $best 1]
 }
 
-# Takes every input of the spare off its tie net. Tie nets of the logic
-# spares are dont_touch, so the flag is cleared for the change and set again.
+# Takes every tied input of the spare off its tie net. Tie nets of the
+# logic spares are dont_touch, so the flag is cleared for the change and set
+# again.
 proc spare_free {name} {
   set inst [metal_eco::instance $name]
   if {![metal_eco::unused $inst]} {
@@ -143,6 +148,7 @@ proc spare_free {name} {
   }
   $inst setDoNotTouch 0
   foreach iterm [metal_eco::signal_pins $inst INPUT] {
+    if {![metal_eco::on_tie $iterm]} continue
     set net [$iterm getNet]
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
