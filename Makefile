@@ -268,3 +268,4 @@ include flow/scan_shift.mk
 include flow/signoff_own.mk
 include flow/handoff.mk
 include flow/worst_paths.mk
+include flow/metal_eco.mk

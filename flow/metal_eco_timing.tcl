@@ -15,10 +15,6 @@ foreach lib [concat $libs $::env(MACRO_LIBS)] {
 read_db $::env(INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
@@ -28,6 +24,13 @@ if {![file exists $::env(SPEF)]} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(SPEF)
 }
+read_spef -corner $corner $::env(SPEF)
+
+# The SDC after the parasitics and the SPEF once more, in the order of the
+# sign-off timing check, which sets the port budgets at the SDC read.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 read_spef -corner $corner $::env(SPEF)
 
 # ----------------------------------------------------------------------------

@@ -178,7 +178,7 @@ from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
 # ----------------------------------------------------------------------------
-# Release 1.2 goals
+# Release 1.3 goals
 # ----------------------------------------------------------------------------
 # Release targets beside the specification's. The cell bound is 117,500
 # plus the fixed count of spare and spare tie cells (145 clusters of 13

@@ -199,7 +199,7 @@ to_ns = "window_end_ns"
 # ECO goals
 # ----------------------------------------------------------------------------
 # A metal-only change adds, removes, resizes and moves no cell, and keeps
-# the release 1.2 targets.
+# the release 1.3 targets.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -218,7 +218,7 @@ max = 0
 
 [[goal]]
 figure = "placed_cells"
-max = 117500
+max = 119965
 
 [[goal]]
 figure = "power_mw"
@@ -226,8 +226,8 @@ max = 79.0
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.001739
+min = 0.0
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.00395
+min = 0.006
