@@ -37,6 +37,8 @@ File                        Content
 ``demod_shift_ff.sdc``      scan shift mode constraints at FF, self-contained
 ``demod.pins``              pin-order file (``flow/demod.pins``)
 ``demod_slack_pairs.rpt``   worst slack for every clock pair, both modes, SS and FF
+``demod_spares.csv``        spare map: every spare and spare tie cell with its cell, place,
+                            cluster and unit (section 10)
 ``readback.rpt``            result of the read-back of every view
 =========================== ===================================================================
 
@@ -362,3 +364,33 @@ func, FF     287.5       7.8        216.6        55.1        216.6         7.8
 shift, SS    7,181.2     16.7       7,316.6      102.3       624.4         16.7
 shift, FF    7,432.2     9.6        7,464.2      46.1        742.1         6.6
 ============ =========== ========== ============ =========== ============= ============
+
+10 Spare cells and metal-only fixes
+===================================
+
+The block holds 145 clusters of spare cells, each with inverters, NAND2,
+NOR2, AOI22, OAI22, XOR2, a buffer, an HB4 delay cell and two scan flops,
+on a grid of 20 um with a second cluster in the squares of u_equalizer,
+u_coherent and u_sync (floorplan and clocking, section 8). The spare map
+``demod_spares.csv`` lists each of the 2,465 spare and tie cells with its
+cell, lower-left corner, orientation, cluster and unit, and its header
+names the database that it was written from. The read-back finds every
+row of the map in ``demod.v`` with the same cell, and every spare of the
+netlist in the map.
+
+The spare logic cells have their inputs tied low and their outputs open,
+so the netlist and the timing views carry them as constant cells. The two
+flops of a cluster are clocked from the clk_core and clk_half trees and
+capture a constant 0, so they are sinks of the block's trees and appear in
+its clock latency and power, and they are on no scan chain.
+
+A fault found after tape-out is fixed on the release database by the
+block's metal-only ECO stage, with a patch that connects spares and nets
+(ECO guide, "Metal-only ECOs", sections 1 to 3). The stage keeps every
+cell, filler and tap in place, reroutes only the nets that the patch
+touches, on M1 to M7 and V1 to V6, and writes a new GDS, DEF and netlist.
+It has its own sign-off configuration, which compares the patched
+database with the release database and requires the same cells in the
+same places and M8, M9 and their vias unchanged. A top level then takes a
+new GDS and netlist of the block with the same LEF, and only the metal
+and via masks of the block change.
