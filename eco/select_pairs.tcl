@@ -2,6 +2,8 @@
 # select_pairs.tcl : nets for the neutral inverter-pair patch
 # ============================================================================
 source flow/load.tcl
+read_spef -corner ss $::env(SPEF)
+read_spef -corner ff $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
