@@ -759,26 +759,34 @@ figures of release 1.2 came out up to 6 ps apart from sign-off's, and in
 this order they equal them within 1 fs (run record "release 1.3 build"). The SDCs set no transition limit on clock paths, so no clock
 slew check is made.
 
-The results of the release 1.2 build of commit 40d3eca (run record
-"release 1.2 build") are given in the next table.
+The results of the release 1.3 build of commit 254694d (run record
+"release 1.3 build") are given in the next table.
 
 =========================== ========================================================== ======
 Target                      Result                                                     Pass
 =========================== ========================================================== ======
 ``own-checks``              divider phase 37 releases, reset, scan exit from 8         yes
                             states, handoff 9 cycles over 89 decisions
-``check-chains``            16,555 scan flops on 16 chains                             yes
+``check-chains``            16,555 scan flops on 16 chains, 290 spare flops left out   yes
 ``check-chains-final``      16,555 scan flops, equal to the tree stage's report        yes
 ``scan-shift-final``        16 of 16 chains at their lengths and inversions            yes
 ``divider-phase-final``     37 releases, each on clk_core edge 26                      yes
-``vt-share-final``          9.6% of 114,372 cells                                      yes
-``slack-pairs``             every pair met in both modes at SS and FF: setup +3.3 ps   yes
-                            at SS, hold +27.5 ps at SS and +9.3 ps at FF, shift hold
-                            +6.6 ps at FF
-``clock-figures``           insertion 314.1, 322.1 and 288.2 ps at SS; skew at most    yes
-                            38.6 ps in a domain and 66.2 ps at a crossing
-``utilization``             54.2% starting, 59.9% final                                yes
-``hold-buffers``            1,325 hold buffers                                         yes
+``vt-share-final``          9.3% of 116,583 cells                                      yes
+``slack-pairs``             every pair met in both modes at SS and FF: setup +1.7 ps   yes
+                            at SS, hold +27.6 ps at SS and +7.7 ps at FF, shift hold
+                            +7.7 ps at FF
+``clock-figures``           insertion 330.4, 317.4 and 290.7 ps at SS; skew at most    yes
+                            50.7 ps in a domain and 72.1 ps at a crossing
+``utilization``             54.2% starting, 60.7% final                                yes
+``hold-buffers``            1,457 hold buffers                                         yes
+``worst-paths``             report written; worst setup +1.7 ps, worst hold at FF      yes
+                            +7.7 ps in both modes
+``spare-map``               2,465 spare and tie cells in 145 clusters                  yes
+``check-spares``            145 clusters, 1.60% of the cells, farthest register        yes
+                            14.0 um, dense units 4.8 to 5.2 clusters per 1000 um2
+                            against 4.4 elsewhere
+``check-spares-fails``      fails on the copy without ``spare_x00y00``, naming its     yes
+                            grid point
 =========================== ========================================================== ======
 
 The reset flops are off the scan chains in this build, and

@@ -1,33 +1,31 @@
-=====================================================================
-Run record: metal-only ECO stage and the neutral inverter pairs
-=====================================================================
+==================================================
+Run record: metal-only ECO with a neutral patch
+==================================================
 
 1 Runs
 ======
 
-The metal-only ECO stage (``flow/metal_eco.mk``) is proved with the
-neutral patch ``eco/neutral_pairs.tcl`` on the final database of the trial
-build with spare cells. That database holds 124 clusters (2,108 spare and
-tie cells). It was copied with its SPEF and synthesized netlist into a
-scratch build folder, and the commands were::
+The metal-only ECO stage (``flow/metal_eco.mk``) was proven with the
+neutral patch ``eco/neutral_pairs.tcl`` on a copy of the final database of
+the release 1.3 build (commit 254694d, 145 spare clusters). The copy was
+taken from the trial build of the same commit, whose final database,
+DEF and every stage database equal the release build's byte for byte
+(md5 ``ee3aed0a16a3...`` for ``eco/final.odb``). It was copied with its
+SPEF, netlist and GDS and the synthesized netlist into a build folder of
+its own, with this repository at commit c5bf851, and the commands were::
 
-  taskset -c 14 make neutral-pairs THREADS=2 BUILD=TRIAL
-  taskset -c 14 make metal-eco THREADS=2 BUILD=TRIAL PATCH=eco/neutral_pairs.tcl
-  taskset -c 12-14 signoff run signoff/demod_eco.toml -j 3 -D build=TRIAL -D start=TRIAL/eco/final.odb --record --out build/signoff/eco_neutral
+  make neutral-pairs
+  make metal-eco PATCH=eco/neutral_pairs.tcl
+  signoff run signoff/demod_eco.toml --record --out build/signoff/eco_neutral
 
-``TRIAL`` stands for the scratch copy of the build folder, and make was
-given ``flow/metal_eco.mk`` beside the Makefile. The sign-off run records
-its figures, because ``runs/signoff.csv`` holds no row of ``demod_eco``.
+The stage ran at 8 threads on 7 cores beside two sign-off runs, and the
+sign-off run on the same cores. The patch is a test of the stage and is
+not released: the release database has no inverter pairs.
 
 Before the trial build existed, the stage was developed on a database made
-from the release 1.2 build. A scratch script outside the repository placed
-one spare cluster by the spare convention at each of three grid points near
-the register centres of ``u_equalizer``, ``u_coherent`` and ``u_sync``
-(``spare_x06y03``, ``spare_x07y09`` and ``spare_x02y08``), routed the 18 tie
-nets and refilled. The 57 spare and tie cells replaced 54 fillers. The
-detailed route left 51 violations after its first pass and none after the
-fourth. Pin access took 39 minutes of CPU and the routing passes 54, on one
-core.
+from the release 1.2 build, with three spare clusters placed in the place
+of 54 fillers by a scratch script outside the repository, their 18 tie
+nets routed and the fill put back.
 
 2 Causes and fixes
 ==================
@@ -44,21 +42,19 @@ takes a net whose only load is the D pin of a flop of the unit, and accepts
 it when its worst setup path at SS starts at another flop of the same unit,
 with at least 150 ps of setup slack at SS and 10 ps of hold slack at FF.
 For each unit the net nearest to a cluster with two unused inverters is
-taken. The nets chosen on the trial build are given in the next table.
+taken. The nets chosen on the release database are given in the next
+table, with slacks in ps from its SPEF in one session with both corners.
 
 ===============  ============  ==============================================  ============  ========  =========  ========
-Unit             Net           Launch and capture registers                    Cluster       Distance  Setup SS   Hold FF
+Unit             Net           Launch register and captured pin                Cluster       Distance  Setup SS   Hold FF
 ===============  ============  ==============================================  ============  ========  =========  ========
-``u_equalizer``  ``_022898_``  ``lag_cycle[0][0]_reg``,                        x07y00        0.2 um    +1192.9    +45.1
-                               ``g_cache.tap_cache[15][11]_reg``
-``u_coherent``   ``_025514_``  ``u_farrow/midpoint_due_reg``,                  x07y12        0.4 um    +1174.6    +48.0
-                               ``u_farrow/stage0_x0[1][7]_reg``
-``u_sync``       ``_020909_``  ``read_channel[2]_reg``,                        x01y08        0.3 um    +190.3     +47.3
-                               ``update_channel[2]_reg``
+``u_equalizer``  ``_022337_``  ``stage_cycle[3][2]_reg``,                      x12y04        0.1 um    +1332.2    +39.5
+                               ``g_write_staged.staging[1][30]_reg/D``
+``u_coherent``   ``_029066_``  ``u_derotator/scaled_label[0]_reg``,            x12y20        0.2 um    +1248.5    +39.5
+                               ``u_farrow/window[1][15]_reg/D``
+``u_sync``       ``_029585_``  ``update_channel[1]_reg``,                      x01y13        0.3 um    +236.3     +28.9
+                               ``parity_table[10]_reg/D``
 ===============  ============  ==============================================  ============  ========  =========  ========
-
-Slacks are in ps, from the trial build's SPEF in one session with both
-corners.
 
 2.2 Spare flop clocks
 ---------------------
@@ -73,13 +69,11 @@ six spare flops::
 
 The scratch script tied only pins of LEF use SIGNAL, and the CLK pin of
 SDFHx1 has use CLOCK. The edit procedures count both uses as inputs. In the
-trial build every one of the 248 spare flops has its CLK on a leaf net of
-the clock tree (``spare_x03y07_flop0/CLK`` on ``clknet_leaf_121_core_clk``),
-and both flops of a cluster share one tie cell for D, SE and SI. A spare
+flow every spare flop has its CLK on a leaf net of the clk_core or clk_half
+tree, and both flops of a cluster share one tie cell for D, SE and SI. A
+spare
 flop therefore counts as unused when its clock pin is on any net and its
-other inputs are tied, and ``spare_free`` frees only tied inputs. Note that
-``global_connect`` skips dont_touch cells (ODB-0383), so the supply pins of
-a spare must be connected before the flag is set.
+other inputs are tied, and ``spare_free`` frees only tied inputs.
 
 2.3 Stored access points
 ------------------------
@@ -99,21 +93,17 @@ it stands, and only its checksum enters the stage's stamp.
 3 Results
 =========
 
-The patch session on the trial build touched 12 nets. The three
-register-to-register nets and the three tie nets ``low0`` of the used
-clusters lost their wires, and six nets are new. No cell was created,
-removed, moved or resized. The patch steps took 23 s, and the detailed
-route, the timing sessions and the sign-off run had not ended when this
-record was written. Their results go in the stage's ``metal_eco.rpt`` and
-in ``build/signoff/eco_neutral``.
+@RESULTS@
 
 4 Not checked
 =============
 
-The stage's check of routing violations has not been seen to fail. The
-placement check was seen to fail on a patch that moves one register by a
-site, and the frozen table of ``signoff/demod_eco.toml`` on the development
-database taken against the release database (167 changes in
-``base_layers``). The edit procedures were changed for spare flops after
-the trial build's patch session had read them, which changes nothing for
-inverters.
+The stage's check of routing violations and its DRT-1231 retry have not
+been seen to act on a real patch, since the route of the neutral patch
+left no violation and needed one attempt. The placement check of the stage
+was seen to fail on a patch that moves one register by a site, and the
+frozen table of ``signoff/demod_eco.toml`` on the development database
+taken against the release 1.2 database (167 changes in ``base_layers``).
+The neutral patch changes no function, so the equivalence and simulation
+checks of the ECO sign-off only show that the inverter pairs are neutral;
+a functional fix also needs its patch in the RTL and tests.

@@ -36,3 +36,15 @@ date,rtl,stage,cells,cell_area_um2,core_um,utilization_pct,setup_wns_ps,setup_tn
 2026-12-26,frozen RTL; trial of commit 7cad296 on the release 1.1 placement,drt (extracted),114549,17251,175.12x227.61,,-18.9,-81.4,-0.3,,0,2026-12-26-hold-recovery.rst,0 router violations
 2026-12-26,frozen RTL; trial of commit 7cad296 on the release 1.1 placement,eco (DRT-1231 twice; routed at the third attempt),114659,17274,175.12x227.61,59.9,3.3,0.0,8.3,,0,2026-12-26-hold-recovery.rst,layout checks of signoff pass but crossings (old chain-15 entry) and goals (bench not run); 76.2 mW; 1325 hold buffers
 2026-12-26,frozen RTL; release 1.2 build of commit 40d3eca (make signoff from an empty folder),eco,114659,17274,175.12x227.61,59.9,3.3,0.0,8.3,,0,2026-12-26-release-1-2.rst,signoff PASS 29 passed; every own check passes; 76.2 mW; 1325 hold buffers; every stage database equal to the trial's
+2026-12-26,frozen RTL; release 1.2 inputs of the repair stage with wires cut on a pin unrouted up front,eco (routed at the first attempt; 84 nets cut on a pin),114659,17274,175.12x227.61,59.9,3.3,0.0,8.3,,0,2026-12-26-release-1-3.rst,setup and hold as in release 1.2
+2026-12-26,frozen RTL; trial13 first start (124 spare clusters of 15 um),place,112110,16767,175.12x227.61,,0.7,,,,,2026-12-26-release-1-3.rst,check-placed fails: 3472 supply pins on no net (global_connect skips dont_touch spares)
+2026-12-26,frozen RTL; trial13 second start (spare flops with tied clock pins),place,112110,16767,175.12x227.61,,0.7,,,,,2026-12-26-release-1-3.rst,make early fails constrained: 248 register clock pins have no clock
+2026-12-26,frozen RTL; trial13 third start (spare flops on core_clk and half_clk),cts,,,175.12x227.61,,-7.6,-7.6,9.0,,,2026-12-26-release-1-3.rst,hold margins 9 ps
+2026-12-26,frozen RTL; trial13 third start,grt,,,175.12x227.61,,-29.1,-29.1,9.3,0,,2026-12-26-release-1-3.rst,
+2026-12-26,frozen RTL; trial13 third start,drt (extracted),,,175.12x227.61,,-11.4,-11.4,5.8,,0,2026-12-26-release-1-3.rst,
+2026-12-26,frozen RTL; trial13 third start,eco (first attempt; 100 nets cut on a pin),117022,17556,175.12x227.61,,10.7,0.0,4.3,,0,2026-12-26-release-1-3.rst,signoff 27 passed; goals fail: hold 4.3 ps at FF (shift) against 6.0; check-spares fails u_coherent density
+2026-12-26,frozen RTL; trial13 repair stage with the SPEF read before the SDC,eco,,,175.12x227.61,,10.7,0.0,10.4,,0,2026-12-26-release-1-3.rst,hold at FF +12.9 ps func and +10.4 ps shift in one-corner sessions
+2026-12-26,frozen RTL; trial of sync record clusters (PLACE_BOUNDS) beside trial13,cts,,,175.12x227.61,60,-42.9,-57.9,9.1,,,2026-12-26-release-1-3.rst,stopped: worse than -7.6 without clusters; records and adder together gave -33.6
+2026-12-26,frozen RTL; release 1.3 build of commit 254694d (make signoff from an empty folder),cts,114848,17148,175.12x227.61,,-9.0,-9.0,9.0,,,2026-12-26-release-1-3.rst,145 spare clusters
+2026-12-26,frozen RTL; release 1.3 build of commit 254694d,grt,117338,17575,175.12x227.61,,-29.7,-29.7,9.2,0,,2026-12-26-release-1-3.rst,
+2026-12-26,frozen RTL; release 1.3 build of commit 254694d,drt (extracted),117338,17575,175.12x227.61,,-11.1,-38.2,,,0,2026-12-26-release-1-3.rst,
