@@ -93,7 +93,57 @@ it stands, and only its checksum enters the stage's stamp.
 3 Results
 =========
 
-@RESULTS@
+The patch session touched 12 nets: the three chosen nets and the tie nets
+``low0`` of the three clusters lost their wires, and six nets are new,
+from each driver to the first inverter and from there to the second. No
+cell was created, removed, moved or resized (267,406 cells, fill
+included, on the start's master, place and orientation). The detailed route
+finished at its first attempt with no violation. A comparison of the two
+DEFs finds exactly these 12 nets rewired, on M1 to M3 with their vias V1
+and V2, so the masks that changed are M1, M2, M3, V1 and V2. The steps of
+the stage and their times, in seconds, are given in the next table.
+
+=============================  ========
+Step                           Time, s
+=============================  ========
+read and snapshot              10.6
+patch                          21.1
+unroute                        0.3
+detailed route                 1,895.1
+views (DEF, netlist)           12.6
+GDS                            14
+timing, start, SS and FF       158, 114
+timing, patched, SS and FF     163, 136
+=============================  ========
+
+The slack through the three nets before and after the patch is given in
+the next table, in ps, in functional mode, each corner in a session of its
+own on its own extraction. Each pair of inverters adds about 17 ps at SS
+and 11 ps at FF to its path, and hold gains 7 to 13 ps.
+
+==============  =================  =============  =================  =============
+Net             Setup SS           Hold SS        Setup FF           Hold FF
+==============  =================  =============  =================  =============
+``_022337_``    1332.2 / 1314.8    85.4 / 97.9    1516.9 / 1505.8    39.5 / 46.7
+``_029066_``    1248.5 / 1230.4    85.2 / 97.6    1483.4 / 1472.1    39.5 / 46.7
+``_029585_``    236.3 / 220.1      68.0 / 81.5    510.9 / 501.1      28.9 / 36.5
+==============  =================  =============  =================  =============
+
+``signoff run signoff/demod_eco.toml`` on the patched database took 33
+minutes and ended as follows::
+
+  PASS  frozen       8 of 8 items passed, 443 s
+  PASS  goals        10 of 10 items passed, 0 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS demod_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check found 0 changes in ports, base layers, pins, outline and
+the layers V7, M8, V8 and M9, and gave cells_added 0, cells_removed 0,
+cells_resized 0, cells_moved 0 and nets_rerouted 12. Setup at SS (+1.7 ps)
+and hold at FF (+7.7 ps) are those of the release database, since the
+patched paths have hundreds of ps to spare. The figures of this run are
+the ``demod_eco`` rows of runs/signoff.csv, against which a later patch is
+compared.
 
 4 Not checked
 =============
