@@ -10,8 +10,8 @@ combo chip, placed next to the modem controller with its long edge facing
 west. It runs at 1.125 GHz on ``clk_core`` with ten SRAM macros inside, and
 every port is on the west or the south edge. The block is signed off
 (section 9). Unless another run is named with a figure, every figure below
-comes from the release 1.2 build of commit 40d3eca or from ``make handoff``
-on its final database (run record "release 1.2 build").
+comes from the release 1.3 build of commit 254694d or from ``make handoff``
+on its final database (run record "release 1.3 build").
 
 ``make handoff`` builds the views below into ``build/demod/handoff/`` from
 the final database of a build (``build/demod/eco``) and the build's own
@@ -97,12 +97,12 @@ IR-drop limit of 2% per rail is the block's share alone. The drop of the
 top-level grid up to those pins adds to it, and the chip's budget for each
 rail must cover both levels, so the top grid may drop at most the chip's
 limit less 2%. The
-figures of the sign-off run are given in the next table (run record "release 1.2 build").
+figures of the sign-off run are given in the next table (run record "release 1.3 build").
 
 =====================================  ================================
 Quantity                               Sign-off run
 =====================================  ================================
-Power at the bench workload, TT        76.2 mW
+Power at the bench workload, TT        77.2 mW
 Static drop on VDD                     1.70% (11.9 mV) at ``u_delay``
 Static drop on VSS                     1.88% (13.2 mV) at ``u_delay``
 SRAM power assumed for the drop        2.0 mW each 256x64, 2.5 mW the

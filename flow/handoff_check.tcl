@@ -476,9 +476,13 @@ if {$step eq "flat"} {
 
   sta::with_output_to_variable before { report_parasitic_annotation }
   quiet_read "$design.spef" { read_spef $views/$design.spef }
-  sta::with_output_to_variable after { report_parasitic_annotation }
-  regexp {Found (\d+) unannotated drivers} $before -> drivers
-  regexp {Found (\d+) unannotated drivers} $after -> bare
+  # Outputs without a load (the spare cells') have no wire to annotate and
+  # are not counted.
+  source scripts/annotation.tcl
+  if {![regexp {Found (\d+) unannotated drivers} $before -> drivers] ||
+      [catch {loaded_bare_drivers} bare]} {
+    fail "no parasitic annotation count for $design.spef"
+  }
   if {$bare > 0.01 * $drivers} {
     fail "$design.spef leaves $bare of $drivers drivers without parasitics"
   }

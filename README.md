@@ -26,50 +26,55 @@ channels and the dense areas stand out. Its legend names the colours.
 
 ## Status
 
-The block is signed off as release 1.2, declared at commit 40d3eca, the
-commit of its `make signoff`. Release 1.2 replaces release 1.1 (commit
-135df45). It keeps the RTL (commit 61d9dbe, unchanged since RTL freeze),
-the outline and every limit of the specification, and recovers most of the
-cells, area and power that hold repair and the clock tree spent in release
-1.1 (run records "power and hold buffers of release 1.1 by cause" and "hold
-repair recovery at the tree stage and in the trial"):
+The block is signed off as release 1.3, declared at commit 254694d, the
+commit of its `make signoff`. Release 1.3 replaces release 1.2 (commit
+40d3eca). It keeps the RTL (commit 61d9dbe, unchanged since RTL freeze),
+the outline and every limit of the specification, and adds:
 
-- Hold repair uses the HB delay cells, which the platform's dont-use list
-  had barred.
-- Each SRAM clock driver hangs three tree levels above its leaf, so the
-  SRAMs are clocked ahead of the registers that write them.
-- The scan chains are ordered after the clock tree by leaf buffer and clock
-  arrival.
-- The leaf buffers of the clock tree are BUFx6f in place of BUFx12f.
-- The repair stage keeps 4 ps of setup and 8 ps of hold margin.
+- Spare cells for metal-only fixes: 145 clusters of two inverters, two
+  NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a buffer, an HB4 delay cell
+  and two scan flops, on a 20 um grid with a second cluster in the squares
+  of u_equalizer, u_coherent and u_sync (floorplan and clocking, section
+  8). The spare map ships with the hand-off views, and `make
+  check-spares` counts the spares on the final database.
+- A metal-only ECO stage (`make metal-eco`) with its own sign-off
+  configuration, signoff/demod_eco.toml, proven on a copy of this build
+  with a neutral patch (run record "metal-only ECO with a neutral patch").
+- A repair-stage route that finishes at its first attempt: wires that the
+  first detailed route cut on a pin are routed again up front.
+- The timing checks and the repair stage read parasitics and SDC in the
+  order of the sign-off timing check, so `make slack-pairs` equals
+  sign-off, and every hold repair keeps 9 ps, which leaves more than the
+  6 ps at FF that a flat top level needs.
 
-The hand-off views now give one SDC for each mode and corner and timing
-models of shift mode (integration notes, sections 7 to 9).
-
-The figures below come from one `make signoff` of commit 40d3eca, started
+The figures below come from one `make signoff` of commit 254694d, started
 in a clean clone on an empty build folder at 8 threads and not touched
-while it ran (run record "release 1.2 build"). The verdicts:
+while it ran (run record "release 1.3 build"). The verdicts:
 
 - `signoff run` (in `make signoff`): SIGNOFF PASS, 29 checks passed.
   Not applicable: frozen, antenna, rebuilt, levels and faults, each with
   the command's reason.
-- runs/signoff.csv was recorded (`--record`) on the trial build of the
-  same flow before this build started, so that this build's record check
-  could compare with it. Every stage database of the two builds is the same
-  byte for byte, and every figure of their sign-off reports is equal.
-- Every own check of `make signoff` passed, and the target ended with exit
-  status 0.
-- `signoff run --release` on the same build: SIGNOFF PASS.
-- `make handoff` on the same build: HANDOFF READBACK PASS.
-- The drc check was run again with four other draws of windows on the same
-  GDS (`--seed 1` to `4`), which with the sign-off run's draw covered 267 of
-  the die's 432 windows, all clean. Five more draws on the trial build,
-  whose final DEF is the same, took it to 323 (`scripts/drc_windows.py`).
+- Every own check of `make signoff` passed, the spare check and its failing
+  case among them, and the target ended with exit status 0.
+- `signoff run --release` on the same build: SIGNOFF PASS, 29 checks passed.
+- `make handoff` on the same build: @HANDOFF@.
+- The record check of this build compared with runs/signoff.csv of an
+  earlier trial of the spare flow (124 clusters, before the last repair-stage
+  fix) and passed within its 2%. A trial build of commit 254694d beside the
+  release build gave every stage database byte for byte equal to the
+  release's and recorded the current runs/signoff.csv, with every figure
+  equal to this build's.
+- The neutral patch of the metal-only ECO stage on a copy of this build's
+  final database: a pair of spare inverters on one net in each of
+  u_equalizer, u_coherent and u_sync, 12 nets rerouted on M1 to M3, no cell
+  added, moved or resized, and SIGNOFF PASS with signoff/demod_eco.toml,
+  whose frozen check found the base layers, M8, M9 and their vias
+  unchanged.
 
 The targets of the specification are given in the next table, with the
 figures of both releases.
 
-| Target | Limit | Release 1.1 (135df45) | Release 1.2 (40d3eca) | Source |
+| Target | Limit | Release 1.2 (40d3eca) | Release 1.3 (254694d) | Source |
 |---|---|---|---|---|
 | Bench, 12 runs against the reference model | all pass | 17 of 17 items | 17 of 17 items | `signoff run`, bench |
 | Sustained throughput (`bench_msym_per_s`) | at least 32.0 | 32.0 | 32.0 | same |
@@ -80,38 +85,42 @@ figures of both releases.
 | Mutants caught, all modules and control | at least 85% and 70% | 86.7% (26 of 30) and 75% | 86.7% (26 of 30) and 75% | `signoff run`, mutants |
 | Crossings | every crossing listed | 8 of 8 items | 8 of 8 items | `signoff run`, crossings |
 | Port budgets and SDC limits, both modes | every port with a budget | 22 of 22 items | 22 of 22 items | `signoff run`, sdc |
-| Setup, functional mode, SS | 0 ps or better | +1.7 ps | +3.3 ps | `signoff run`, slack |
-| Hold, functional mode, SS, TT and FF | 0 ps or better | +19.0, +9.1, +4.0 ps | +25.2, +15.4, +7.7 ps | same |
-| Hold, shift mode, SS, TT and FF | 0 ps or better | +19.0, +9.1, +4.0 ps | +16.7, +14.1, +6.6 ps | same |
+| Setup, functional mode, SS | 0 ps or better | +3.3 ps | +1.7 ps | `signoff run`, slack |
+| Hold, functional mode, SS, TT and FF | 0 ps or better | +25.2, +15.4, +7.7 ps | +27.6, +14.9, +7.7 ps | same |
+| Hold, shift mode, SS, TT and FF | 0 ps or better | +16.7, +14.1, +6.6 ps | +20.9, +14.9, +7.7 ps | same |
 | Per-pair slack, both modes, SS and FF | 0 ps or better | every pair met | every pair met | `make slack-pairs` |
-| Slew and capacitance, every corner and mode | 320 ps, Liberty limits | 0 over (worst 290.8 ps) | 0 over (worst 289.8 ps) | `signoff run`, electrical |
-| Clock pin slew at TT | at most 60 ps | 28.8 ps | 27.5 ps | `signoff run`, clocks |
-| Clock insertion at SS, clk_core, clk_half, clk_quarter | at most 350, 420, 420 ps | 330.4, 317.2, 303.4 ps | 314.1, 322.1, 288.2 ps | `make clock-figures` |
-| Clock skew in a domain and at a crossing, SS and FF | at most 80 ps | 45.1 and 72.1 ps | 38.6 and 66.2 ps | same |
-| Static IR drop | at most 2% per rail | 1.89% | 1.88% | `signoff run`, ir |
+| Slew and capacitance, every corner and mode | 320 ps, Liberty limits | 0 over (worst 289.8 ps) | 0 over (worst 288.6 ps) | `signoff run`, electrical |
+| Clock pin slew at TT | at most 60 ps | 27.5 ps | 27.5 ps | `signoff run`, clocks |
+| Clock insertion at SS, clk_core, clk_half, clk_quarter | at most 350, 420, 420 ps | 314.1, 322.1, 288.2 ps | 330.4, 317.4, 290.7 ps | `make clock-figures` |
+| Clock skew in a domain and at a crossing, SS and FF | at most 80 ps | 38.6 and 66.2 ps | 50.7 and 72.1 ps | same |
+| Static IR drop | at most 2% per rail | 1.88% | 1.88% | `signoff run`, ir |
 | DRC | no class beyond a stock block's | 0 | 0 | `signoff run`, drc |
 | LVS (metal and vias traced to cell pins) | clean | 7 of 7 items | 7 of 7 items | `signoff run`, lvs |
 | Router rules on the database | clean | 0 violations | 0 violations | `signoff run`, routing |
-| Power at the bench workload, TT | reported | 80.5 mW | 76.2 mW | `signoff run`, power |
-| SLVT share | at most 28% of cells | 9.2% | 9.6% | `make vt-share-final` |
-| Standard cells | 104,000 ceiling; 1.5 times at synthesis | 113,597 synthesized, 120,868 final | 113,597 synthesized, 114,659 final | `signoff run`, size |
+| Power at the bench workload, TT | reported | 76.2 mW | 77.2 mW | `signoff run`, power |
+| SLVT share | at most 28% of cells | 9.6% | 9.3% | `make vt-share-final` |
+| Standard cells | 104,000 ceiling; 1.5 times at synthesis | 113,597 synthesized, 114,659 final | 113,597 synthesized, 117,450 final (2,465 spare and tie cells) | `signoff run`, size |
 | Die area | at most 41,618 um2 | 41,618 um2 | 41,618 um2 | `signoff run`, goals |
-| Starting and final utilization | 54% starting | 54.2%, 61.3% | 54.2%, 59.9% | `make utilization` |
+| Starting and final utilization | 54% starting | 54.2%, 59.9% | 54.2%, 60.7% | `make utilization` |
 | Handoff latency | fixed, at most 12 clk_core cycles | 9 cycles | 9 cycles | `make own-checks` |
 | Divider phase, RTL and final netlist | same clk_core edge after every reset and on leaving shift | pass (37 releases) | pass (37 releases) | `make own-checks`, `make divider-phase-final` |
 | Scan shift, final netlist | every chain | 16 of 16 chains | 16 of 16 chains | `make scan-shift-final` |
 
 The release's own targets are given in the next table. The four that
 `signoff run` measures are goals in signoff/demod.toml, and
-`make hold-buffers` fails above its limit.
+`make hold-buffers` and `make check-spares` fail outside theirs.
 
-| Release target | Release 1.1 | Release 1.2 target | Release 1.2 | Source |
+| Release target | Release 1.2 | Release 1.3 target | Release 1.3 | Source |
 |---|---|---|---|---|
-| Hold buffers in the final database | 7,509 | at most 3,750 | 1,325 | `make hold-buffers` |
-| Final standard cells | 120,868 | at most 117,500 | 114,659 | `signoff run`, goals |
-| Power at the bench workload, TT | 80.5 mW | at most 79.0 mW | 76.2 mW | same |
-| Setup at SS and hold at FF, both modes | +1.7 ps, +4.0 ps | 0 ps or better and no worse than 1.1 | +3.3 ps, +6.6 ps | same |
-| CI time, clean clone | 27 min on 15 cores | toward 20 min | 25.7 and 30.0 min in two trials (not worked on) | .ci/run |
+| Spare cells | none | at least 1% of the final standard cells, clusters at most 20 um apart | 145 clusters, 1,885 spare cells (1.60%) and 580 tie cells; farthest register 14.0 um from a cluster | `make check-spares` |
+| Final standard cells other than spares and their tie cells | 114,659 | at most 117,500 (goal 119,965 with the 2,465 spare and tie cells) | 114,985 (117,450 with them) | `signoff run`, goals |
+| Power at the bench workload, TT | 76.2 mW | at most 79.0 mW | 77.2 mW | same |
+| Setup at SS, functional mode | +3.3 ps | 0 ps or better | +1.7 ps | same |
+| Hold at FF, both modes | +6.6 ps | +6.0 ps or better | +7.7 ps | same |
+| Hold buffers in the final database | 1,325 | at most 3,750 | 1,457 | `make hold-buffers` |
+| Attempts of the repair-stage route | three | one | one | eco/attempts.txt |
+| Neutral metal-only patch, ECO configuration | none | SIGNOFF PASS, base layers unchanged | SIGNOFF PASS, 0 cells added, 12 nets rerouted, base layers unchanged | `signoff run signoff/demod_eco.toml` |
+| CI time, clean clone | 25.7 and 30.0 min | toward 20 min | @CI@ | .ci/run |
 
 ### Closed
 
@@ -135,20 +144,29 @@ The release's own targets are given in the next table. The four that
   final databases, scan shift through 16 of 16 chains, the four-state
   reset, the divider phase on the RTL and on the final netlist, per-pair
   slack in both modes at SS and FF, insertion and skew, utilization, SLVT
-  share, handoff latency and the hold buffer limit.
+  share, handoff latency, the hold buffer limit, the worst-path report and
+  the spare check with its failing case.
 - `make handoff` writes and reads back the views for the top level, with
-  SDC and timing models for each mode at SS and FF (integration notes).
+  SDC and timing models for each mode at SS and FF and the spare map
+  (integration notes).
+- Spare cells with their map and check, and a metal-only ECO stage with its
+  own sign-off configuration (floorplan and clocking, section 8;
+  integration notes, section 10).
 
 ### Open
 
 No sign-off item is open, and signoff/pending is empty. These points
 remain:
 
-- CI time: .ci/run passed on a clean clone of 40d3eca in 25.7 minutes on
-  7 cores beside the release build, and on a clean clone of d5dda6b in
-  30.0 minutes on 14 cores. The layout half (synthesis and
-  placement) is the longer one, and the aim of 20 minutes was not worked
-  on in this release.
+- The spare flops are clocked from the clk_core and clk_half trees. The
+  plan of the release held their clock pins inactive, but a tied clock pin
+  fails the sign-off constrained check, which has no entry for it (run
+  record "release 1.3 build", section 3).
+- Setup at SS is +1.7 ps, closed through 13 clock pins delayed by the
+  repair stage, all on the channel-record writes and the half-sum adder of
+  u_sync. Placement clusters for the channel records were tried and lost
+  setup at the tree stage (run record "release 1.3 build", section 5).
+- CI time was not worked on in this release. @CI_OPEN@
 - Four mutants of the all-modules draw survive (the bar of 26 of 30 is met
   with no margin). They change only SRAM pins or when a load reaches them,
   and the bench check refuses a checker bound to the macro models
@@ -157,17 +175,14 @@ remain:
   (verification section 7).
 - The SRAM views exist at the typical corner only and carry a 10% derate,
   so every figure that involves an SRAM is an estimate. Their 50 ps input
-  hold is what the remaining 300 hold buffers on SRAM inputs pay for.
-- The trees are balanced at SS. At FF clk_half arrives about 10 ps after
-  clk_core on average, which the crossing hold repair pays for. Balancing
-  at FF would take clk_core's insertion at SS over its 350 ps limit
-  (run record "hold repair recovery at the tree stage and in the trial").
-- Hold at FF is +6.6 ps. A top level that times the block flat may read
-  hold inside the block a few ps worse than the block alone, so it should
-  time the block flat (integration notes, section 9).
-- `make slack-pairs` reads its SDC before the parasitics, so its port
-  paths may count from another reference register than the sign-off run's
-  and read 2 to 5 ps apart from it.
+  hold is what the remaining 294 hold buffers on SRAM inputs pay for.
+- The trees are balanced at SS. Balancing at FF would take clk_core's
+  insertion at SS over its 350 ps limit (run record "hold repair recovery
+  at the tree stage and in the trial").
+- The repair stage judges hold with both corners loaded, where a divided
+  clock takes its SS latency at FF too, and its report then reads hold at
+  FF up to 5 ps apart from the one-corner figure of sign-off. The own
+  checks load one corner a session.
 
 ## Tools
 
@@ -231,7 +246,11 @@ Other targets:
 | `make divider-phase-final` | divider-phase simulation on the final netlist |
 | `make slack-pairs`, `clock-figures`, `utilization` | per-pair slack in both modes at SS and FF, insertion and skew, utilization |
 | `make picture`, `picture-final`, `picture-units` | doc/layout_placed.png, doc/layout_final.png and doc/layout_units.png |
-| `make hold-buffers` | count, chains and location of the hold buffers in the final database; fails above 3,750 |
+| `make hold-buffers` | count, chains and location of the hold buffers in the final database, spare cells left out; fails above 3,750 |
+| `make worst-paths` | the ten worst setup paths at SS and the five worst hold paths at FF in each mode, with clock arrivals and delayed clock pins |
+| `make spare-map`, `check-spares`, `check-spares-fails` | the spare map of the final database; the spare check (mix, ties, grid, share, density in the dense units, farthest register); the check run on a copy with one cluster removed, which must fail |
+| `make metal-eco PATCH=eco/NAME.tcl [START=...]` | metal-only ECO of a patch on the spare cells, on a copy of the final database, with its GDS and the slack of the touched nets (ECO guide in eco/) |
+| `make neutral-pairs` | chooses the nets of the neutral test patch eco/neutral_pairs.tcl |
 | `make handoff` | the views for the top level (GDS, LEF, netlist, SPEF, SS and FF Liberty models of both modes, func and shift SDC for each corner, pin order, per-pair slack) in build/demod/handoff, each read back by the tool that uses it (integration notes) |
 
 A stage is redone only when the content of its inputs or its own settings
@@ -253,6 +272,7 @@ separately.
 | constraints/ | SDC for the func and shift modes |
 | flow/ | Yosys and OpenROAD scripts, settings and the pin order |
 | scripts/ | own checks and the picture |
-| signoff/ | sign-off configuration, locked limits, pending list |
+| signoff/ | sign-off configurations of the block and of its metal-only ECOs, locked limits, pending list |
+| eco/ | metal-only ECO guide, patches and the neutral test patch |
 | runs/ | run table and run records |
 | doc/ | specification and design documents |
