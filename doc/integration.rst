@@ -144,17 +144,17 @@ The register clock latencies of each clock are given in the next table,
 in ps. The mean is midway between early and late over every register, and
 the reference register is the one nearest the mean that the port budgets
 count from. Latencies are from ``make handoff`` and insertion and skew
-from ``make clock-figures``, both on the release 1.2 build (run record "release 1.2 build").
+from ``make clock-figures``, both on the release 1.3 build (run record "release 1.3 build").
 
 =========== ====== ====== =============== =============== ========= ======
 Clock       Mean   Mean   Reference,      Reference,      Insertion Skew
             at SS  at FF  SS early, late  FF early, late  at SS     at SS
 =========== ====== ====== =============== =============== ========= ======
-clk_core    291.5  183.8  266.8, 316.1    169.3, 198.3    314.1     33.9
-clk_half                                                  322.1     38.6
-clk_quarter                                               288.2     32.3
-aclk        282.5  172.3  262.0, 302.9    160.6, 184.1    285.1     5.8
-scan_clk    315.6  212.9  290.3, 340.8    197.4, 228.4
+clk_core    303.6  198.5  278.3, 328.9    183.5, 213.6    330.4     50.7
+clk_half                                                  317.4     45.7
+clk_quarter                                               290.7     32.4
+aclk        276.4  169.1  256.5, 296.3    157.5, 180.8    279.2     6.0
+scan_clk    325.6  227.2  300.8, 350.3    210.7, 243.8
 =========== ====== ====== =============== =============== ========= ======
 
 5 Resets
@@ -231,25 +231,25 @@ when it is read, at the corner of the session. The hand-off SDCs write the
 budgets as numbers from the clock pin instead, so each mode has one SDC for
 each corner. Each input budget adds, and each output budget subtracts, the
 reference arrival of section 4 at the file's own corner. The results are
-given in the next table, in ps (run record "release 1.2 build").
+given in the next table, in ps (run record "release 1.3 build").
 
 ================= ========== ====== ====== ======= ======= ======= =======
 Ports             Clock      Budget Budget SS max  SS min  FF max  FF min
                              max    min
 ================= ========== ====== ====== ======= ======= ======= =======
-``sample_*`` in   clk_core   355    0      671.1   266.8   553.3   169.3
-``sym_*`` out     clk_core   400    0      83.9    -266.8  201.7   -169.3
-``report_*`` out  clk_core   400    0      83.9    -266.8  201.7   -169.3
-``s_axi_*`` in    aclk       890    0      1192.9  262.0   1074.1  160.6
-``s_axi_*`` out   aclk       890    0      587.1   -262.0  705.9   -160.6
-``scan_in`` in    clk_core   355    0      671.1   266.8   553.3   169.3
-``scan_out`` out  clk_core   400    0      83.9    -266.8  201.7   -169.3
+``sample_*`` in   clk_core   355    0      683.9   278.3   568.6   183.5
+``sym_*`` out     clk_core   400    0      71.1    -278.3  186.4   -183.5
+``report_*`` out  clk_core   400    0      71.1    -278.3  186.4   -183.5
+``s_axi_*`` in    aclk       890    0      1186.3  256.5   1070.8  157.5
+``s_axi_*`` out   aclk       890    0      593.7   -256.5  709.2   -157.5
+``scan_in`` in    clk_core   355    0      683.9   278.3   568.6   183.5
+``scan_out`` out  clk_core   400    0      71.1    -278.3  186.4   -183.5
 ================= ========== ====== ====== ======= ======= ======= =======
 
 In shift mode every data and scan port has 2,000 ps outside the block on
-``scan_clk``. This gives 2,340.8 ps and 290.3 ps on the inputs and
-1,659.2 ps and -290.3 ps on the outputs at SS, and 2,228.4 ps, 197.4 ps,
-1,771.6 ps and -197.4 ps at FF. The scan ports carry no data in functional
+``scan_clk``. This gives 2,350.3 ps and 300.8 ps on the inputs and
+1,649.7 ps and -300.8 ps on the outputs at SS, and 2,243.8 ps, 210.7 ps,
+1,756.2 ps and -210.7 ps at FF. The scan ports carry no data in functional
 mode, and their functional budgets are those of the other clk_core ports,
 so that every port is timed in both modes. ``rst_n`` and ``aresetn`` are
 bounded by one period of the mode's clock and have no hold check. Every
@@ -330,39 +330,40 @@ estimate.
 9 Status
 ========
 
-The block is signed off as release 1.2. One ``make signoff`` in a clean
-clone of commit 40d3eca, on an empty build folder, built every stage and
+The block is signed off as release 1.3. One ``make signoff`` in a clean
+clone of commit 254694d, on an empty build folder, built every stage and
 ran the result through ``signoff run``, which ended with SIGNOFF PASS.
 Every own check passed too. ``signoff run --release`` on the same build
 also gave SIGNOFF PASS, and signoff/pending is empty (run record "release
-1.2 build").
+1.3 build").
 
 Points for the top level:
 
-* Hold at FF is +7.7 ps in functional and +6.6 ps in shift mode, and
-  setup at SS +3.3 ps. Flat timing
-  of the block inside the top can read hold a few ps worse than the block
-  alone, so the top level should time the block flat, with its netlist and
-  SPEF, before it relies on the models.
+* Hold at FF is +7.7 ps in both modes, and setup at SS +1.7 ps. Flat
+  timing of the block inside the top can read hold 4 to 6 ps worse than
+  the block alone, which the block's margin of 6 ps at FF covers, and the
+  top level should still time the block flat, with its netlist and SPEF,
+  before it relies on the models.
 * Each hand-off SDC is right at its own corner only, so the SS and FF
   files must be read in sessions of their own corner (section 7).
 * The SRAM views are typical only (section 8), so every SRAM path is an
   estimate.
 
-``make handoff`` on the final database of the release 1.2 build ended with
-HANDOFF READBACK PASS (run record "release 1.2 build"). It times the flat netlist with the hand-off SPEF in
-both modes at SS and FF, each with its own corner's SDC, and fails on any
-negative slack. Its worst slacks are given in the next table, in ps, and
-each equals the figure of the sign-off run to within 0.1 ps.
+``make handoff`` on the final database of the release 1.3 build ended with
+HANDOFF READBACK PASS (run record "release 1.3 build"). It times the flat
+netlist with the hand-off SPEF in both modes at SS and FF, each with its
+own corner's SDC, and fails on any negative slack. Its worst slacks are
+given in the next table, in ps, and each equals the figure of the sign-off
+run to within 0.1 ps.
 
 ============ =========== ========== ============ =========== ============= ============
 Mode, corner Input setup Input hold Output setup Output hold All endpoints All endpoints
                                                              setup         hold
 ============ =========== ========== ============ =========== ============= ============
-func, SS     96.9        25.2       125.7        112.6       3.3           25.2
-func, FF     287.5       7.8        216.6        55.1        216.6         7.8
-shift, SS    7,181.2     16.7       7,316.6      102.3       624.4         16.7
-shift, FF    7,432.2     9.6        7,464.2      46.1        742.1         6.6
+func, SS     42.3        30.0       132.3        101.8       1.7           27.6
+func, FF     265.2       11.0       223.1        46.6        223.1         7.7
+shift, SS    7,182.0     28.6       7,324.8      98.1        624.7         20.9
+shift, FF    7,423.6     11.6       7,464.6      43.8        741.9         7.7
 ============ =========== ========== ============ =========== ============= ============
 
 10 Spare cells and metal-only fixes

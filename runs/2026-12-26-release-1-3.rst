@@ -297,7 +297,30 @@ shift SS    7181.983, 28.606, 7324.763, 98.057         7181.983, 28.606, 7324.76
 shift FF    7423.624, 11.601, 7464.603, 43.840         7423.624, 11.601, 7464.602, 43.840
 ==========  =========================================  =========================================
 
-8 Not checked
+8 Hand-off
+==========
+
+``make handoff`` of commit 254694d on this build wrote every view and
+failed in the flat read-back::
+
+  handoff_check: flat: demod.spef leaves 2097 of 118403 drivers without parasitics
+  HANDOFF READBACK FAIL
+
+The read-back still counted every unannotated driver, 2,093 of them open
+spare outputs, against its limit of 1%, where the other timing scripts
+already left outputs without a load out. With the same rule
+(``scripts/annotation.tcl``, commit f03f115), ``make handoff`` on the same
+build redid only the read-back and passed::
+
+  Flat func ff demod.v linked, demod.spef read (4 of 118403 drivers bare), demod_func_ff.sdc read
+             worst port slack ps: input setup 265.2, input hold 11.0, output setup 223.1, output hold 46.6
+             worst slack of all endpoints ps: setup 223.1, hold 7.7
+  HANDOFF READBACK PASS
+
+The read-back found the 2,465 rows of the spare map in ``demod.v`` with
+their cells, and every spare of the netlist in the map.
+
+9 Not checked
 =============
 
 The drc check ran on the default draw of the sign-off run only (87 of the

@@ -57,7 +57,12 @@ while it ran (run record "release 1.3 build"). The verdicts:
 - Every own check of `make signoff` passed, the spare check and its failing
   case among them, and the target ended with exit status 0.
 - `signoff run --release` on the same build: SIGNOFF PASS, 29 checks passed.
-- `make handoff` on the same build: @HANDOFF@.
+- `make handoff` on the same build: HANDOFF READBACK PASS, with the spare
+  map among the views. Its first run, from commit 254694d, failed in the
+  flat read-back, which still counted the 2,093 open spare outputs among
+  the drivers without parasitics. The read-back was fixed in commit
+  f03f115 and run again from there on the same build, which redid only the
+  read-back.
 - The record check of this build compared with runs/signoff.csv of an
   earlier trial of the spare flow (124 clusters, before the last repair-stage
   fix) and passed within its 2%. A trial build of commit 254694d beside the
