@@ -259,6 +259,9 @@ the check or run that shows each one closed.
      - The release build's record check compares with the committed
        release 1.2 figures, which the spares change.
      - moderate
-     - The figures are recorded on a trial build whose databases equal the
-       release build byte for byte, and committed before the release build.
-     - run record "release 1.3 build"
+     - The release commit carries the figures of a trial of the spare flow,
+       so the record check compares with a layout that has spares. A second
+       trial of the release commit, built beside it with every stage
+       database equal to the release build's byte for byte, recorded the
+       figures committed after it.
+     - run record "release 1.3 build" (record check 18 of 18)
