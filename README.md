@@ -125,7 +125,7 @@ The release's own targets are given in the next table. The four that
 | Hold buffers in the final database | 1,325 | at most 3,750 | 1,457 | `make hold-buffers` |
 | Attempts of the repair-stage route | three | one | one | eco/attempts.txt |
 | Neutral metal-only patch, ECO configuration | none | SIGNOFF PASS, base layers unchanged | SIGNOFF PASS, 0 cells added, 12 nets rerouted, base layers unchanged | `signoff run signoff/demod_eco.toml` |
-| CI time, clean clone | 25.7 and 30.0 min | toward 20 min | @CI@ | .ci/run |
+| CI time, clean clone | 25.7 and 30.0 min | toward 20 min | 31.7 min in a trial at 88bfacb on 13 cores beside the hand-off (not worked on) | .ci/run |
 
 ### Closed
 
@@ -171,7 +171,10 @@ remain:
   repair stage, all on the channel-record writes and the half-sum adder of
   u_sync. Placement clusters for the channel records were tried and lost
   setup at the tree stage (run record "release 1.3 build", section 5).
-- CI time was not worked on in this release. @CI_OPEN@
+- CI time was not worked on in this release. .ci/run passed on a clean
+  clone of 88bfacb in 31.7 minutes on 13 cores beside other runs, against
+  the aim of 20 minutes. The layout half (synthesis and placement) is the
+  longer one.
 - Four mutants of the all-modules draw survive (the bar of 26 of 30 is met
   with no margin). They change only SRAM pins or when a load reaches them,
   and the bench check refuses a checker bound to the macro models
@@ -221,7 +224,8 @@ the flow through placement and repair, the placed-database gate
 unconnected supply pins), the floorplan check, `signoff run --early` on the
 placed database, the SLVT share, and the scan stitching with its chain
 check and shift simulation. The function checks and the layout stages run
-side by side, and the whole takes about 27 minutes on 15 cores.
+side by side, and the whole took 31.7 minutes on 13 cores beside other
+runs.
 
 The whole sign-off is
 
