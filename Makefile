@@ -9,6 +9,13 @@ BUILD      := build/$(DESIGN)
 RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC   := constraints/demod_func.sdc
 
+# The released layout is the base layout with this release's metal-only
+# patch applied.
+RELEASE_PATCH ?= eco/revision2.tcl
+FINAL_DIR     ?= $(BUILD)/metal_eco/$(basename $(notdir $(RELEASE_PATCH)))
+INPUT         ?= $(FINAL_DIR)/final.odb
+SPEF          ?= $(FINAL_DIR)/final.spef
+
 LIB_GROUPS  = AO_$(1)VT_SS_nldm_211120.lib.gz INVBUF_$(1)VT_SS_nldm_220122.lib.gz \
               OA_$(1)VT_SS_nldm_211120.lib.gz SIMPLE_$(1)VT_SS_nldm_211120.lib.gz \
               SEQ_$(1)VT_SS_nldm_220123.lib
@@ -153,7 +160,7 @@ check-chains-cts check-chains-final: check-chains-%:
 	  { echo "CHECK FAIL: $(CHAIN_DB_$*) differs from $(BUILD)/cts/chains.rpt"; exit 1; }
 
 CHAIN_DB_cts   := $(BUILD)/cts/cts.odb
-CHAIN_DB_final := $(BUILD)/eco/final.odb
+CHAIN_DB_final := $(INPUT)
 check-chains-cts: $(CHAIN_DB_cts)
 check-chains-final: $(CHAIN_DB_final)
 
@@ -191,54 +198,50 @@ cases-check:
 signoff-function:
 	signoff run signoff/demod.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/function
 
-# CI runs the function checks beside the layout stages, which share no
-# file, and each side keeps its own order.
-ci:
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-layout
-
-ci-function:
-	$(MAKE) --no-print-directory -j1 cases-check signoff-function own-checks
-
-ci-layout:
-	$(MAKE) --no-print-directory -j1 place reports check-placed check-floorplan early vt-share \
-	  stitch check-chains scan-shift
-
-# The whole sign-off: every stage to GDS, then the command, then the
-# project's own checks on the same build. An own check runs even when the
-# command fails, and the target fails if either did.
+# The whole sign-off of the release: every stage of the base layout to GDS,
+# the release's metal-only patch on a copy of it, then the command with the
+# ECO configuration on the patched layout, and the project's own checks on
+# the same build. An own check runs even when the command fails, and the
+# target fails if either did.
 signoff: pnr reports
+	$(MAKE) --no-print-directory metal-eco revision-synth
 	@status=0; \
-	signoff run signoff/demod.toml --out build/signoff/demod || status=1; \
+	signoff run signoff/demod_eco.toml --out build/signoff/demod_eco || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED (see above)"; fi; \
 	exit $$status
 
-signoff-own: own-checks check-chains check-chains-final scan-shift-final divider-phase-final vt-share-final \
+# The base layout's own sign-off run, with the frozen RTL
+signoff-base: pnr reports
+	signoff run signoff/demod.toml --out build/signoff/demod
+
+signoff-own: own-checks-revision revision-unit revision-unit-fails \
+             check-chains check-chains-final scan-shift-final divider-phase-final vt-share-final \
              slack-pairs clock-figures utilization hold-buffers worst-paths \
-             spare-map check-spares check-spares-fails
+             spare-map check-spares check-spares-fails check-spares-used-fails
 
 # Count, chains and location of the hold buffers, against the release's
 # limit on their number
 HOLD_BUFFER_LIMIT := 3750
 
-hold-buffers: $(BUILD)/eco/final.odb
+hold-buffers: $(INPUT)
 	@mkdir -p $(BUILD)/signoff_own
-	@INPUT=$(BUILD)/eco/final.odb HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) $(OPENROAD) scripts/hold_buffers.tcl \
+	@INPUT=$(INPUT) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) $(OPENROAD) scripts/hold_buffers.tcl \
 	  > $(BUILD)/signoff_own/hold_buffers.rpt 2>&1; status=$$?; \
 	  cat $(BUILD)/signoff_own/hold_buffers.rpt; exit $$status
 
-divider-phase-final: $(BUILD)/eco/final.odb
-	sh scripts/divider_phase_netlist.sh $(BUILD)/eco/final.odb
+divider-phase-final: $(INPUT)
+	sh scripts/divider_phase_netlist.sh $(INPUT)
 
-vt-share-final: $(BUILD)/eco/final.odb
-	INPUT=$(BUILD)/eco/final.odb SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+vt-share-final: $(INPUT)
+	INPUT=$(INPUT) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
 	  $(OPENROAD) scripts/vt_share.tcl
 
-scan-shift-final: $(BUILD)/eco/final.odb
-	bash scripts/scan_shift.sh $(BUILD)/eco/final.odb $(BUILD)/cts/chains.rpt
+scan-shift-final: $(INPUT)
+	bash scripts/scan_shift.sh $(INPUT) $(BUILD)/cts/chains.rpt
 
-.PHONY: check-placed check-chains check-chains-cts check-chains-final vt-share unit own-checks cases-check signoff-function ci ci-function ci-layout
-.PHONY: signoff signoff-own
+.PHONY: check-placed check-chains check-chains-cts check-chains-final vt-share unit own-checks cases-check signoff-function
+.PHONY: signoff signoff-base signoff-own
 .PHONY: vt-share-final scan-shift-final divider-phase-final hold-buffers
 
 # The picture is drawn by KLayout from a DEF of the placed database, since
@@ -250,15 +253,15 @@ picture: $(BUILD)/place/placed.odb
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/placed.def doc/layout_placed.png \
 	  $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-picture-final: $(BUILD)/eco/final.odb
-	ROUTING=1 $(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/eco/final.def doc/layout_final.png \
+picture-final: $(INPUT)
+	ROUTING=1 $(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DIR)/final.def doc/layout_final.png \
 	  $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # Synthesis leaves only the registers with their unit names, so every other
 # cell is given a unit by a walk over the netlist before it is drawn.
-picture-units: $(BUILD)/eco/final.odb
+picture-units: $(INPUT)
 	@mkdir -p $(BUILD)/picture
-	INPUT=$(BUILD)/eco/final.odb TABLE=$(BUILD)/picture/units.txt \
+	INPUT=$(INPUT) TABLE=$(BUILD)/picture/units.txt \
 	  $(OPENROAD) -log $(BUILD)/picture/units.log scripts/unit_table.tcl
 	$(PYTHON_EXE) scripts/unit_picture.py $(BUILD)/picture/units.txt doc/layout_units.png
 
@@ -269,3 +272,5 @@ include flow/signoff_own.mk
 include flow/handoff.mk
 include flow/worst_paths.mk
 include flow/metal_eco.mk
+include flow/ci.mk
+include flow/revision.mk

@@ -265,3 +265,74 @@ the check or run that shows each one closed.
        database equal to the release build's byte for byte, recorded the
        figures committed after it.
      - run record "release 1.3 build" (record check 18 of 18)
+
+3 Findings on the release 1.4 plan
+==================================
+
+The plan for release 1.4 (PACKETS saturates and ID reads revision 0x02, both
+delivered by a metal-only ECO on the spare cells of the release 1.3 layout)
+was read once against the requirements, the flow scripts and the locked
+testbench before work on it started. Its five findings are given in the
+next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 9 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - ER-1
+     - The locked testbench opens ``tests/cases/NAME`` from the project
+       root, and every ``reads.mem`` begins with the ID word 0xB07E0D01.
+       With the new ID every bench run, gate-level run and clean mutant run
+       fails, and cases copied over ``tests/cases`` fail the lock and the
+       base configuration.
+     - serious
+     - The patch changes only the case folder of the copy's testbench, to
+       the copy's cases, which the copy's case generator writes. The
+       project's ``tb/`` and ``tests/cases`` stay equal to the locked files.
+     - ``make revision`` (``cases.diff``: the ID word of six ``reads.mem``
+       files); bench and gatesim of the ECO configuration; lock of both
+       configurations
+   * - ER-2
+     - The spare check wants every spare output open and every input on a
+       tie net, so each used spare fails it. Counting free spares only for
+       the cluster mix fails too, because each cluster holds exactly the
+       minimum mix.
+     - serious
+     - On a patched database the check reads the used spares from the
+       stage's list, exempts them from the tie and open-output rules, counts
+       the mix over every spare, takes the share over free spares and fails
+       on a used spare that the list leaves out or a listed one still tied.
+     - ``check-spares`` and ``check-spares-used-fails``
+   * - ER-3
+     - The base build, the ECO route and its sign-off, a clean-checkout
+       ``make signoff``, ``--release``, the hand-off, up to 20 drc draws and
+       a CI trial on the idle machine do not fit in one working session.
+     - serious
+     - The base is taken as a trial build, and the patch is derived, routed
+       and signed off on it first. The clean-checkout release build and the
+       runs on it follow as a session of their own.
+     - run record "revision 2 on a trial of the release 1.3 base"
+   * - ER-4
+     - ``make ci`` already runs its function and layout halves side by
+       side, and the time of the layout half sits in synthesis and
+       placement, which are the release 1.3 flow and cannot change without
+       changing the base.
+     - moderate
+     - Synthesis and placement stay. The steps after placement run side by
+       side, and a miss of the 20-minute aim is given with its best figure
+       and cause.
+     - README, CI time
+   * - ER-5
+     - The abstract obstructs the drawn shapes of every routing layer, so
+       rerouted wires change the obstructions of the LEF, and the 1.3 and
+       1.4 LEFs cannot compare equal.
+     - minor
+     - The comparison of the views covers SIZE, PIN shapes and the Liberty
+       arcs, and allows obstruction changes inside the outline on M1 to M7
+       only.
+     - ``make handoff-compare`` and its failing case

@@ -135,18 +135,31 @@ data and strobes). The register map is given in the next table.
 =============== =================== ======= ======= ================ ==================================================
 Offset          Name                Bits    Access  Reset            Meaning
 =============== =================== ======= ======= ================ ==================================================
-0x000           ID                  31:0    RO      0xB07E0D01       block identifier
+0x000           ID                  31:0    RO      0xB07E0D02       block identifier, bits 7:0 the layout revision
 0x004           CONTROL             15:0    RW      0x0000           ``channel_enable``, bit c enables channel c
 0x008           SYNC                9:0     RW      160              ``sync_threshold``, correlation threshold
 0x00C           EQUALIZER           3:0     RW      6                ``eq_mu_shift``, step size mu = 2^-eq_mu_shift
 0x00C           EQUALIZER           15:8    RW      16               ``eq_epsilon``, dead-zone width
 0x010           TRACKING            3:0     RW      4                ``track_shift``, phase loop gain 2^-track_shift
 0x014           OVERFLOW            15:0    RC      0                dropped samples, saturating at 0xFFFF
-0x018           PACKETS             15:0    RC      0                packet reports sent, wrapping
+0x018           PACKETS             15:0    RC      0                packet reports sent, saturating at 0xFFFF
 0x01C           STATUS              15:0    RO      0                ``channel_busy``, bit c is 1 from header decode to the end of the payload
 0x100 + 8c      ACCESS_CODE_LOW c   31:0    RW      0                access code of channel c, bits 31:0 (c = 0 to 15)
 0x104 + 8c      ACCESS_CODE_HIGH c  31:0    RW      0                access code of channel c, bits 63:32
 =============== =================== ======= ======= ================ ==================================================
+
+The layout revision in bits 7:0 of ID tells software which layout it runs
+on, as the next table gives. Release 1.4 changes two registers by a
+metal-only ECO on the spare cells of the release 1.3 layout. The frozen RTL
+under ``rtl/`` still reads revision 0x01 and lets PACKETS wrap, until the
+patch kept under ``eco/`` is merged into a new RTL revision.
+
+======= ========== ============ ==================================================
+Release ID         PACKETS      Made from
+======= ========== ============ ==================================================
+1.3     0xB07E0D01 wraps to 0   the frozen RTL
+1.4     0xB07E0D02 saturates    the release 1.3 layout and a metal-only patch
+======= ========== ============ ==================================================
 
 Bit 0 of an access code is the first sync symbol sent. The units of
 ``sync_threshold`` and ``eq_epsilon`` are given in the sync and equalizer
@@ -194,7 +207,10 @@ AXI write while a unit uses the register   The register output changes on the ``
 OVERFLOW event and a clearing write        The clear loads the event of its own cycle, so the register reads 1.
 in the same cycle
 PACKETS report and a clearing write in     The clear loads the report of its own cycle, so the register reads 1.
-the same cycle
+the same cycle                             This holds at 0xFFFF too, and a clear without a report reads 0.
+PACKETS at 0xFFFF                          Further reports leave it at 0xFFFF (release 1.4). Release 1.3 wraps to 0.
+Write to ID                                Ignored. ID reads the revision of the layout, 0x02 from release 1.4
+                                           and 0x01 in release 1.3.
 OVERFLOW at 0xFFFF                         Further drops leave it at 0xFFFF.
 Sample into a full FIFO                    The sample is dropped and counted, the FIFO contents are kept.
 Buffer bank write against a read           The write goes first. A read waits at most one ``clk_half`` cycle, or two

@@ -13,7 +13,8 @@ on a routed database with a patch from this folder::
 
     make metal-eco START=build/demod/eco/final.odb PATCH=eco/NAME.tcl
 
-``START`` defaults to the release database ``build/demod/eco/final.odb``.
+``START`` defaults to the base database ``build/demod/eco/final.odb`` and
+``PATCH`` to the release's patch (``RELEASE_PATCH``, ``eco/revision2.tcl``).
 It is taken as it stands, and make never rebuilds it for the stage. The
 stage copies it into ``build/demod/metal_eco/NAME/`` and runs these steps
 in that folder:
@@ -44,6 +45,7 @@ File                   Contents
 ``final.def``          DEF of the patched database
 ``final.v``            netlist without fill
 ``final.gds``          GDS, written by ``flow/gds.py``
+``used_spares.txt``    each used spare, its cell and its new function
 ``start.spef``         extraction of the start copy
 ``final.spef``         extraction of the patched database
 ``metal_eco_N.log``    patch and route session of attempt N
@@ -88,23 +90,30 @@ Procedure                                    Action
 ===========================================  ==============================================
 ``spare_nearest KIND WHERE``                 name of the nearest unused spare of a kind to
                                              an instance or a point ``{x y}`` in um
-``spare_free SPARE``                         takes the spare's inputs off their tie nets
+``spare_free SPARE FUNCTION``                takes the spare's inputs off their tie nets
+                                             and records its new function
+``spare_gate SPARE FUNCTION INPUTS``         frees a spare, connects its inputs (pin and
+                                             net pairs) and returns its new output net
 ``net_create NAME``                          creates an empty net
 ``pin_connect PIN NET``                      connects a free pin to a net
 ``pin_disconnect PIN``                       disconnects a pin and returns its net's name
+``pin_move PIN NET``                         moves a connected pin to another net
 ``spare_insert KIND DRIVER LOADS ?SPARE?``   puts a one-input spare (inv, buf, delay)
                                              between a driver pin and some of its loads,
                                              and returns the spare's name
 ===========================================  ==============================================
 
 Logic spares, their tie cells and tie nets are dont_touch. ``spare_free``
-clears the flag on the spare, which is logic from then on, and keeps it on
-the tie nets. Raw ``odb`` calls are allowed in a patch. The stage finds the
+clears the flag on the spare for its new connections and keeps it on the
+tie nets, and the stage sets it again on every used spare once the patch
+has run. The stage writes the used spares with their functions to
+``used_spares.txt``, which the spare check and the spare map read. Raw ``odb`` calls are allowed in a patch. The stage finds the
 touched nets by comparing every pin's net before and after the patch, so a
 connection made without the procedures is still routed.
 
-A functional fix is written against the resynthesized netlist of the
-changed RTL. Its sign-off then names that netlist as ``files.synth``.
+A functional change is written against the resynthesized netlist of the
+changed RTL (section 6). Its sign-off then names that netlist as
+``files.synth``.
 
 4 Neutral patch
 ===============
@@ -128,12 +137,72 @@ one net.
 5 Sign-off
 ==========
 
-``signoff/demod_eco.toml`` judges the patched database with the limits of
-the specification and the [frozen] table against the start database::
+``signoff/demod_eco.toml`` judges the patched database of revision 2 with
+the limits of the specification and the [frozen] table against the start
+database. Its design is the revision's source copy and its synthesized
+netlist the copy's::
 
-    signoff run signoff/demod_eco.toml -D patch=NAME --out build/signoff/eco_NAME
+    signoff run signoff/demod_eco.toml --out build/signoff/demod_eco
 
-``-D start=DATABASE`` names another start database. The frozen check
+``-D final=FOLDER`` judges another stage folder with the same design, and
+``-D start=DATABASE`` names another start database. The neutral patch was
+judged with the configuration of release 1.3, whose design was the frozen
+RTL. The frozen check
 compares the cells and fill (``base_layers``), ports, pins and outline, and
 every shape on the supply layers V7 to M9. The signal layers M1 to M7 and
 the vias V1 to V6 may change.
+
+6 Revision 2
+============
+
+Revision 2 is release 1.4: PACKETS saturates at 0xFFFF and ID reads
+0xB07E0D02 (interface specification, sections 5 and 7). The frozen RTL,
+model and testbench stay as released, and the change of sources is the
+unified diff ``revision2.patch`` against them. It changes the ID constant of
+``demod_pkg``, the PACKETS counter of ``config_regs``, the same two values in
+the case generator, the register file unit test, the case folder of the
+testbench (to the copy's cases, and nothing else in it) and the file lists
+of the copy's ``design.json``. The targets of ``flow/revision.mk`` build on
+it in ``build/demod/revision2``, as the next table gives.
+
+==========================  ==========================================================
+Target                      Action
+==========================  ==========================================================
+``revision``                copies the sources and locked cases, applies the patch,
+                            runs the copy's case generator and writes ``cases.diff``
+``revision-unit``           register file unit test of the copy on its own RTL
+``revision-unit-fails``     the same test on the frozen register file, which must fail
+``revision-synth``          the release's synthesis script and settings on the copy
+``revision-cones``          registers whose next state differs between the release
+                            and the revision netlists (``compare_cones.sh``)
+``own-checks-revision``     divider phase, four-state reset, scan exit and hand-off
+                            latency on the copy's RTL
+==========================  ==========================================================
+
+``compare_cones.sh`` cuts both synthesized netlists at every flip-flop,
+clock gate and macro and proves the input function of each register of
+``u_config_regs`` and ``u_axi_regs``, and of each AXI and report output,
+equal in the two. The registers that it cannot prove equal are those that
+the patch must reach. The gate change is then written by hand in
+``revision2.tcl``, in the logic of the change and on the clusters nearest
+to those registers, as the next table gives.
+
+=======================================  ======================================================
+Spares                                   Function
+=======================================  ======================================================
+eight NOR2 on pairs of counter QN nets   pairs of PACKETS bits both set
+four NAND2                               groups of four bits not all set
+two NOR2, one NAND2                      PACKETS below 0xFFFF
+``spare_x00y14_inv0``                    report pulse, from the QN of ``report_valid_reg``
+``spare_x00y14_oai0``                    report pulse to the counter, held at 0xFFFF except
+                                         in the cycle of a clearing write
+``spare_x00y14_xor0``                    access to ID (access XOR access to another word)
+``spare_x01y13_xor0``, ``x00y12_xor0``   bits 0 and 1 of the response register inverted on
+                                         an access to ID
+=======================================  ======================================================
+
+The report pulse net (``_001473_``, the QN of ``u_packer/report_valid_reg``)
+also drives the ``report_valid`` port and a scan input. It is split: its
+four loads in the counter's cone move to the gated pulse, and the others
+stay. The gated pulse still carries the report in the cycle of a clearing
+write, so a clear at 0xFFFF loads the report of its own cycle.

@@ -5,15 +5,13 @@ SPARE_PREFIX           ?= spare_
 METAL_ECO_UNROUTE_PINS ?=
 
 START ?= $(BUILD)/eco/final.odb
-PATCH ?=
+PATCH ?= $(RELEASE_PATCH)
 METAL_ECO_DIR = $(BUILD)/metal_eco/$(basename $(notdir $(PATCH)))
 
 export SPARE_PREFIX METAL_ECO_UNROUTE_PINS
 
-ifneq ($(filter metal-eco,$(MAKECMDGOALS)),)
 ifeq ($(PATCH),)
 $(error metal-eco: name the patch, PATCH=eco/NAME.tcl)
-endif
 endif
 
 # ----------------------------------------------------------------------------

@@ -65,6 +65,19 @@ global_route -start_incremental
 puts "metal_eco: patch $::env(PATCH)"
 source $::env(PATCH)
 
+# Used spares keep dont_touch, which the patch lifted to connect them
+dict for {name function} $::metal_eco::used {
+  [metal_eco::instance $name] setDoNotTouch 1
+}
+
+# Used spares with their new function, for the spare check and the map
+set used_list [open $stage_dir/used_spares.txt w]
+puts $used_list "# spare\tmaster\tfunction (written by flow/metal_eco.tcl from $::env(PATCH))"
+dict for {name function} $::metal_eco::used {
+  puts $used_list "[metal_eco::plain $name]\t[[[metal_eco::instance $name] getMaster] getName]\t$function"
+}
+close $used_list
+
 lassign [snapshot] places_after pins_after
 set changes [placement_changes $places_before $places_after]
 if {[llength $changes]} {

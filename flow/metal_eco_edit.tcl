@@ -5,6 +5,7 @@
 namespace eval metal_eco {
   variable names {}
   variable claimed {}
+  variable used {}
 }
 
 # ----------------------------------------------------------------------------
@@ -138,10 +139,10 @@ proc spare_nearest {kind where} {
   return [lindex $best 1]
 }
 
-# Takes every tied input of the spare off its tie net. Tie nets of the
-# logic spares are dont_touch, so the flag is cleared for the change and set
-# again.
-proc spare_free {name} {
+# Takes every tied input of the spare off its tie net and records the
+# function that the spare takes on. Tie nets of the logic spares are
+# dont_touch, so the flag is cleared for the change and set again.
+proc spare_free {name function} {
   set inst [metal_eco::instance $name]
   if {![metal_eco::unused $inst]} {
     error "metal_eco: $name is not an unused spare"
@@ -156,7 +157,8 @@ proc spare_free {name} {
     $net setDoNotTouch $held
   }
   lappend ::metal_eco::claimed [$inst getName]
-  puts "metal_eco: $name freed from its tie nets"
+  dict set ::metal_eco::used [$inst getName] $function
+  puts "metal_eco: $name freed from its tie nets for $function"
 }
 
 proc pin_connect {pin net_name} {
@@ -191,7 +193,7 @@ proc net_create {name} {
 # Puts a spare of a one-input kind (inv, buf, delay) between a driver pin
 # and some of its loads, and returns the spare's name. Without a name the
 # nearest unused spare of the kind to the loads is taken.
-proc spare_insert {kind driver loads {spare ""}} {
+proc spare_insert {kind driver loads {spare ""} {function ""}} {
   set driver_net [[metal_eco::iterm $driver] getNet]
   if {$driver_net eq "NULL"} {
     error "metal_eco: $driver drives no net"
@@ -221,7 +223,10 @@ proc spare_insert {kind driver loads {spare ""}} {
   if {[llength $inputs] != 1 || [llength $outputs] != 1} {
     error "metal_eco: a $kind spare has no single input and output"
   }
-  spare_free $spare
+  if {$function eq ""} {
+    set function "$kind on [metal_eco::plain [$driver_net getName]] ahead of [llength $loads] loads"
+  }
+  spare_free $spare $function
 
   set input_pin $spare/[[[lindex $inputs 0] getMTerm] getName]
   set output_term [[[lindex $outputs 0] getMTerm] getName]
@@ -233,4 +238,28 @@ proc spare_insert {kind driver loads {spare ""}} {
   pin_connect $input_pin [$driver_net getName]
   pin_connect $spare/$output_term $load_net
   return $spare
+}
+
+# Frees a spare gate, connects its inputs (a list of pin and net pairs) and
+# gives its output a new net, whose name it returns.
+proc spare_gate {spare function inputs} {
+  set inst [metal_eco::instance $spare]
+  set outputs [metal_eco::signal_pins $inst OUTPUT]
+  if {[llength $outputs] != 1} {
+    error "metal_eco: $spare has no single output"
+  }
+  spare_free $spare $function
+  foreach {pin net_name} $inputs {
+    pin_connect $spare/$pin $net_name
+  }
+  set output_term [[[lindex $outputs 0] getMTerm] getName]
+  set net_name [net_create ${spare}_[string tolower $output_term]]
+  pin_connect $spare/$output_term $net_name
+  return $net_name
+}
+
+# Moves a load pin to another net
+proc pin_move {pin net_name} {
+  pin_disconnect $pin
+  pin_connect $pin $net_name
 }

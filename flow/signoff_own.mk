@@ -9,8 +9,8 @@ SHIFT_SDC ?= constraints/demod_shift.sdc
 # ----------------------------------------------------------------------------
 # An empty SPEF means global-route parasitics, for a database that has not
 # been through detailed routing (INPUT=$(BUILD)/grt/grt.odb SPEF=).
-INPUT       ?= $(BUILD)/eco/final.odb
-SPEF        ?= $(BUILD)/eco/final.spef
+INPUT       ?= $(FINAL_DIR)/final.odb
+SPEF        ?= $(FINAL_DIR)/final.spef
 FLOORPLAN   ?= $(BUILD)/floorplan/floorplan.odb
 OWN_REPORTS ?= $(BUILD)/signoff_own
 
@@ -86,13 +86,19 @@ utilization:
 # ----------------------------------------------------------------------------
 # The spare check needs the unit of every cell, which unit_table.tcl gives
 # in a session of its own on the same database.
-SPARE_FAIL := $(OWN_REPORTS)/spare_fail
+SPARE_FAIL      := $(OWN_REPORTS)/spare_fail
+SPARE_LIST_FAIL := $(OWN_REPORTS)/spare_list_fail
+
+# Spares used by the metal-only patch, as listed by the ECO stage. Leave it
+# empty for a database without a patch (USED_SPARES=).
+USED_SPARES ?= $(FINAL_DIR)/used_spares.txt
 
 spare-map: $(OWN_REPORTS)/spare_map.csv
 
-$(OWN_REPORTS)/spare_map.csv: $(INPUT) scripts/spare_map.tcl
+$(OWN_REPORTS)/spare_map.csv: $(INPUT) $(USED_SPARES) scripts/spare_map.tcl
 	@mkdir -p $(OWN_REPORTS)/logs
-	INPUT=$(INPUT) OUT_FILE=$@ $(OPENROAD) -log $(OWN_REPORTS)/logs/spare_map.log scripts/spare_map.tcl
+	INPUT=$(INPUT) USED_SPARES=$(USED_SPARES) OUT_FILE=$@ \
+	  $(OPENROAD) -log $(OWN_REPORTS)/logs/spare_map.log scripts/spare_map.tcl
 
 check-spares:
 	@mkdir -p $(OWN_REPORTS)/logs
@@ -100,6 +106,7 @@ check-spares:
 	INPUT=$(INPUT) TABLE=$(OWN_REPORTS)/spare_units.txt \
 	  $(OPENROAD) -log $(OWN_REPORTS)/logs/spare_units.log scripts/unit_table.tcl
 	INPUT=$(INPUT) UNIT_TABLE=$(OWN_REPORTS)/spare_units.txt REPORT=$(OWN_REPORTS)/spares.rpt \
+	  USED_SPARES=$(USED_SPARES) \
 	  $(OPENROAD) -log $(OWN_REPORTS)/logs/check_spares.log scripts/check_spares.tcl
 
 # One cluster is taken out of a copy of the database, and the check must
@@ -114,6 +121,7 @@ check-spares-fails:
 	@cluster=$$(sed -n 's/^spare_drop: removed \([^ ]*\) .*/\1/p' $(SPARE_FAIL)/logs/spare_drop.log); \
 	if [ -z "$$cluster" ]; then echo "CHECK FAIL: spare_drop.tcl removed no cluster"; exit 1; fi; \
 	INPUT=$(SPARE_FAIL)/dropped.odb UNIT_TABLE=$(SPARE_FAIL)/spare_units.txt REPORT=$(SPARE_FAIL)/spares.rpt \
+	  USED_SPARES=$(USED_SPARES) \
 	  $(OPENROAD) -log $(SPARE_FAIL)/logs/check_spares.log scripts/check_spares.tcl > /dev/null; \
 	status=$$?; \
 	grep '^CHECK FAIL' $(SPARE_FAIL)/spares.rpt; \
@@ -124,4 +132,58 @@ check-spares-fails:
 	  exit 1; \
 	fi
 
-.PHONY: slack-pairs clock-figures utilization check-spares check-spares-fails spare-map
+# Two copies of the used-spare list are checked against the same database:
+# one without its first spare, and one with a spare of that spare's cluster
+# added that the list leaves out. Each must make the check fail and name
+# that spare. The added spare is free only if the list itself is right, and
+# a wrong list makes this target fail as well.
+check-spares-used-fails:
+	@if [ -z "$(USED_SPARES)" ]; then \
+	  echo "CHECK FAIL: USED_SPARES is empty, so there is no used-spare list to alter"; exit 1; \
+	fi
+	@if [ ! -f "$(USED_SPARES)" ]; then echo "CHECK FAIL: no used-spare list $(USED_SPARES)"; exit 1; fi
+	@rm -rf $(SPARE_LIST_FAIL)
+	@mkdir -p $(SPARE_LIST_FAIL)/logs
+
+	@used=$$(awk -F'\t' 'NR > 1 && NF { print $$1; exit }' $(USED_SPARES)); \
+	if [ -z "$$used" ]; then echo "CHECK FAIL: $(USED_SPARES) lists no used spare"; exit 1; fi; \
+	awk -F'\t' -v name="$$used" 'NR == 1 || $$1 != name' $(USED_SPARES) > $(SPARE_LIST_FAIL)/left_out.txt; \
+	free=; \
+	for kind in buf xor aoi oai delay nand nor inv; do \
+	  if ! cut -f1 $(USED_SPARES) | grep -qx "$${used%_*}_$${kind}0"; then free=$${used%_*}_$${kind}0; break; fi; \
+	done; \
+	if [ -z "$$free" ]; then echo "CHECK FAIL: every spare tried in the cluster of $$used is on the list"; exit 1; fi; \
+	cell=$$(printf '%s\n' $(SPARE_CELLS) | awk -v kind=$$kind 'previous == kind { print; exit } { previous = $$0 }'); \
+	{ awk 1 $(USED_SPARES); printf '%s\t%s\t%s\n' "$$free" "$$cell" "free spare listed as used"; } \
+	  > $(SPARE_LIST_FAIL)/added.txt; \
+	echo "$$used left out: $(SPARE_LIST_FAIL)/left_out.txt"; \
+	echo "$$free added: $(SPARE_LIST_FAIL)/added.txt"
+
+	INPUT=$(INPUT) TABLE=$(SPARE_LIST_FAIL)/spare_units.txt \
+	  $(OPENROAD) -log $(SPARE_LIST_FAIL)/logs/spare_units.log scripts/unit_table.tcl
+
+	@used=$$(awk -F'\t' 'NR > 1 && NF { print $$1; exit }' $(USED_SPARES)); \
+	free=$$(tail -n 1 $(SPARE_LIST_FAIL)/added.txt | cut -f1); \
+	result=0; \
+	for case in left_out added; do \
+	  INPUT=$(INPUT) UNIT_TABLE=$(SPARE_LIST_FAIL)/spare_units.txt REPORT=$(SPARE_LIST_FAIL)/$$case.rpt \
+	    USED_SPARES=$(SPARE_LIST_FAIL)/$$case.txt \
+	    $(OPENROAD) -log $(SPARE_LIST_FAIL)/logs/check_spares_$$case.log scripts/check_spares.tcl > /dev/null; \
+	  status=$$?; \
+	  if [ $$case = left_out ]; then \
+	    spare=$$used; expected="$$used is in use but not on the used-spare list"; \
+	  else \
+	    spare=$$free; expected="$$free is on the used-spare list, but its inputs are all tied"; \
+	  fi; \
+	  grep -s '^CHECK FAIL' $(SPARE_LIST_FAIL)/$$case.rpt; \
+	  if [ $$status -ne 0 ] && grep -q "^CHECK FAIL: $$expected" $(SPARE_LIST_FAIL)/$$case.rpt; then \
+	    echo "$$case: exit status $$status, $$spare reported"; \
+	  else \
+	    echo "CHECK FAIL: the spare check did not fail for $$spare in $$case.txt (exit status $$status)"; \
+	    result=1; \
+	  fi; \
+	done; \
+	if [ $$result -eq 0 ]; then echo "SPARE LIST CHECK FAILS AS EXPECTED"; fi; \
+	exit $$result
+
+.PHONY: slack-pairs clock-figures utilization check-spares check-spares-fails check-spares-used-fails spare-map

@@ -8,8 +8,8 @@
 # INPUT, SPEF and OWN_REPORTS are shared with the own sign-off reports. An
 # empty SPEF times on estimated wires of the kind named by ESTIMATE
 # (placement for the tree stage, global_routing for the global route).
-INPUT       ?= $(BUILD)/eco/final.odb
-SPEF        ?= $(BUILD)/eco/final.spef
+INPUT       ?= $(FINAL_DIR)/final.odb
+SPEF        ?= $(FINAL_DIR)/final.spef
 OWN_REPORTS ?= $(BUILD)/signoff_own
 ESTIMATE    ?= global_routing
 

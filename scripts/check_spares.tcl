@@ -43,6 +43,41 @@ if {![string is double -strict $pitch] || $pitch <= 0} {
   stop "SPARE_PITCH_UM '$pitch' is no length"
 }
 
+# ----------------------------------------------------------------------------
+# Used-spare list
+# ----------------------------------------------------------------------------
+# A patched database comes with the list that the metal-only ECO stage
+# writes: a comment line, then spare, cell and function separated by tabs.
+# An empty USED_SPARES stands for a database without a patch.
+set used_file [expr {[info exists ::env(USED_SPARES)] ? [string trim $::env(USED_SPARES)] : ""}]
+set used {}
+if {$used_file ne ""} {
+  if {![file isfile $used_file]} {
+    stop "used-spare list $used_file does not exist"
+  }
+  set file [open $used_file]
+  set lines [split [read $file] \n]
+  close $file
+  if {![string match "#*" [lindex $lines 0]]} {
+    stop "used-spare list $used_file does not begin with a comment line"
+  }
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    if {[string trim $line] eq ""} continue
+    set fields [split $line \t]
+    lassign $fields name cell function
+    set name [string map {\\ {}} $name]
+    if {[llength $fields] != 3 || $name eq "" || $cell eq "" || [string trim $function] eq ""} {
+      stop "used-spare list $used_file, line $number is not spare, cell and function separated by tabs"
+    }
+    if {[dict exists $used $name]} {
+      stop "used-spare list $used_file names $name twice"
+    }
+    dict set used $name [list $cell $function]
+  }
+}
+
 proc microns {value} {
   return [expr {double($value) / $::dbu}]
 }
@@ -81,6 +116,7 @@ set tie_cells  {}
 set clusters   {}
 set cell_centres {}
 set unparsed   {}
+set spare_of   {}
 set loose      0
 set touchable  0
 foreach inst [$block getInsts] {
@@ -128,6 +164,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend spares $inst
+  dict set spare_of $name $inst
   if {$class ne "flop" && ![$inst isDoNotTouch]} {
     incr touchable
   }
@@ -146,6 +183,18 @@ if {![dict size $clusters]} {
 }
 if {![llength $registers]} {
   stop "no placed register in $::env(INPUT)"
+}
+
+# Every listed spare must be a spare of the mix in this database, with the
+# cell that the list gives.
+dict for {name entry} $used {
+  set cell [lindex $entry 0]
+  if {![dict exists $spare_of $name]} {
+    failure "$name is on the used-spare list, but is no spare of $::env(INPUT)"
+  } elseif {[[[dict get $spare_of $name] getMaster] getName] ne $cell} {
+    failure "$name is on the used-spare list as $cell, but is a\
+      [[[dict get $spare_of $name] getMaster] getName]"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -171,6 +220,10 @@ foreach {class cell_pattern count} $mix {
 # A spare flop's clock pin is the exception and must be on a clock net,
 # because sign-off's constrained check fails a register clock pin that no
 # clock reaches.
+#
+# With a used-spare list, a spare with an input off its tie net or an
+# output on a net is in use, and is exempt from both rules when listed. A
+# spare in use must be listed, and a listed spare must be in use.
 set bare_inputs  {}
 set untied       {}
 set unclocked    {}
@@ -178,6 +231,9 @@ set clocked      0
 set driven       {}
 set tie_nets     {}
 foreach inst [concat $spares $ties] {
+  set is_tie      [expr {[lsearch -exact $ties $inst] >= 0}]
+  set inst_untied {}
+  set inst_driven {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
@@ -201,19 +257,32 @@ foreach inst [concat $spares $ties] {
       }]
       if {[llength $drivers] != 1 || ![regexp {^TIE(LO|HI)x} [lindex $drivers 0]] ||
           [llength [$net getBTerms]]} {
-        lappend untied "$pin on [$net getName]"
+        lappend inst_untied "$pin on [$net getName]"
         continue
       }
       dict set tie_nets [$net getName] $net
     } elseif {[$iterm isOutputSignal]} {
-      if {[lsearch -exact $ties $inst] >= 0} {
+      if {$is_tie} {
         if {$net ne "NULL"} {
           dict set tie_nets [$net getName] $net
         }
       } elseif {$net ne "NULL"} {
-        lappend driven "$pin drives [$net getName]"
+        lappend inst_driven "$pin drives [$net getName]"
       }
     }
+  }
+
+  set name   [$inst getName]
+  set in_use [expr {[llength $inst_untied] || [llength $inst_driven]}]
+  if {$used_file eq "" || $is_tie} {
+    lappend untied {*}$inst_untied
+    lappend driven {*}$inst_driven
+  } elseif {[dict exists $used $name]} {
+    if {!$in_use} {
+      failure "$name is on the used-spare list, but its inputs are all tied and its output is open"
+    }
+  } elseif {$in_use} {
+    failure "$name is in use but not on the used-spare list: [join [concat $inst_untied $inst_driven] {, }]"
   }
 }
 set most_loads 0
@@ -344,9 +413,17 @@ if {[llength $extra]} {
 # ----------------------------------------------------------------------------
 # Share of the standard cells
 # ----------------------------------------------------------------------------
-set share [expr {100.0 * [llength $spares] / $cells}]
+# Only the free spares count, because a used spare is no longer available
+# for a later fix. The cluster mix above still counts every spare.
+set listed 0
+dict for {name entry} $used {
+  if {[dict exists $spare_of $name]} { incr listed }
+}
+set free  [expr {[llength $spares] - $listed}]
+set share [expr {100.0 * $free / $cells}]
+set share_text [expr {$used_file eq "" ? "spares" : "free spares"}]
 if {$share < $min_share_pct} {
-  failure [format "spares are %.2f%% of the standard cells, below %.1f%%" $share $min_share_pct]
+  failure [format "%s are %.2f%% of the standard cells, below %.1f%%" $share_text $share $min_share_pct]
 }
 
 # ----------------------------------------------------------------------------
@@ -486,6 +563,9 @@ lappend lines "Spare cells by the spare convention"
 lappend lines [format "%-24s %s" database $::env(INPUT)]
 lappend lines [format "%-24s %s" "unit table" $::env(UNIT_TABLE)]
 lappend lines [format "%-24s %s" prefix $prefix]
+if {$used_file ne ""} {
+  lappend lines [format "%-24s %s" "used-spare list" $used_file]
+}
 lappend lines ""
 lappend lines "Spare cells by class, with the least count of any cluster against the mix."
 lappend lines ""
@@ -508,8 +588,13 @@ lappend lines [format "%-44s %12d %12s" "clusters" [dict size $clusters] ""]
 lappend lines [format "%-44s %12d %12s" "open grid points" [dict size $points] ""]
 lappend lines [format "%-44s %12s %12s" "grid pitch, um" $pitch "at most $max_pitch_um"]
 lappend lines [format "%-44s %12d %12s" "spare cells, ties apart" [llength $spares] ""]
+if {$used_file ne ""} {
+  lappend lines [format "%-44s %12d %12s" "  on the used-spare list" $listed ""]
+  lappend lines [format "%-44s %12d %12s" "  free" $free ""]
+}
 lappend lines [format "%-44s %12d %12s" "standard cells" $cells ""]
-lappend lines [format "%-44s %11.2f%% %12s" "spare share of the standard cells" $share "at least $min_share_pct%"]
+set share_label [expr {$used_file eq "" ? "spare share" : "free spare share"}]
+lappend lines [format "%-44s %11.2f%% %12s" "$share_label of the standard cells" $share "at least $min_share_pct%"]
 lappend lines [format "%-44s %12d %12s" "spare and tie cells not FIRM" $loose ""]
 lappend lines [format "%-44s %12d %12s" "logic spares without dont_touch" $touchable ""]
 lappend lines [format "%-44s %12d %12s" "spare flop clock pins on a clock net" $clocked ""]
@@ -519,6 +604,19 @@ lappend lines [format "%-44s %12d %12s" "registers" [llength $registers] ""]
 lappend lines [format "%-44s %12.2f %12s" "farthest register from a cluster centre, um" $farthest ""]
 lappend lines [format "%-44s %s" "  register" [format "%s at (%.2f, %.2f) um" {*}$farthest_at]]
 lappend lines ""
+if {$used_file ne ""} {
+  if {[dict size $used]} {
+    lappend lines "Spares on the used-spare list, with the function that the patch gave them."
+    lappend lines ""
+    lappend lines [format "%-24s %-24s %s" spare cell function]
+    dict for {name entry} $used {
+      lappend lines [format "%-24s %-24s %s" $name {*}$entry]
+    }
+  } else {
+    lappend lines "The used-spare list names no spare."
+  }
+  lappend lines ""
+}
 lappend lines "Clusters by placed area of the densest units, of the other units (elsewhere)"
 lappend lines "and of the block. A unit's placed area is that of the 5 um bins, counted from"
 lappend lines "the die origin, in which its cells have more area than those of any other"
@@ -540,5 +638,9 @@ lappend lines [expr {[llength $failures] ? "SPARES FAIL" : "SPARES PASS"}]
 set file [open $::env(REPORT) w]
 puts $file [join $lines \n]
 close $file
-puts [join $lines \n]
+# Print line by line, because the tool's log garbles one write of more than
+# 4 kB.
+foreach line $lines {
+  puts $line
+}
 exit [expr {[llength $failures] > 0}]

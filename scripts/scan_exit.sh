@@ -3,7 +3,8 @@
 # scan_exit.sh : scan-mode exit from random flop contents (Verilator)
 # ============================================================================
 # Arguments starting with + are passed to every run. SEEDS sets the number
-# of random starting states.
+# of random starting states, and DESIGN_JSON names another design file,
+# whose sources are listed from the project root.
 
 set -eu
 
@@ -13,7 +14,8 @@ cells="${FLOW_HOME:?FLOW_HOME must point at the flow installation}/platforms/asa
 seeds="${SEEDS:-8}"
 mkdir -p "$build"
 
-sources=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' "$root")
+design="${DESIGN_JSON:-$root/design.json}"
+sources=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[2]))["files"]))' "$root" "$design")
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert \
   --x-assign unique --x-initial unique \

@@ -2,19 +2,21 @@
 # demod_eco.toml : sign-off of a metal-only ECO on the release database
 # ============================================================================
 include = "signoff/demod.limits.toml"
-design = "design.json"
+design = "build/demod/revision2/design.json"
 
-# -D patch=NAME judges another patch of the stage, -D start=DATABASE
-# compares with another release database, and -D build=FOLDER moves both.
+# The design is the patched source copy of revision 2 (make revision), and
+# the synthesized netlist is that copy's (make revision-synth). -D final=FOLDER
+# judges another layout with it, and -D start=DATABASE compares with another
+# release database.
 [vars]
 build = "build/demod"
 start = "build/demod/eco/final.odb"
-patch = "neutral_pairs"
+final = "build/demod/metal_eco/revision2"
 
 [files]
-synth = "$build/synth/demod.v"
-odb = "$build/metal_eco/$patch/final.odb"
-gds = "$build/metal_eco/$patch/final.gds"
+synth = "$build/revision2/synth/demod.v"
+odb = "$final/final.odb"
+gds = "$final/final.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen layout

@@ -121,10 +121,14 @@ next address handshake after it          4 edges or more        4 edges
 ================
 
 OVERFLOW counts ``overflow_pulse`` and stops at 0xFFFF. PACKETS counts
-``packet_pulse`` and wraps. Any write to either offset clears it, whatever
+``packet_pulse`` and also stops at 0xFFFF from release 1.4. The frozen RTL
+of release 1.3 lets PACKETS wrap, and the release 1.4 change is the patch of
+revision 2 under ``eco/``, delivered on the spare cells (interface
+specification, section 5). Any write to either offset clears it, whatever
 its data and strobes. A clearing write loads the event of its own cycle, so
-an event that meets the clear is counted and the counter reads 1 afterwards.
-A read returns the count before any event of the access cycle.
+an event that meets the clear is counted and the counter reads 1 afterwards,
+also at 0xFFFF. A read returns the count before any event of the access
+cycle.
 
 5 Resets
 ========
@@ -242,7 +246,9 @@ register file unit test      ``tests/unit/register_file.sh``  reset values, ever
                                                               address bits 1:0, write and read of one register
                                                               pending together and back to back, slow master,
                                                               unmapped offsets, read-only registers, counters with
-                                                              a clear on the event's edge, saturation and wrap,
+                                                              a clear on the event's edge, saturation and wrap
+                                                              (revision 2: both saturate, clears at 0xFFFF with
+                                                              and without a report, ID read as 0xB07E0D02),
                                                               each reset alone and both at the minimum lengths at
                                                               14 points of an access, with an access presented in
                                                               the first cycle after the reset
@@ -270,6 +276,10 @@ clk_quarter gate enabled at divider count 2           clk_quarter rises without 
 clock gate replaced by an AND gate                    runt and short low phase on clk_half
 release one clk_core edge early                       modem resets not released on one edge
 ``aresetn`` unknown during a write (``+bad_input``)   ``s_axi_awready`` and ``s_axi_wready`` unknown
+frozen RTL under the revision 2 unit test             ID reads 0xB07E0D01, PACKETS wraps to 1
+revision 2 clear at 0xFFFF drops the report           PACKETS reads 0, expected 1
+revision 2 clear at 0xFFFF always loads 1             PACKETS reads 1, expected 0
+revision 2 write to ID flips bit 0                    ID reads 0xB07E0D03 after the writes
 ===================================================== =====================================================
 
 The unit test starts from one state in mid-access (AXI side waiting with

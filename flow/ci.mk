@@ -1,0 +1,33 @@
+# ============================================================================
+# ci.mk : landing check on the placed database
+# ============================================================================
+
+# The function lane starts at once, the other three once placement is done.
+# Stitch and the chain check run on one core and the placed checks on about
+# three, so the lanes peak near ten cores while early runs its six timers.
+ci:
+	$(MAKE) --no-print-directory -j4 -k --output-sync=target \
+	  ci-function ci-placed ci-early ci-scan
+
+# Lanes
+# Every lane takes the placed database as built (-o), so that no two lanes
+# rewrite the same stage stamp at once.
+CI_LANE := $(MAKE) --no-print-directory -o $(BUILD)/place/placed.odb
+
+ci-function:
+	@status=0; for goal in cases-check signoff-function own-checks; do \
+	  $(CI_LANE) $$goal || status=1; done; exit $$status
+
+ci-placed: $(BUILD)/place/placed.odb
+	@status=0; for goal in reports check-placed check-floorplan vt-share; do \
+	  $(CI_LANE) $$goal || status=1; done; exit $$status
+
+ci-early: $(BUILD)/place/placed.odb
+	@$(CI_LANE) early
+
+# Each scan step needs the one before it to pass.
+ci-scan: $(BUILD)/place/placed.odb
+	@for goal in stitch check-chains scan-shift; do \
+	  $(CI_LANE) $$goal || exit 1; done
+
+.PHONY: ci ci-function ci-placed ci-early ci-scan
