@@ -1,15 +1,20 @@
 # ============================================================================
 # revision2.tcl : PACKETS saturation and ID revision 0x02 on spares
 # ============================================================================
-# Written against the release 1.3 database. The registers whose next state
-# the change reaches are packet_count[15:0] and response_data[1:0] of
-# u_config_regs (make revision-cones). Net names are those of that database.
+# Written against the release 1.3 database, whose net names it uses. The
+# registers whose next state the change reaches are packet_count[15:0] and
+# response_data[1:0] of u_config_regs (make revision-cones).
 
 # ----------------------------------------------------------------------------
 # PACKETS saturates at 0xFFFF
 # ----------------------------------------------------------------------------
-# The counter flops have only QN, so a pair of ones is a NOR2 of two QN nets.
-# Bits are paired by place, not by weight.
+# The counter is a ripple chain of inverted carries from the report pulse
+# (_001473_, the QN of report_valid_reg) up to bit 15, about 560 ps at SS,
+# and the pulse reaches its head with about 100 ps to spare. A count-full
+# term at the head would come four gates later and miss setup, so the chain
+# is split at the carry into bit 8 (_083110_). Bits 0 to 7 take a pulse that
+# is dropped at 0xFFFF, and bits 8 to 15 a carry that the spares compute
+# from the pulse and the count, dropped at 0xFFFF as well.
 set count_qn {
   _000295_ _014513_ _014514_ _014515_ _014516_ _014517_ _014518_ _014519_
   _014520_ _014521_ _014522_ _014523_ _014524_ _014525_ _014526_ _001819_
@@ -18,56 +23,57 @@ proc count_bit {bit} {
   return [lindex $::count_qn $bit]
 }
 
-# Bits 0 to 3
-set ones_0_1   [spare_gate spare_x00y12_nor0 "PACKETS bits 0 and 1 both set" \
-                  [list A [count_bit 0] B [count_bit 1]]]
-set ones_2_3   [spare_gate spare_x00y12_nor1 "PACKETS bits 2 and 3 both set" \
-                  [list A [count_bit 2] B [count_bit 3]]]
-set any_zero_a [spare_gate spare_x00y12_nand0 "PACKETS bits 0 to 3 not all set" \
-                  [list A $ones_0_1 B $ones_2_3]]
+# Pairs of bits set (the flops have only QN)
+set pair {}
+foreach {bit spare} {
+  0  spare_x00y12_nor0   2  spare_x00y12_nor1   4  spare_x00y14_nor0   6  spare_x00y14_nor1
+  8  spare_x00y16_nor0  10  spare_x00y16_nor1  12  spare_x02y14_nor0  14  spare_x02y14_nor1
+} {
+  lappend pair [spare_gate $spare "PACKETS bits $bit and [expr {$bit + 1}] both set" \
+                  [list A [count_bit $bit] B [count_bit [expr {$bit + 1}]]]]
+}
 
-# Bits 4 to 6 and 15
-set ones_4_15  [spare_gate spare_x01y13_nor0 "PACKETS bits 4 and 15 both set" \
-                  [list A [count_bit 4] B [count_bit 15]]]
-set ones_5_6   [spare_gate spare_x00y14_nor0 "PACKETS bits 5 and 6 both set" \
-                  [list A [count_bit 5] B [count_bit 6]]]
-set any_zero_b [spare_gate spare_x00y14_nand0 "PACKETS bits 4 to 6 and 15 not all set" \
-                  [list A $ones_4_15 B $ones_5_6]]
+# Nibbles not all set
+set nibble_clear {}
+foreach {index spare} {0 spare_x00y12_nand0 1 spare_x00y14_nand0 2 spare_x00y16_nand0 3 spare_x02y14_nand0} {
+  lappend nibble_clear [spare_gate $spare "PACKETS bits [expr {4 * $index}] to [expr {4 * $index + 3}] not all set" \
+                          [list A [lindex $pair [expr {2 * $index}]] B [lindex $pair [expr {2 * $index + 1}]]]]
+}
 
-# Bits 7 to 10
-set ones_7_8   [spare_gate spare_x00y14_nor1 "PACKETS bits 7 and 8 both set" \
-                  [list A [count_bit 7] B [count_bit 8]]]
-set ones_9_10  [spare_gate spare_x00y16_nor0 "PACKETS bits 9 and 10 both set" \
-                  [list A [count_bit 9] B [count_bit 10]]]
-set any_zero_c [spare_gate spare_x01y13_nand0 "PACKETS bits 7 to 10 not all set" \
-                  [list A $ones_7_8 B $ones_9_10]]
+# Bytes set and the full count
+set low_set  [spare_gate spare_x01y13_nor0 "PACKETS bits 0 to 7 all set" \
+                [list A [lindex $nibble_clear 0] B [lindex $nibble_clear 1]]]
+set high_set [spare_gate spare_x01y13_nor1 "PACKETS bits 8 to 15 all set" \
+                [list A [lindex $nibble_clear 2] B [lindex $nibble_clear 3]]]
+set not_full [spare_gate spare_x01y13_nand0 "PACKETS below 0xFFFF" \
+                [list A $low_set B $high_set]]
 
-# Bits 11 to 14
-set ones_11_12 [spare_gate spare_x00y16_nor1 "PACKETS bits 11 and 12 both set" \
-                  [list A [count_bit 11] B [count_bit 12]]]
-set ones_13_14 [spare_gate spare_x02y14_nor0 "PACKETS bits 13 and 14 both set" \
-                  [list A [count_bit 13] B [count_bit 14]]]
-set any_zero_d [spare_gate spare_x01y13_nand1 "PACKETS bits 11 to 14 not all set" \
-                  [list A $ones_11_12 B $ones_13_14]]
+# Report pulse, dropped at 0xFFFF, into bits 0 to 7. A clearing write
+# (_033679_) loads the report of its own cycle into bit 0 even at 0xFFFF,
+# so the one pin of bit 0 that the clear passes takes a pulse that the
+# clear lets through. The report_valid port and the scan input stay on the
+# pulse as it is.
+set report       [spare_gate spare_x00y14_inv0 "report pulse, inverted QN of report_valid_reg" \
+                    [list A _001473_]]
+set report_count [spare_gate spare_x00y14_nand1 "report pulse to PACKETS bits 0 to 7, dropped at 0xFFFF" \
+                    [list A $report B $not_full]]
+set report_clear [spare_gate spare_x00y14_oai0 "report pulse to the clear of PACKETS bit 0, dropped at 0xFFFF but for a clearing write" \
+                    [list A1 $report A2 $report B1 $not_full B2 _033679_]]
+foreach pin {_144448_/A _144501_/A1 _178844_/A} {
+  pin_move $pin $report_count
+}
+pin_move _178843_/B $report_clear
 
-# Whole count
-set ones_low   [spare_gate spare_x01y13_nor1 "PACKETS bits 0 to 6 and 15 all set" \
-                  [list A $any_zero_a B $any_zero_b]]
-set ones_high  [spare_gate spare_x02y14_nor1 "PACKETS bits 7 to 14 all set" \
-                  [list A $any_zero_c B $any_zero_d]]
-set not_full   [spare_gate spare_x00y14_nand1 "PACKETS below 0xFFFF" \
-                  [list A $ones_low B $ones_high]]
-
-# The report pulse reaches the counter as report_valid_reg/QN (_001473_),
-# which also drives the report_valid port and a scan input. Only its four
-# loads in the counter's cone move, to a gated pulse that is dropped at
-# 0xFFFF unless a clearing write (_033679_) loads it.
-set report     [spare_gate spare_x00y14_inv0 "packet report pulse, inverted QN of report_valid_reg" \
-                  [list A _001473_]]
-set report_n   [spare_gate spare_x00y14_oai0 "packet report pulse to PACKETS, held at 0xFFFF but for a clearing write" \
-                  [list A1 $report A2 $report B1 $not_full B2 _033679_]]
-foreach pin {_144448_/A _144501_/A1 _178843_/B _178844_/A} {
-  pin_move $pin $report_n
+# Carry into bit 8, dropped at 0xFFFF: with bits 0 to 7 set and a report,
+# it is clear only while bits 8 to 15 are not all set.
+set low_report_n [spare_gate spare_x01y13_nand1 "report pulse with PACKETS bits 0 to 7 set, inverted" \
+                    [list A $report B $low_set]]
+set low_report   [spare_gate spare_x01y13_inv0 "report pulse with PACKETS bits 0 to 7 set" \
+                    [list A $low_report_n]]
+set carry_8_n    [spare_gate spare_x01y13_oai0 "carry into PACKETS bit 8, inverted, dropped at 0xFFFF" \
+                    [list A1 [lindex $nibble_clear 2] A2 [lindex $nibble_clear 3] B1 $low_report B2 $low_report]]
+foreach pin {_144453_/C _144485_/B} {
+  pin_move $pin $carry_8_n
 }
 
 # ----------------------------------------------------------------------------

@@ -25,9 +25,10 @@ ci-placed: $(BUILD)/place/placed.odb
 ci-early: $(BUILD)/place/placed.odb
 	@$(CI_LANE) early
 
-# Each scan step needs the one before it to pass.
+# The chain check and the shift simulation read only the stitched database
+# and its chain report, so they run side by side once the stitch passes.
 ci-scan: $(BUILD)/place/placed.odb
-	@for goal in stitch check-chains scan-shift; do \
-	  $(CI_LANE) $$goal || exit 1; done
+	@$(CI_LANE) stitch || exit 1; \
+	$(CI_LANE) -j2 -k -o $(BUILD)/stitch/stitched.odb check-chains scan-shift
 
 .PHONY: ci ci-function ci-placed ci-early ci-scan

@@ -231,10 +231,15 @@ The whole sign-off is
 
     make signoff
 
-It builds every stage from synthesis to the GDS, runs
-`signoff run signoff/demod.toml`, and then the project's own checks on the
-same build (verification section 10). It takes about three hours on 8
-threads and needs about 18 GB of memory in detailed routing.
+It builds every stage of the base layout from synthesis to the GDS (the
+release 1.3 flow), applies the release's metal-only patch
+(`RELEASE_PATCH`, eco/revision2.tcl) to a copy of the base database, builds
+and resynthesizes the patched source copy of revision 2, runs
+`signoff run signoff/demod_eco.toml` on the patched layout, and then the
+project's own checks on it (verification section 10). It takes about four
+hours on 8 threads and needs about 20 GB of memory in detailed routing.
+`make signoff-base` runs `signoff run signoff/demod.toml` on the base
+layout with the frozen RTL.
 
 Other targets:
 
@@ -258,9 +263,13 @@ Other targets:
 | `make hold-buffers` | count, chains and location of the hold buffers in the final database, spare cells left out; fails above 3,750 |
 | `make worst-paths` | the ten worst setup paths at SS and the five worst hold paths at FF in each mode, with clock arrivals and delayed clock pins |
 | `make spare-map`, `check-spares`, `check-spares-fails` | the spare map of the final database; the spare check (mix, ties, grid, share, density in the dense units, farthest register); the check run on a copy with one cluster removed, which must fail |
-| `make metal-eco PATCH=eco/NAME.tcl [START=...]` | metal-only ECO of a patch on the spare cells, on a copy of the final database, with its GDS and the slack of the touched nets (ECO guide in eco/) |
+| `make metal-eco [PATCH=eco/NAME.tcl] [START=...]` | metal-only ECO of a patch (the release's by default) on the spare cells, on a copy of the base database, with its GDS, the list of used spares and the slack of the touched nets (ECO guide in eco/) |
 | `make neutral-pairs` | chooses the nets of the neutral test patch eco/neutral_pairs.tcl |
-| `make handoff` | the views for the top level (GDS, LEF, netlist, SPEF, SS and FF Liberty models of both modes, func and shift SDC for each corner, pin order, per-pair slack) in build/demod/handoff, each read back by the tool that uses it (integration notes) |
+| `make revision`, `revision-unit`, `revision-unit-fails`, `revision-synth`, `revision-cones`, `own-checks-revision` | the patched source copy of revision 2 with its regenerated cases, its register file unit test (and that test on the frozen RTL, which must fail), its synthesis, the registers whose next state it changes, and the own RTL checks on it (eco/README.rst, section 6) |
+| `make check-spares-used-fails` | the spare check on the patched database with a used spare left out of the list and with a free spare added to it, each of which must fail |
+| `make handoff-compare`, `handoff-compare-fails` | the views of this release against those of the base (`BASE_HANDOFF`): LEF size and pins, obstructions only on M1 to M7, Liberty arcs of every port, SDC and pin list; and the comparison with a pin moved, which must fail |
+| `python3 scripts/drc_eco_windows.py DEF TOUCHED DRC_FOLDER...` | the drc windows of 10 um that hold a rerouted wire of a metal-only ECO, and which of them the given drc draws reached |
+| `make handoff` | the views for the top level (GDS, LEF, netlist, SPEF, SS and FF Liberty models of both modes, func and shift SDC for each corner, pin order, per-pair slack, spare map with the used spares marked) of the released layout (`FINAL_DIR`) in build/demod/handoff, each read back by the tool that uses it (integration notes) |
 
 A stage is redone only when the content of its inputs or its own settings
 change. build/ may be a link to a cache folder. `signoff run` takes
