@@ -395,3 +395,34 @@ database with the release database and requires the same cells in the
 same places and M8, M9 and their vias unchanged. A top level then takes a
 new GDS and netlist of the block with the same LEF, and only the metal
 and via masks of the block change.
+
+11 Release 1.4
+==============
+
+Release 1.4 is the release 1.3 layout with a metal-only ECO on its spare
+cells. Two registers change for software, as the next table gives, and
+nothing else in the function of the block (interface specification,
+sections 5 and 7).
+
+========== ================= ====================== ==========================================
+Offset     Register          Release 1.3            Release 1.4
+========== ================= ====================== ==========================================
+0x000      ID                0xB07E0D01             0xB07E0D02 (bits 7:0 are the layout revision)
+0x018      PACKETS           wraps to 0             stops at 0xFFFF, a clear loads the report
+                                                    of its own cycle
+========== ================= ====================== ==========================================
+
+Every cell, filler and tap of the block keeps its master, place and
+orientation, and the supply layers V7 to M9 are unchanged, so only the
+metal and via masks from M1 to M7 change. The patch connects 24 spares in
+five clusters at the west edge, next to the register file, and reroutes
+60 nets there. The netlist gains connections and no cells, and the spare
+map marks the 24 used spares with their new function.
+
+The views are made by ``make handoff`` from the patched database
+(``FINAL_DIR``, ``build/demod/metal_eco/revision2``), and ``make
+handoff-compare`` compares them with the views of release 1.3. The LEF
+keeps its size, its pins and their shapes, and only its obstructions on
+M1 to M7 inside the outline may change, because the abstract obstructs the
+drawn wires. The Liberty arcs of every port are compared value by value,
+since a rerouted net may pass close to a port's own wires.

@@ -710,15 +710,19 @@ it change the netlist, so the same run must be repeated on their databases
 =============================
 
 ``make signoff`` runs the checks of the next table on the build of the same
-run, after ``signoff run``. Each prints a last line that ends in PASS or
-FAIL, and the target fails if any of them fails. A missing input, a
+run, after ``signoff run``. From release 1.4 they read the patched database
+of the release's metal-only ECO (``FINAL_DIR``), and the RTL checks run on
+the patched source copy of revision 2. Each prints a last line that ends in
+PASS or FAIL, and the target fails if any of them fails. A missing input, a
 session that stops, or a report that cannot be read counts as a failure.
 
 =========================== ============================================ =====================================
 Target                      Check                                        Limit
 =========================== ============================================ =====================================
-``own-checks``              divider phase, four-state reset and scan     as in sections 9 and the unit
-                            exit on the RTL, handoff latency             sections
+``own-checks-revision``     divider phase, four-state reset and scan     as in sections 9 and the unit
+                            exit on the revision's RTL, handoff latency  sections
+``revision-unit``           register file unit test of revision 2        PACKETS saturates, ID 0xB07E0D02
+``revision-unit-fails``     the same test on the frozen register file    must fail
 ``check-chains``            chain structure from scan_in to scan_out     16 chains, one lockup latch
 ``check-chains-final``      chains of the final database traced through  equal to the tree stage's chain
                             hold buffers                                 report
@@ -741,11 +745,14 @@ Target                      Check                                        Limit
 ``spare-map``               every spare and spare tie cell with its      every cluster of the final
                             cell, location, cluster and unit             database
 ``check-spares``            spare mix of every cluster, ties, open       full mix, 8 loads a tie, every
-                            outputs, grid, share of the cells, density   open grid point, 1% of the cells,
-                            in the dense units, farthest register        dense units at least the density
-                                                                         of the other units
+                            outputs, grid, share of the cells, density   open grid point, 1% of the cells
+                            in the dense units, farthest register; on a  in free spares, dense units at
+                            patched database the used spares by the      least the density of the other
+                            stage's list                                 units, the list exact
 ``check-spares-fails``      the spare check on a copy of the final       the check must fail and name
                             database with one cluster removed            that cluster's grid point
+``check-spares-used-fails`` the spare check with a used spare left out   each must fail and name the spare
+                            of the list, and with a free spare added
 =========================== ============================================ =====================================
 
 The timing checks load one corner in each OpenROAD session, because with

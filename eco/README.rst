@@ -182,20 +182,34 @@ Target                      Action
 ``compare_cones.sh`` cuts both synthesized netlists at every flip-flop,
 clock gate and macro and proves the input function of each register of
 ``u_config_regs`` and ``u_axi_regs``, and of each AXI and report output,
-equal in the two. The registers that it cannot prove equal are those that
-the patch must reach. The gate change is then written by hand in
+equal in the two. The pins that it cannot prove equal are those that the
+patch must reach: the D inputs of ``packet_count[15:0]`` and
+``response_data[1:0]``. The gate change is then written by hand in
 ``revision2.tcl``, in the logic of the change and on the clusters nearest
 to those registers, as the next table gives.
+
+The counter is a ripple chain of inverted carries from the report pulse up
+to bit 15, about 560 ps long at SS, and the pulse reaches its head with
+about 100 ps to spare. A first patch that dropped the pulse at the head,
+once the count was full, missed setup at SS by 104 ps, because the count
+decode takes four gates. The patch therefore splits the chain at the carry
+into bit 8: bits 0 to 7 take a pulse dropped at 0xFFFF, and bits 8 to 15 a
+carry that the spares compute from the pulse, the low byte and the high
+nibbles, which arrives earlier than the chain's own.
 
 =======================================  ======================================================
 Spares                                   Function
 =======================================  ======================================================
 eight NOR2 on pairs of counter QN nets   pairs of PACKETS bits both set
-four NAND2                               groups of four bits not all set
-two NOR2, one NAND2                      PACKETS below 0xFFFF
+four NAND2                               nibbles not all set
+``spare_x01y13_nor0``, ``_nor1``,        low byte set, high byte set, count below 0xFFFF
+``_nand0``
 ``spare_x00y14_inv0``                    report pulse, from the QN of ``report_valid_reg``
-``spare_x00y14_oai0``                    report pulse to the counter, held at 0xFFFF except
-                                         in the cycle of a clearing write
+``spare_x00y14_nand1``                   report pulse into bits 0 to 7, dropped at 0xFFFF
+``spare_x00y14_oai0``                    report pulse into the clear of bit 0, dropped at
+                                         0xFFFF except in the cycle of a clearing write
+``spare_x01y13_nand1``, ``_inv0``,       carry into bit 8, dropped at 0xFFFF
+``_oai0``
 ``spare_x00y14_xor0``                    access to ID (access XOR access to another word)
 ``spare_x01y13_xor0``, ``x00y12_xor0``   bits 0 and 1 of the response register inverted on
                                          an access to ID
@@ -203,6 +217,8 @@ two NOR2, one NAND2                      PACKETS below 0xFFFF
 
 The report pulse net (``_001473_``, the QN of ``u_packer/report_valid_reg``)
 also drives the ``report_valid`` port and a scan input. It is split: its
-four loads in the counter's cone move to the gated pulse, and the others
-stay. The gated pulse still carries the report in the cycle of a clearing
-write, so a clear at 0xFFFF loads the report of its own cycle.
+four loads in the counter's cone move to the two gated pulses, and the
+others stay. The pulse into the clear of bit 0 still carries the report in
+the cycle of a clearing write, so a clear at 0xFFFF loads the report of its
+own cycle. The chain node ``_083110_`` is split as well: bit 7 keeps it, and
+the rest of the chain and bit 8 take the new carry.

@@ -1,0 +1,164 @@
+==============================================================
+Run record: revision 2 on a trial of the release 1.3 base
+==============================================================
+
+1 Runs
+======
+
+Revision 2 makes PACKETS saturate at 0xFFFF and ID read 0xB07E0D02
+(interface specification, sections 5 and 7), delivered by a metal-only
+ECO on the spare cells of the release 1.3 layout. The base was taken as a
+trial: a copy of the build folder of the release 1.3 build (commit
+254694d), whose stage databases equal those of that build byte for byte
+and are the databases that ``make`` rebuilds from this repository, since no
+input of a base stage changed after 254694d. The commands ran on it with
+this repository at commits 4dd0936 and 3d82d35 (the patch of section 3.2)::
+
+  make revision revision-synth revision-cones
+  make metal-eco
+  signoff run signoff/demod_eco.toml --record --out build/signoff/demod_eco
+  make -k signoff-own THREADS=6
+
+The ECO stage ran at 8 threads beside CI trials. The clean-checkout
+``make signoff`` of release 1.4, ``signoff run --release``, the hand-off
+of that build and its drc draws were not run in this session.
+
+2 Source patch and copy
+=======================
+
+``eco/revision2.patch`` changes the ID constant of ``demod_pkg``, the
+PACKETS counter of ``config_regs``, the same two values in the case
+generator, the register file unit test, the case folder of the testbench
+and the file lists of the copy's ``design.json``. ``make revision`` applied
+it to a copy in ``build/demod/revision2`` and regenerated the cases there
+over copies of the locked ones. The bench of the copy differs from the
+locked bench in one line::
+
+  217c217
+  <     folder = $sformatf("tests/cases/%s", case_name);
+  ---
+  >     folder = $sformatf("build/demod/revision2/tests/cases/%s", case_name);
+
+The regenerated cases differ from the locked ones in the first word of the
+six ``reads.mem`` files and nowhere else (``cases.diff``)::
+
+  1c1
+  < 000b07e0d01
+  ---
+  > 000b07e0d02
+
+The copy's register file unit test passed on the copy's RTL, and failed on
+the frozen register file with 26 errors (``make revision-unit-fails``):
+every read of ID gave 0xB07E0D01, and PACKETS read 0x0001, 0x0029 and
+0x0001 where 0xFFFF was expected. The regenerated cases were not run on
+the release 1.3 final netlist in this session.
+
+3 Gate change
+=============
+
+3.1 Cones
+---------
+
+``make revision-synth`` took 6.5 minutes. The netlists differ in mapping
+throughout, since ABC maps the whole design again (113,577 cells against
+113,597). ``make revision-cones`` cut both at every register, clock gate
+and macro and compared the 2,526 input pins of the registers of the
+register file and the AXI and report outputs. 2,508 were proved equal, and
+the 18 that were not are the D inputs of ``packet_count[15:0]`` and
+``response_data[1:0]``. A comparison of every pin of the design did not
+finish: the prover stayed on the derotator's multipliers for over half an
+hour, so the comparison is kept to the register file.
+
+The patched netlist was compared with the resynthesized one in the same
+way before routing (the patch sourced on the start database, no route):
+2,526 of 2,526 pins proved equal, 34,563 ports of the final netlist only
+(scan inputs, spares, lockup latch) not compared.
+
+3.2 Setup of the counter
+------------------------
+
+The first patch gated the report pulse at the head of the counter's carry
+chain, with a clearing write let through. After the route, the path
+reports of the patched database at SS gave the next slacks.
+
+=================================================== ==========
+Path                                                Setup, ps
+=================================================== ==========
+``packet_count[5]`` through the count decode to     -103.9
+``packet_count[15]``
+``request_address[3]`` (aclk, maximum delay)        -374.4
+through the clear to ``packet_count[15]``
+``acknowledge_reg`` through the clear               -116.4
+=================================================== ==========
+
+The chain is a ripple of nine OR cells, about 560 ps at SS, and the pulse
+reached its head with about 100 ps to spare. The count decode takes four
+gates after a QN, and the clear comes from the address decode, so neither
+can enter at the head. The second patch splits the chain at the carry into
+bit 8 (eco/README.rst, section 6). Bits 0 to 7 take a pulse dropped at
+0xFFFF, only the clear input of bit 0 takes the clear, and bits 8 to 15 take
+a carry that the spares compute from the pulse, the low byte and the high
+nibbles.
+
+4 ECO stage
+===========
+
+The second patch used 24 spares in five clusters and touched 60 nets, 24
+of them new. Every cell, filler and tap kept its master, place and
+orientation (267,406 cells). The steps are given in the next table.
+
+=========================== ==========
+Step                        Seconds
+=========================== ==========
+read and snapshot           6.7
+patch                       14.6
+unroute                     0.3
+global route                0.1
+detailed route              802.2
+views                       10.3
+GDS                         11
+timing, start SS and FF     127, 102
+timing, final SS and FF     150, 112
+=========================== ==========
+
+The slack through the nets of the change, in functional mode, is given in
+the next table in ps (``metal_eco.rpt``).
+
+=========================== ================ ================ ================ ================
+Net                         Setup SS         Hold SS          Setup FF         Hold FF
+                            before, after    before, after    before, after    before, after
+=========================== ================ ================ ================ ================
+report pulse ``_001473_``   97.3, 176.8      90.7, 106.1      333.4, 325.1     42.5, 49.4
+carry into bit 8            97.3, 195.3      97.5, 103.0      472.7, 532.3     45.1, 46.9
+``_083110_``
+clear ``_033679_``          183.8, 128.6     234.5, 264.2     520.7, 494.8     109.2, 121.6
+counter QN, worst of 16     155.9, 98.3      45.8, 55.0       509.9, 484.0     18.7, 23.8
+ID bit 0 ``_021295_``       137.2, 73.6      102.7, 138.1     486.4, 457.9     45.1, 61.3
+ID bit 1 ``_021294_``       75.4, 14.4       100.1, 134.3     457.5, 429.9     44.2, 59.6
+access ``_108036_``         302.8, 284.1     165.0, 170.9     576.2, 566.8     71.3, 74.6
+=========================== ================ ================ ================ ================
+
+5 Sign-off
+==========
+
+``signoff run signoff/demod_eco.toml`` on the patched database ended with
+SIGNOFF PASS, 29 checks passed (not applicable: antenna, rebuilt, levels,
+faults, and record, whose figures this run wrote). Bench, gatesim, equiv
+(with the resynthesized netlist) and rtl (with the patched RTL) passed,
+so the new function holds from the RTL to the layout. The frozen check
+passed 8 of 8 items. Its main figures are given in the next table, beside
+those of release 1.3.
+
+=============================== ================ ================
+Figure                          Release 1.3      Revision 2
+=============================== ================ ================
+setup at SS, functional         +1.7 ps          +1.7 ps
+hold at FF, func and shift      +7.7, +7.7 ps    +7.7, +7.7 ps
+power at the workload, TT       77.2 mW          77.2 mW
+cells added, removed, resized,  (none)           0, 0, 0, 0
+moved
+nets rerouted                   (none)           61
+synthesized cells               113,597          113,577
+mutants, all and control        86.7%, 75%       86.7%, 75%
+IR drop                         1.88%            1.88%
+=============================== ================ ================

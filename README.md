@@ -79,37 +79,37 @@ while it ran (run record "release 1.3 build"). The verdicts:
 The targets of the specification are given in the next table, with the
 figures of both releases.
 
-| Target | Limit | Release 1.2 (40d3eca) | Release 1.3 (254694d) | Source |
-|---|---|---|---|---|
-| Bench, 12 runs against the reference model | all pass | 17 of 17 items | 17 of 17 items | `signoff run`, bench |
-| Sustained throughput (`bench_msym_per_s`) | at least 32.0 | 32.0 | 32.0 | same |
-| Gate-level simulation of the final netlist | all pass | 24 of 24 | 24 of 24 | `signoff run`, gatesim |
-| Equivalence, synthesized and final netlist | proved | 6 of 6 | 6 of 6 | `signoff run`, equiv |
-| Comparison of the final netlist with the RTL | proved | 7 of 7 items | 7 of 7 items | `signoff run`, rtl |
-| Coverage of all runs together | 90% of lines and of branches | 96.7% lines, 93.9% branches | 96.7% lines, 93.9% branches | `signoff run`, coverage |
-| Mutants caught, all modules and control | at least 85% and 70% | 86.7% (26 of 30) and 75% | 86.7% (26 of 30) and 75% | `signoff run`, mutants |
-| Crossings | every crossing listed | 8 of 8 items | 8 of 8 items | `signoff run`, crossings |
-| Port budgets and SDC limits, both modes | every port with a budget | 22 of 22 items | 22 of 22 items | `signoff run`, sdc |
-| Setup, functional mode, SS | 0 ps or better | +3.3 ps | +1.7 ps | `signoff run`, slack |
-| Hold, functional mode, SS, TT and FF | 0 ps or better | +25.2, +15.4, +7.7 ps | +27.6, +14.9, +7.7 ps | same |
-| Hold, shift mode, SS, TT and FF | 0 ps or better | +16.7, +14.1, +6.6 ps | +20.9, +14.9, +7.7 ps | same |
-| Per-pair slack, both modes, SS and FF | 0 ps or better | every pair met | every pair met | `make slack-pairs` |
-| Slew and capacitance, every corner and mode | 320 ps, Liberty limits | 0 over (worst 289.8 ps) | 0 over (worst 288.6 ps) | `signoff run`, electrical |
-| Clock pin slew at TT | at most 60 ps | 27.5 ps | 27.5 ps | `signoff run`, clocks |
-| Clock insertion at SS, clk_core, clk_half, clk_quarter | at most 350, 420, 420 ps | 314.1, 322.1, 288.2 ps | 330.4, 317.4, 290.7 ps | `make clock-figures` |
-| Clock skew in a domain and at a crossing, SS and FF | at most 80 ps | 38.6 and 66.2 ps | 50.7 and 72.1 ps | same |
-| Static IR drop | at most 2% per rail | 1.88% | 1.88% | `signoff run`, ir |
-| DRC | no class beyond a stock block's | 0 | 0 | `signoff run`, drc |
-| LVS (metal and vias traced to cell pins) | clean | 7 of 7 items | 7 of 7 items | `signoff run`, lvs |
-| Router rules on the database | clean | 0 violations | 0 violations | `signoff run`, routing |
-| Power at the bench workload, TT | reported | 76.2 mW | 77.2 mW | `signoff run`, power |
-| SLVT share | at most 28% of cells | 9.6% | 9.3% | `make vt-share-final` |
-| Standard cells | 104,000 ceiling; 1.5 times at synthesis | 113,597 synthesized, 114,659 final | 113,597 synthesized, 117,450 final (2,465 spare and tie cells) | `signoff run`, size |
-| Die area | at most 41,618 um2 | 41,618 um2 | 41,618 um2 | `signoff run`, goals |
-| Starting and final utilization | 54% starting | 54.2%, 59.9% | 54.2%, 60.7% | `make utilization` |
-| Handoff latency | fixed, at most 12 clk_core cycles | 9 cycles | 9 cycles | `make own-checks` |
-| Divider phase, RTL and final netlist | same clk_core edge after every reset and on leaving shift | pass (37 releases) | pass (37 releases) | `make own-checks`, `make divider-phase-final` |
-| Scan shift, final netlist | every chain | 16 of 16 chains | 16 of 16 chains | `make scan-shift-final` |
+| Target | Limit | Release 1.2 (40d3eca) | Release 1.3 (254694d) | Release 1.4 trial (3d82d35) | Source |
+|---|---|---|---|---|---|
+| Bench, 12 runs against the reference model | all pass | 17 of 17 items | 17 of 17 items | 17 of 17 items (revision 2 cases) | `signoff run`, bench |
+| Sustained throughput (`bench_msym_per_s`) | at least 32.0 | 32.0 | 32.0 | 32.0 | same |
+| Gate-level simulation of the final netlist | all pass | 24 of 24 | 24 of 24 | 24 of 24 | `signoff run`, gatesim |
+| Equivalence, synthesized and final netlist | proved | 6 of 6 | 6 of 6 | 6 of 6 (resynthesized revision 2) | `signoff run`, equiv |
+| Comparison of the final netlist with the RTL | proved | 7 of 7 items | 7 of 7 items | 7 of 7 items (revision 2 RTL) | `signoff run`, rtl |
+| Coverage of all runs together | 90% of lines and of branches | 96.7% lines, 93.9% branches | 96.7% lines, 93.9% branches | 96.7% lines, 93.9% branches | `signoff run`, coverage |
+| Mutants caught, all modules and control | at least 85% and 70% | 86.7% (26 of 30) and 75% | 86.7% (26 of 30) and 75% | 86.7% (26 of 30) and 75% | `signoff run`, mutants |
+| Crossings | every crossing listed | 8 of 8 items | 8 of 8 items | 8 of 8 items | `signoff run`, crossings |
+| Port budgets and SDC limits, both modes | every port with a budget | 22 of 22 items | 22 of 22 items | 22 of 22 items | `signoff run`, sdc |
+| Setup, functional mode, SS | 0 ps or better | +3.3 ps | +1.7 ps | +1.7 ps | `signoff run`, slack |
+| Hold, functional mode, SS, TT and FF | 0 ps or better | +25.2, +15.4, +7.7 ps | +27.6, +14.9, +7.7 ps | +27.6, +14.9, +7.7 ps | same |
+| Hold, shift mode, SS, TT and FF | 0 ps or better | +16.7, +14.1, +6.6 ps | +20.9, +14.9, +7.7 ps | +20.9, +14.9, +7.7 ps | same |
+| Per-pair slack, both modes, SS and FF | 0 ps or better | every pair met | every pair met | every pair met | `make slack-pairs` |
+| Slew and capacitance, every corner and mode | 320 ps, Liberty limits | 0 over (worst 289.8 ps) | 0 over (worst 288.6 ps) | 0 over (worst 288.6 ps) | `signoff run`, electrical |
+| Clock pin slew at TT | at most 60 ps | 27.5 ps | 27.5 ps | 27.5 ps | `signoff run`, clocks |
+| Clock insertion at SS, clk_core, clk_half, clk_quarter | at most 350, 420, 420 ps | 314.1, 322.1, 288.2 ps | 330.4, 317.4, 290.7 ps | 330.4, 317.4, 290.7 ps | `make clock-figures` |
+| Clock skew in a domain and at a crossing, SS and FF | at most 80 ps | 38.6 and 66.2 ps | 50.7 and 72.1 ps | 50.7 and 72.1 ps | same |
+| Static IR drop | at most 2% per rail | 1.88% | 1.88% | 1.88% | `signoff run`, ir |
+| DRC | no class beyond a stock block's | 0 | 0 | 0 (DRAWS_PENDING) | `signoff run`, drc |
+| LVS (metal and vias traced to cell pins) | clean | 7 of 7 items | 7 of 7 items | 7 of 7 items | `signoff run`, lvs |
+| Router rules on the database | clean | 0 violations | 0 violations | 0 violations | `signoff run`, routing |
+| Power at the bench workload, TT | reported | 76.2 mW | 77.2 mW | 77.2 mW | `signoff run`, power |
+| SLVT share | at most 28% of cells | 9.6% | 9.3% | 9.3% | `make vt-share-final` |
+| Standard cells | 104,000 ceiling; 1.5 times at synthesis | 113,597 synthesized, 114,659 final | 113,597 synthesized, 117,450 final (2,465 spare and tie cells) | 113,577 synthesized, 117,450 final (2,465 spare and tie cells) | `signoff run`, size |
+| Die area | at most 41,618 um2 | 41,618 um2 | 41,618 um2 | 41,618 um2 | `signoff run`, goals |
+| Starting and final utilization | 54% starting | 54.2%, 59.9% | 54.2%, 60.7% | 54.2%, 60.7% | `make utilization` |
+| Handoff latency | fixed, at most 12 clk_core cycles | 9 cycles | 9 cycles | 9 cycles | `make own-checks` |
+| Divider phase, RTL and final netlist | same clk_core edge after every reset and on leaving shift | pass (37 releases) | pass (37 releases) | pass (37 releases) | `make own-checks`, `make divider-phase-final` |
+| Scan shift, final netlist | every chain | 16 of 16 chains | 16 of 16 chains | 16 of 16 chains | `make scan-shift-final` |
 
 The release's own targets are given in the next table. The four that
 `signoff run` measures are goals in signoff/demod.toml, and
