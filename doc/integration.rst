@@ -415,8 +415,8 @@ Offset     Register          Release 1.3            Release 1.4
 Every cell, filler and tap of the block keeps its master, place and
 orientation, and the supply layers V7 to M9 are unchanged, so only the
 metal and via masks from M1 to M7 change. The patch connects 24 spares in
-five clusters at the west edge, next to the register file, and reroutes
-60 nets there. The netlist gains connections and no cells, and the spare
+six clusters at the west edge, next to the register file and the packet
+report register, and reroutes about 60 nets there. The netlist gains connections and no cells, and the spare
 map marks the 24 used spares with their new function.
 
 The views are made by ``make handoff`` from the patched database

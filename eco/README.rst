@@ -204,7 +204,8 @@ eight NOR2 on pairs of counter QN nets   pairs of PACKETS bits both set
 four NAND2                               nibbles not all set
 ``spare_x01y13_nor0``, ``_nor1``,        low byte set, high byte set, count below 0xFFFF
 ``_nand0``
-``spare_x00y14_inv0``                    report pulse, from the QN of ``report_valid_reg``
+``spare_x00y06_inv0``                    report pulse, from the QN of ``report_valid_reg``,
+                                         next to the flop
 ``spare_x00y14_nand1``                   report pulse into bits 0 to 7, dropped at 0xFFFF
 ``spare_x00y14_oai0``                    report pulse into the clear of bit 0, dropped at
                                          0xFFFF except in the cycle of a clearing write
@@ -218,7 +219,10 @@ four NAND2                               nibbles not all set
 The report pulse net (``_001473_``, the QN of ``u_packer/report_valid_reg``)
 also drives the ``report_valid`` port and a scan input. It is split: its
 four loads in the counter's cone move to the two gated pulses, and the
-others stay. The pulse into the clear of bit 0 still carries the report in
+others stay. The spare inverter that takes the pulse off the QN sits next
+to the flop and drives the 80 um run to the counter. Taken at the counter
+instead, the QN net rose from 13.1 to 17.0 fF and the clock-to-output of
+``report_valid`` by 30 ps at SS. The pulse into the clear of bit 0 still carries the report in
 the cycle of a clearing write, so a clear at 0xFFFF loads the report of its
 own cycle. The chain node ``_083110_`` is split as well: bit 7 keeps it, and
 the rest of the chain and bit 8 take the new carry.

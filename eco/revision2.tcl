@@ -52,8 +52,11 @@ set not_full [spare_gate spare_x01y13_nand0 "PACKETS below 0xFFFF" \
 # (_033679_) loads the report of its own cycle into bit 0 even at 0xFFFF,
 # so the one pin of bit 0 that the clear passes takes a pulse that the
 # clear lets through. The report_valid port and the scan input stay on the
-# pulse as it is.
-set report       [spare_gate spare_x00y14_inv0 "report pulse, inverted QN of report_valid_reg" \
+# pulse as it is. The inverter sits next to report_valid_reg and drives the
+# 80 um run to the counter, so that the QN, which also drives the port,
+# keeps a short net. Taken at the counter, the QN net rose from 13.1 to
+# 17.0 fF and the port's clock-to-output by 30 ps at SS.
+set report       [spare_gate spare_x00y06_inv0 "report pulse, inverted QN of report_valid_reg" \
                     [list A _001473_]]
 set report_count [spare_gate spare_x00y14_nand1 "report pulse to PACKETS bits 0 to 7, dropped at 0xFFFF" \
                     [list A $report B $not_full]]

@@ -205,4 +205,14 @@ handoff-compare-fails: $(HANDOFF)/readback.rpt scripts/handoff_compare.py
 	  exit 1; \
 	fi
 
-.PHONY: handoff-compare handoff-compare-fails
+# Views of the base layout, for the comparison: the same hand-off made from
+# the base database with its own slack-pair report and spare map.
+BASE_REPORTS ?= $(BUILD)/signoff_own_base
+
+handoff-base:
+	$(MAKE) --no-print-directory slack-pairs spare-map INPUT=$(BUILD)/eco/final.odb \
+	  SPEF=$(BUILD)/eco/final.spef OWN_REPORTS=$(BASE_REPORTS) USED_SPARES=
+	$(MAKE) --no-print-directory handoff FINAL_DIR=$(BUILD)/eco HANDOFF=$(BASE_HANDOFF) \
+	  OWN_REPORTS=$(BASE_REPORTS) USED_SPARES=
+
+.PHONY: handoff-compare handoff-compare-fails handoff-base
