@@ -12,7 +12,8 @@ trial: a copy of the build folder of the release 1.3 build (commit
 254694d), whose stage databases equal those of that build byte for byte
 and are the databases that ``make`` rebuilds from this repository, since no
 input of a base stage changed after 254694d. The commands ran on it with
-this repository at commits 4dd0936 and 3d82d35 (the patch of section 3.2)::
+this repository at commits 4dd0936, 3d82d35 and 31efd15 (the patches of
+sections 3.2 and 3.3)::
 
   make revision revision-synth revision-cones
   make metal-eco
@@ -100,64 +101,97 @@ bit 8 (eco/README.rst, section 6). Bits 0 to 7 take a pulse dropped at
 a carry that the spares compute from the pulse, the low byte and the high
 nibbles.
 
+3.3 Clock-to-output of report_valid
+-----------------------------------
+
+The second patch took the report pulse off the QN of ``report_valid_reg``
+with a spare inverter at the counter. ``make handoff-compare`` on its views
+found every port arc within 0.12 ps of release 1.3 but one:
+``report_valid`` from clk_core, 36.0 ps later at SS and 11.8 ps at FF. The
+flat timing of the hand-off netlist shows the cause, as given in the next
+table: the QN net, which drives the port's inverter, carried 17.0 fF
+instead of 13.1 fF after the reroute.
+
+=============================== =============== ===============
+SS, func, to ``report_valid``   Release 1.3     Second patch
+=============================== =============== ===============
+QN load                         13.1 fF         17.0 fF
+QN slew, delay                  171.9, 130.2 ps 222.5, 147.5 ps
+port arrival                    583.8 ps        613.9 ps
+port slack                      207.0 ps        176.9 ps
+=============================== =============== ===============
+
+The third patch, the one in the repository, moves that inverter to the
+cluster next to the flop (``spare_x00y06_inv0``), so that the QN net stays
+short and the inverter drives the run of about 80 um to the counter. The
+logic is the same.
+
 4 ECO stage
 ===========
 
-The second patch used 24 spares in five clusters and touched 60 nets, 24
-of them new. Every cell, filler and tap kept its master, place and
+The third patch used 24 spares in six clusters and touched 61 nets, 24 of
+them new. Every cell, filler and tap kept its master, place and
 orientation (267,406 cells). The steps are given in the next table.
 
 =========================== ==========
 Step                        Seconds
 =========================== ==========
-read and snapshot           6.7
-patch                       14.6
-unroute                     0.3
+read and snapshot           7.0
+patch                       14.9
+unroute                     0.4
 global route                0.1
-detailed route              802.2
-views                       10.3
+detailed route              894.9
+views                       11.2
 GDS                         11
-timing, start SS and FF     127, 102
-timing, final SS and FF     150, 112
+timing, start SS and FF     132, 126
+timing, final SS and FF     198, 151
 =========================== ==========
 
 The slack through the nets of the change, in functional mode, is given in
-the next table in ps (``metal_eco.rpt``).
+the next table in ps (``metal_eco.rpt``). Before is the start database.
 
 =========================== ================ ================ ================ ================
 Net                         Setup SS         Hold SS          Setup FF         Hold FF
                             before, after    before, after    before, after    before, after
 =========================== ================ ================ ================ ================
-report pulse ``_001473_``   97.3, 176.8      90.7, 106.1      333.4, 325.1     42.5, 49.4
-carry into bit 8            97.3, 195.3      97.5, 103.0      472.7, 532.3     45.1, 46.9
+report pulse ``_001473_``   97.3, 264.7      90.7, 50.0       333.4, 370.1     42.5, 21.3
+carry into bit 8            97.3, 188.8      97.5, 103.0      472.7, 528.2     45.1, 46.9
 ``_083110_``
-clear ``_033679_``          183.8, 128.6     234.5, 264.2     520.7, 494.8     109.2, 121.6
-counter QN, worst of 16     155.9, 98.3      45.8, 55.0       509.9, 484.0     18.7, 23.8
-ID bit 0 ``_021295_``       137.2, 73.6      102.7, 138.1     486.4, 457.9     45.1, 61.3
-ID bit 1 ``_021294_``       75.4, 14.4       100.1, 134.3     457.5, 429.9     44.2, 59.6
-access ``_108036_``         302.8, 284.1     165.0, 170.9     576.2, 566.8     71.3, 74.6
+clear ``_033679_``          183.8, 126.2     234.5, 265.0     520.7, 493.3     109.2, 121.9
+counter QN, worst of 16     155.9, 92.0      45.8, 55.6       509.9, 480.5     18.7, 24.1
+ID bit 0 ``_021295_``       137.2, 73.1      102.7, 138.2     486.4, 457.5     45.1, 61.3
+ID bit 1 ``_021294_``       75.4, 13.4       100.1, 134.0     457.5, 429.4     44.2, 59.6
+access ``_108036_``         302.8, 281.3     165.0, 170.4     576.2, 565.0     71.3, 73.9
 =========================== ================ ================ ================ ================
+
+The worst setup through a touched net is +13.4 ps into ``response_data[1]``,
+whose path now passes the access XOR and the bit XOR. Hold through the
+report pulse fell to +21.3 ps at FF because the QN net is shorter.
 
 5 Sign-off
 ==========
 
-``signoff run signoff/demod_eco.toml`` on the patched database ended with
-SIGNOFF PASS, 29 checks passed (not applicable: antenna, rebuilt, levels,
-faults, and record, whose figures this run wrote). Bench, gatesim, equiv
-(with the resynthesized netlist) and rtl (with the patched RTL) passed,
-so the new function holds from the RTL to the layout. The frozen check
-passed 8 of 8 items. Its main figures are given in the next table, beside
+``signoff run signoff/demod_eco.toml --record`` on the patched database of
+the third patch ended with SIGNOFF PASS, 29 checks passed (not applicable:
+antenna, rebuilt, levels, faults, and record, whose figures this run
+wrote). Bench, gatesim, equiv (with the resynthesized netlist) and rtl
+(with the patched RTL) passed, so the new function holds from the RTL to
+the layout. The frozen check passed 8 of 8 items. It counts 62 rerouted
+nets against the 61 that the stage touched, and the extra net was not
+identified. The second patch had also passed, with 61 rerouted nets and
+the same figures. The main figures are given in the next table, beside
 those of release 1.3.
 
 =============================== ================ ================
 Figure                          Release 1.3      Revision 2
 =============================== ================ ================
 setup at SS, functional         +1.7 ps          +1.7 ps
+hold at SS and TT, functional   +27.6, +14.9 ps  +27.6, +14.9 ps
 hold at FF, func and shift      +7.7, +7.7 ps    +7.7, +7.7 ps
 power at the workload, TT       77.2 mW          77.2 mW
 cells added, removed, resized,  (none)           0, 0, 0, 0
 moved
-nets rerouted                   (none)           61
+nets rerouted                   (none)           62
 synthesized cells               113,597          113,577
 mutants, all and control        86.7%, 75%       86.7%, 75%
 IR drop                         1.88%            1.88%

@@ -26,8 +26,8 @@ demod_eco,exceptions,12
 demod_eco,hold_slack_ns,0.007683
 demod_eco,max_delays_ns,10.8889
 demod_eco,period_ns,0.8889
-demod_eco,power_mw,77.1734
-demod_eco,setup_slack_ns,0.001735
+demod_eco,power_mw,77.1736
+demod_eco,setup_slack_ns,0.001734
 demod_eco,synth_cells,113577
 demod_eco,timed_endpoints,68266
-demod_eco,wire_length_um,604909
+demod_eco,wire_length_um,604911

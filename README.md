@@ -27,57 +27,50 @@ channels and the dense areas stand out. Its legend names the colours.
 ## Status
 
 The block is signed off as release 1.3, declared at commit 254694d, the
-commit of its `make signoff`. Release 1.3 replaces release 1.2 (commit
-40d3eca). It keeps the RTL (commit 61d9dbe, unchanged since RTL freeze),
-the outline and every limit of the specification, and adds:
+commit of its `make signoff`. Release 1.4 is built and signed off on a
+trial and is not yet declared: its clean-checkout `make signoff`,
+`signoff run --release`, hand-off and drc draws on that build remain.
 
-- Spare cells for metal-only fixes: 145 clusters of two inverters, two
-  NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a buffer, an HB4 delay cell
-  and two scan flops, on a 20 um grid with a second cluster in the squares
-  of u_equalizer, u_coherent and u_sync (floorplan and clocking, section
-  8). The spare map ships with the hand-off views, and `make
-  check-spares` counts the spares on the final database.
-- A metal-only ECO stage (`make metal-eco`) with its own sign-off
-  configuration, signoff/demod_eco.toml, proven on a copy of this build
-  with a neutral patch (run record "metal-only ECO with a neutral patch").
-- A repair-stage route that finishes at its first attempt: wires that the
-  first detailed route cut on a pin are routed again up front.
-- The timing checks and the repair stage read parasitics and SDC in the
-  order of the sign-off timing check, so `make slack-pairs` equals
-  sign-off, and every hold repair keeps 9 ps, which leaves more than the
-  6 ps at FF that a flat top level needs.
+Release 1.4 is the release 1.3 layout with one functional change,
+delivered by metal and via masks alone on the spare cells: PACKETS
+saturates at 0xFFFF, and ID reads 0xB07E0D02, whose low byte is the layout
+revision (interface specification, sections 5 and 7). The frozen RTL
+(commit 61d9dbe), flow, outline, limits and locked testbench stay as they
+are, so that make still rebuilds release 1.3. The change is revision 2
+under eco/: a patch of the RTL, the model, the unit test and the bench's
+case folder, applied to a copy in the build folder, and a gate patch on 24
+spares that the metal-only ECO stage routes (eco/README.rst, section 6).
+`make signoff` now builds the base layout, applies the gate patch, signs
+off the patched layout with signoff/demod_eco.toml, whose design is the
+patched copy, and runs every own check on the patched database.
 
-The figures below come from one `make signoff` of commit 254694d, started
-in a clean clone on an empty build folder at 8 threads and not touched
-while it ran (run record "release 1.3 build"). The verdicts:
+The release 1.4 figures below come from a trial: the build folder of the
+release 1.3 build, whose stage databases are those that make rebuilds from
+this repository, with revision 2 derived, routed and signed off on it at
+commit 3d82d35 (run record "revision 2 on a trial of the release 1.3
+base"). The verdicts:
 
-- `signoff run` (in `make signoff`): SIGNOFF PASS, 29 checks passed.
-  Not applicable: frozen, antenna, rebuilt, levels and faults, each with
-  the command's reason.
-- Every own check of `make signoff` passed, the spare check and its failing
-  case among them, and the target ended with exit status 0.
-- `signoff run --release` on the same build: SIGNOFF PASS, 29 checks passed.
-- `make handoff` on the same build: HANDOFF READBACK PASS, with the spare
-  map among the views. Its first run, from commit 254694d, failed in the
-  flat read-back, which still counted the 2,093 open spare outputs among
-  the drivers without parasitics. The read-back was fixed in commit
-  f03f115 and run again from there on the same build, which redid only the
-  read-back.
-- The record check of this build compared with runs/signoff.csv of an
-  earlier trial of the spare flow (124 clusters, before the last repair-stage
-  fix) and passed within its 2%. A trial build of commit 254694d beside the
-  release build gave every stage database byte for byte equal to the
-  release's and recorded the current runs/signoff.csv, with every figure
-  equal to this build's.
-- The neutral patch of the metal-only ECO stage on a copy of this build's
-  final database: a pair of spare inverters on one net in each of
-  u_equalizer, u_coherent and u_sync, 12 nets rerouted on M1 to M3, no cell
-  added, moved or resized, and SIGNOFF PASS with signoff/demod_eco.toml,
-  whose frozen check found the base layers, M8, M9 and their vias
-  unchanged.
+- `signoff run signoff/demod_eco.toml`: SIGNOFF PASS, 29 checks passed,
+  with bench, gatesim, equiv (against the resynthesized copy) and rtl
+  (against the patched RTL) on the new function. Frozen passed 8 of 8
+  items: no cell added, removed, resized or moved, ports, pins, outline,
+  base layers and V7 to M9 unchanged, 62 nets rerouted. Its `--record`
+  wrote the demod_eco rows of runs/signoff.csv.
+- Every own check passed on the patched database, the spare check with the
+  24 used spares and its two failing cases among them.
+- The copy's register file unit test fails on the frozen RTL, and the
+  regenerated cases fail on the release 1.3 final netlist (gatesim, 12 of
+  12 final-netlist runs), as they must.
+
+The release 1.3 verdicts, from one `make signoff` of commit 254694d in a
+clean clone (run record "release 1.3 build"): SIGNOFF PASS with 29 checks,
+every own check passed, `signoff run --release` passed, and `make handoff`
+passed its read-back after the fix of commit f03f115. The neutral patch of
+the metal-only ECO stage passed with the ECO configuration of that release
+(run record "metal-only ECO with a neutral patch").
 
 The targets of the specification are given in the next table, with the
-figures of both releases.
+figures of each release.
 
 | Target | Limit | Release 1.2 (40d3eca) | Release 1.3 (254694d) | Release 1.4 trial (3d82d35) | Source |
 |---|---|---|---|---|---|
@@ -127,6 +120,22 @@ The release's own targets are given in the next table. The four that
 | Neutral metal-only patch, ECO configuration | none | SIGNOFF PASS, base layers unchanged | SIGNOFF PASS, 0 cells added, 12 nets rerouted, base layers unchanged | `signoff run signoff/demod_eco.toml` |
 | CI time, clean clone | 25.7 and 30.0 min | toward 20 min | 31.7 min in a trial at 88bfacb on 13 cores beside the hand-off (not worked on) | .ci/run |
 
+The targets of release 1.4 are given in the next table. Those that
+`signoff run` measures are goals in signoff/demod_eco.toml.
+
+| Release 1.4 target | Release 1.3 | Release 1.4 target | Release 1.4 trial (3d82d35) | Source |
+|---|---|---|---|---|
+| PACKETS at 0xFFFF | wraps | saturates | saturates: unit test passes on the patched RTL and fails on the frozen one; equiv 6 of 6 with the resynthesized copy, rtl 7 of 7 | `make revision-unit`, `signoff run` |
+| ID | 0xB07E0D01 | 0xB07E0D02 | 0xB07E0D02 in all 12 bench runs and 24 gate-level runs of the patched layout | `signoff run`, bench and gatesim |
+| Cells added, removed, resized, moved | none (neutral patch) | 0, 0, 0, 0 | 0, 0, 0, 0 | `signoff run`, frozen |
+| Ports, pins, outline, base layers, V7 to M9 | unchanged | unchanged | unchanged (frozen 8 of 8) | same |
+| Setup at SS, functional mode | +1.7 ps | 0 ps or better | +1.7 ps | `signoff run`, goals |
+| Hold at FF, both modes | +7.7 ps | +6.0 ps or better | +7.7 ps | same |
+| Power at the bench workload, TT | 77.2 mW | at most 79.0 mW | 77.2 mW | same |
+| Free spare cells | 1,885 | at least 1% of the final standard cells | 1,861 (1.58%), 24 used | `make check-spares` |
+| Windows with a rerouted wire drawn by drc | none drawn on purpose | every one, 0 violations | DRAWS_PENDING | `scripts/drc_eco_windows.py` |
+| CI, clean clone, machine otherwise idle | 31.7 min (beside other runs) | 20 min or less, or the best figure with its cause | CI_PENDING | .ci/run |
+
 ### Closed
 
 - Specification, interface specification, design review table (DR-01 to
@@ -157,11 +166,26 @@ The release's own targets are given in the next table. The four that
 - Spare cells with their map and check, and a metal-only ECO stage with its
   own sign-off configuration (floorplan and clocking, section 8;
   integration notes, section 10).
+- Revision 2 on the release 1.3 base, on a trial: source patch, copy,
+  regenerated cases, unit test, resynthesis, cone comparison, gate patch
+  on 24 spares, SIGNOFF PASS with the ECO configuration and every own check
+  on the patched database (run record "revision 2 on a trial of the
+  release 1.3 base"). Design review ER-1 to ER-5 each have their check.
 
 ### Open
 
 No sign-off item is open, and signoff/pending is empty. These points
 remain:
+
+- Release 1.4 is not declared. Its clean-checkout `make signoff`,
+  `signoff run --release` with the ECO configuration, `make handoff`,
+  `handoff-base` and `handoff-compare`, and the drc draws over every window
+  with a rerouted wire remain to be run on one build of one commit.
+- The comparison of register cones (`make revision-cones`) covers the
+  register file, the AXI registers and their outputs. Over the whole
+  design the prover did not finish on the derotator's multipliers within
+  half an hour. The whole design is compared by the equiv check of the
+  ECO configuration.
 
 - The spare flops are clocked from the clk_core and clk_half trees. The
   plan of the release held their clock pins inactive, but a tied clock pin
@@ -171,10 +195,7 @@ remain:
   repair stage, all on the channel-record writes and the half-sum adder of
   u_sync. Placement clusters for the channel records were tried and lost
   setup at the tree stage (run record "release 1.3 build", section 5).
-- CI time was not worked on in this release. .ci/run passed on a clean
-  clone of 88bfacb in 31.7 minutes on 13 cores beside other runs, against
-  the aim of 20 minutes. The layout half (synthesis and placement) is the
-  longer one.
+- CI misses its aim of 20 minutes: CI_OPEN_PENDING
 - Four mutants of the all-modules draw survive (the bar of 26 of 30 is met
   with no margin). They change only SRAM pins or when a load reaches them,
   and the bench check refuses a checker bound to the macro models
