@@ -419,6 +419,14 @@ six clusters at the west edge, next to the register file and the packet
 report register, and reroutes about 60 nets there. The netlist gains connections and no cells, and the spare
 map marks the 24 used spares with their new function.
 
+The clock-to-output of ``report_valid`` is 95.8 ps shorter at SS and
+40.1 ps at FF than in release 1.3, because the QN net of its register no
+longer runs to the counter. Its hold slack at FF in the flat timing of the
+views is 70.3 ps, against 101.3 ps in release 1.3. Every other arc of the
+views is within 0.9 ps of release 1.3, and the port delays of the SDCs
+within 0.6 ps (run record "revision 2 on a trial of the release 1.3
+base").
+
 The views are made by ``make handoff`` from the patched database
 (``FINAL_DIR``, ``build/demod/metal_eco/revision2``), and ``make
 handoff-compare`` compares them with the views of release 1.3. The LEF

@@ -799,6 +799,24 @@ Target                      Result                                              
 The reset flops are off the scan chains in this build, and
 ``divider-phase-final`` ran with the wrapper of section 10.2.
 
+The same checks on the patched database of revision 2, on the trial of
+the release 1.3 base (run record "revision 2 on a trial of the release 1.3
+base"), gave the figures of release 1.3 above, with the differences of the
+next table.
+
+=========================== ========================================================== ======
+Target                      Result on the patched database                             Pass
+=========================== ========================================================== ======
+``own-checks-revision``     as ``own-checks`` above, on the revision's RTL             yes
+``revision-unit``           saturation, clears at 0xFFFF with and without a report,    yes
+                            ID 0xB07E0D02
+``revision-unit-fails``     26 errors on the frozen register file                      yes
+``check-spares``            24 spares on the used-spare list, 1,861 free (1.58% of     yes
+                            the cells), farthest register 14.0 um
+``check-spares-used-fails`` fails with ``spare_x00y12_nor0`` left out and with         yes
+                            ``spare_x00y12_buf0`` added
+=========================== ========================================================== ======
+
 10.1 Handoff latency
 --------------------
 

@@ -122,9 +122,26 @@ port slack                      207.0 ps        176.9 ps
 =============================== =============== ===============
 
 The third patch, the one in the repository, moves that inverter to the
-cluster next to the flop (``spare_x00y06_inv0``), so that the QN net stays
-short and the inverter drives the run of about 80 um to the counter. The
-logic is the same.
+cluster next to the flop (``spare_x00y06_inv0``), so that the inverter
+drives the run of about 80 um to the counter and the QN net only the
+port's inverter, the scan input and the spare. The logic is the same. The
+port then moved the other way: its QN net carries 3.3 fF, and the arc is
+95.8 ps shorter at SS and 40.1 ps at FF than in release 1.3. The flat
+timing of ``report_valid`` is given in the next table, in ps.
+
+=============================== =============== =============== ===============
+``report_valid``, func          Release 1.3     Second patch    Third patch
+=============================== =============== =============== ===============
+port arrival at SS              583.8           613.9           499.9
+setup slack at SS               207.0           176.9           290.4
+hold slack at FF                101.3           (not timed)     70.3
+=============================== =============== =============== ===============
+
+Both are within the port's budget with wide margins. Neither patch keeps
+the arc of release 1.3, since the 80 um run that the QN drove in release
+1.3 went to loads that the split moves. The third was kept because it
+leaves the port with more setup margin and the QN net short, and its hold
+at FF stays above the block's worst output hold of 46.9 ps.
 
 4 ECO stage
 ===========
@@ -196,3 +213,65 @@ synthesized cells               113,597          113,577
 mutants, all and control        86.7%, 75%       86.7%, 75%
 IR drop                         1.88%            1.88%
 =============================== ================ ================
+
+6 Hand-off
+==========
+
+``make handoff`` on the patched database of the third patch ended with
+HANDOFF READBACK PASS, and ``make handoff-compare`` against the release
+1.3 views of the same base with HANDOFF COMPARE PASS. Its failing case,
+with the first pin rectangle of ``aclk`` moved by 0.048 um, failed and
+named the pin. The comparison is summarized in the next table.
+
+=============================== ===================================================================
+View                            Comparison with release 1.3
+=============================== ===================================================================
+LEF                             SIZE 179.442 by 231.93, FOREIGN and CLASS equal; 247 pins, none
+                                with other shapes; obstructions 167 added and 190 removed, on M3
+                                (+1 -8), M4 (+84 -109), M5 (+77 -73) and M6 (+5 -0) only
+Liberty, four models            311 or 344 arcs in each; ``report_valid`` 95.8 ps shorter at SS and
+                                40.1 ps at FF; every other arc within 0.9 ps; pin capacitance
+                                within 0.053 fF
+SDC, four files                 9, 1, 5 and 1 lines differ: the register that the latency of a
+                                corner is measured at, and its port delays, within 0.6 ps
+pin list                        equal
+=============================== ===================================================================
+
+The flat read-back gave the worst port and endpoint slacks of release 1.3
+within 0.5 ps in both modes at SS and FF (setup +1.7 ps, hold +7.7 ps at
+FF).
+
+7 DRC where the metal changed
+=============================
+
+``scripts/drc_eco_windows.py`` lists every window of 10 um that a wire or
+via of a touched net crosses, from the stage's DEF and touched nets, and
+locates each window that a drc draw cut by the centre of its shapes. It
+was seen to fail (exit 1, "DRC ECO WINDOWS OPEN") on the neutral patch of
+release 1.3, whose sign-off draw missed one of its three windows. The
+draws on the patched GDS of the third patch, each ``signoff run
+signoff/demod_eco.toml --only drc --seed N -j 4`` with an output folder of
+its own, are given in the next table. Every draw passed with 0 violations
+beyond the rules that stock blocks break.
+
+=========================== =================== ================== ========
+Draw                        Rerouted windows    Die windows        Result
+                            drawn so far        drawn so far
+=========================== =================== ================== ========
+sign-off run (default)      8 of 26             87 of 432          PASS
+``--seed 1``                12 of 26            152 of 432         PASS
+``--seed 3``                15 of 26            200 of 432         PASS
+``--seed 5``                19 of 26            233 of 432         PASS
+``--seed 7``                20 of 26            248 of 432 (57.4%) PASS
+=========================== =================== ================== ========
+
+Six windows with a rerouted wire were not drawn: (0,7) and (0,10) on the
+west edge, each crossed only by the run of the report pulse on M5, (0,15)
+with five nets at the edge, and (4,15), (5,16) and (5,17), each crossed by
+one net. The draw favours dense windows, and these hold few shapes. The
+draws were stopped after five so that CI could be timed on an idle
+machine, and they continue on the release build, up to 20 draws.
+
+The second patch had been drawn by the sign-off run and seeds 1 to 6 and
+9 before it was replaced: 22 of its 26 windows, 298 of 432 die windows, 0
+violations in each.

@@ -48,3 +48,6 @@ date,rtl,stage,cells,cell_area_um2,core_um,utilization_pct,setup_wns_ps,setup_tn
 2026-12-26,frozen RTL; release 1.3 build of commit 254694d (make signoff from an empty folder),cts,114848,17148,175.12x227.61,,-9.0,-9.0,9.0,,,2026-12-26-release-1-3.rst,145 spare clusters
 2026-12-26,frozen RTL; release 1.3 build of commit 254694d,grt,117338,17575,175.12x227.61,,-29.7,-29.7,9.2,0,,2026-12-26-release-1-3.rst,
 2026-12-26,frozen RTL; release 1.3 build of commit 254694d,drt (extracted),117338,17575,175.12x227.61,,-11.1,-38.2,,,0,2026-12-26-release-1-3.rst,
+2026-12-26,revision 2 (patched copy); first gate patch on the release 1.3 base (trial),metal_eco,117450,,175.12x227.61,60.7,-374.4,,,,0,2026-12-26-revision-2-trial.rst,not signed off: count decode and clear at the head of the PACKETS carry chain miss setup at SS (-103.9 and -374.4 ps through the touched nets)
+2026-12-26,revision 2 (patched copy); second gate patch on the release 1.3 base (trial),metal_eco,117450,,175.12x227.61,60.7,1.7,0.0,7.7,,0,2026-12-26-revision-2-trial.rst,SIGNOFF PASS with the ECO configuration; report_valid clock-to-output 36 ps longer at SS
+2026-12-26,revision 2 (patched copy); third gate patch on the release 1.3 base (trial),metal_eco,117450,17600.7,175.12x227.61,60.7,1.7,0.0,7.7,,0,2026-12-26-revision-2-trial.rst,SIGNOFF PASS with the ECO configuration; 62 nets rerouted; every own check passed; hand-off and comparison passed
