@@ -275,3 +275,28 @@ machine, and they continue on the release build, up to 20 draws.
 The second patch had been drawn by the sign-off run and seeds 1 to 6 and
 9 before it was replaced: 22 of its 26 windows, 298 of 432 die windows, 0
 violations in each.
+
+8 CI time
+=========
+
+``make ci`` (flow/ci.mk) runs the function checks beside the layout
+stages, and from the placed database three lanes side by side: the placed
+checks with the SLVT share, ``signoff run --early``, and the stitch
+followed by the chain check beside the shift simulation. Each lane takes
+the placed database as built (``make -o``), so that no two lanes rewrite a
+stage stamp. Every check of the earlier CI still runs. The trials on a
+clean clone with .ci/run are given in the next table.
+
+=============================== ============ ============ ============ ============
+Trial                           Synthesis    Placement    After place  Total
+=============================== ============ ============ ============ ============
+bb52b4e, old CI, light load     440 s        568 s        594 s        28.1 min
+d7ee17b, lanes, idle machine    426 s        573 s        355 s        23.7 min
+=============================== ============ ============ ============ ============
+
+The trial at d7ee17b passed (exit 0) with nothing else running. Two
+earlier trials of the lanes, without the chain check beside the shift
+simulation, took 27.5 and 26.9 minutes beside a metal-only ECO route and a
+sign-off run. Synthesis and placement, the release 1.3 flow, take 16.6
+minutes before the first layout check can start, so 20 minutes is out of
+reach without changing them.

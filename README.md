@@ -134,7 +134,7 @@ The targets of release 1.4 are given in the next table. Those that
 | Power at the bench workload, TT | 77.2 mW | at most 79.0 mW | 77.2 mW | same |
 | Free spare cells | 1,885 | at least 1% of the final standard cells | 1,861 (1.58%), 24 used | `make check-spares` |
 | Windows with a rerouted wire drawn by drc | none drawn on purpose | every one, 0 violations | 20 of 26 over five draws, 0 violations in each; 57.4% of the die; the other six are sparse windows, drawn on the release build | `scripts/drc_eco_windows.py` |
-| CI, clean clone, machine otherwise idle | 31.7 min (beside other runs) | 20 min or less, or the best figure with its cause | CI_PENDING | .ci/run |
+| CI, clean clone, machine otherwise idle | 31.7 min (beside other runs) | 20 min or less, or the best figure with its cause | 23.7 min at d7ee17b with nothing else running (28.1 min for the old CI beside light work); synthesis and placement, the release flow, take 16.6 of it | .ci/run |
 
 ### Closed
 
@@ -204,7 +204,14 @@ remain:
   repair stage, all on the channel-record writes and the half-sum adder of
   u_sync. Placement clusters for the channel records were tried and lost
   setup at the tree stage (run record "release 1.3 build", section 5).
-- CI misses its aim of 20 minutes: CI_OPEN_PENDING
+- CI misses its aim of 20 minutes. A clean clone of d7ee17b took 23.7
+  minutes on the otherwise idle machine, against 28.1 minutes for the CI
+  of release 1.3 beside light work. Synthesis (7.1 min) and placement
+  (9.5 min) take 16.6 minutes before any check of the layout can start,
+  and they are the release 1.3 flow, which the released layout rests on.
+  The stitch (2.9 min) and then the chain check beside the shift
+  simulation (3.1 min) follow. The function checks finish in about 6.5 minutes
+  beside them.
 - Four mutants of the all-modules draw survive (the bar of 26 of 30 is met
   with no margin). They change only SRAM pins or when a load reaches them,
   and the bench check refuses a checker bound to the macro models
@@ -253,9 +260,10 @@ the flow through placement and repair, the placed-database gate
 (unconstrained endpoints, SDC objects that match nothing, illegal macros,
 unconnected supply pins), the floorplan check, `signoff run --early` on the
 placed database, the SLVT share, and the scan stitching with its chain
-check and shift simulation. The function checks and the layout stages run
-side by side, and the whole took 31.7 minutes on 13 cores beside other
-runs.
+check and shift simulation. The function checks run beside the layout
+stages, and once placement is done its checks, `signoff run --early` and
+the scan steps run side by side (flow/ci.mk). The whole took 23.7 minutes
+in a clean clone on the otherwise idle machine.
 
 The whole sign-off is
 
