@@ -262,15 +262,18 @@ sign-off run (default)      8 of 26             87 of 432          PASS
 ``--seed 1``                12 of 26            152 of 432         PASS
 ``--seed 3``                15 of 26            200 of 432         PASS
 ``--seed 5``                19 of 26            233 of 432         PASS
-``--seed 7``                20 of 26            248 of 432 (57.4%) PASS
+``--seed 7``                20 of 26            248 of 432         PASS
+``--seed 9``                21 of 26            268 of 432         PASS
+``--seed 11``               23 of 26            281 of 432         PASS
+``--seed 13``               25 of 26            293 of 432 (67.8%) PASS
 =========================== =================== ================== ========
 
-Six windows with a rerouted wire were not drawn: (0,7) and (0,10) on the
-west edge, each crossed only by the run of the report pulse on M5, (0,15)
-with five nets at the edge, and (4,15), (5,16) and (5,17), each crossed by
-one net. The draw favours dense windows, and these hold few shapes. The
-draws were stopped after five so that CI could be timed on an idle
-machine, and they continue on the release build, up to 20 draws.
+One window with a rerouted wire was not drawn in these eight draws:
+(5,17), at x 50 um and y 170 um, crossed by one net only. The draw favours
+dense windows, and the windows that came last hold few shapes: (0,7) and
+(0,10) on the west edge, crossed only by the run of the report pulse on
+M5, came with seeds 11 and 9, (5,16) with seed 11, and (0,15) and (4,15)
+with seed 13. Seeds 9 to 13 ran after the CI trial.
 
 The second patch had been drawn by the sign-off run and seeds 1 to 6 and
 9 before it was replaced: 22 of its 26 windows, 298 of 432 die windows, 0
