@@ -265,15 +265,19 @@ sign-off run (default)      8 of 26             87 of 432          PASS
 ``--seed 7``                20 of 26            248 of 432         PASS
 ``--seed 9``                21 of 26            268 of 432         PASS
 ``--seed 11``               23 of 26            281 of 432         PASS
-``--seed 13``               25 of 26            293 of 432 (67.8%) PASS
+``--seed 13``               25 of 26            293 of 432         PASS
+``--seed 15``               25 of 26            304 of 432         PASS
+``--seed 17``               25 of 26            310 of 432         PASS
+``--seed 19``               25 of 26            315 of 432 (72.9%) PASS
 =========================== =================== ================== ========
 
-One window with a rerouted wire was not drawn in these eight draws:
+One window with a rerouted wire was not drawn in these eleven draws:
 (5,17), at x 50 um and y 170 um, crossed by one net only. The draw favours
 dense windows, and the windows that came last hold few shapes: (0,7) and
 (0,10) on the west edge, crossed only by the run of the report pulse on
 M5, came with seeds 11 and 9, (5,16) with seed 11, and (0,15) and (4,15)
-with seed 13. Seeds 9 to 13 ran after the CI trial.
+with seed 13. Seeds 9 to 19 ran after the CI trial, and the draws stopped
+at eleven of the 20 to land in time.
 
 The second patch had been drawn by the sign-off run and seeds 1 to 6 and
 9 before it was replaced: 22 of its 26 windows, 298 of 432 die windows, 0

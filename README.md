@@ -92,7 +92,7 @@ figures of each release.
 | Clock insertion at SS, clk_core, clk_half, clk_quarter | at most 350, 420, 420 ps | 314.1, 322.1, 288.2 ps | 330.4, 317.4, 290.7 ps | 330.4, 317.4, 290.7 ps | `make clock-figures` |
 | Clock skew in a domain and at a crossing, SS and FF | at most 80 ps | 38.6 and 66.2 ps | 50.7 and 72.1 ps | 50.7 and 72.1 ps | same |
 | Static IR drop | at most 2% per rail | 1.88% | 1.88% | 1.88% | `signoff run`, ir |
-| DRC | no class beyond a stock block's | 0 | 0 | 0 in eight draws (25 of the 26 windows with a rerouted wire) | `signoff run`, drc |
+| DRC | no class beyond a stock block's | 0 | 0 | 0 in eleven draws (25 of the 26 windows with a rerouted wire) | `signoff run`, drc |
 | LVS (metal and vias traced to cell pins) | clean | 7 of 7 items | 7 of 7 items | 7 of 7 items | `signoff run`, lvs |
 | Router rules on the database | clean | 0 violations | 0 violations | 0 violations | `signoff run`, routing |
 | Power at the bench workload, TT | reported | 76.2 mW | 77.2 mW | 77.2 mW | `signoff run`, power |
@@ -133,7 +133,7 @@ The targets of release 1.4 are given in the next table. Those that
 | Hold at FF, both modes | +7.7 ps | +6.0 ps or better | +7.7 ps | same |
 | Power at the bench workload, TT | 77.2 mW | at most 79.0 mW | 77.2 mW | same |
 | Free spare cells | 1,885 | at least 1% of the final standard cells | 1,861 (1.58%), 24 used | `make check-spares` |
-| Windows with a rerouted wire drawn by drc | none drawn on purpose | every one, 0 violations | 25 of 26 over eight draws, 0 violations in each; 67.8% of the die; the last, crossed by one net, is left to the release build | `scripts/drc_eco_windows.py` |
+| Windows with a rerouted wire drawn by drc | none drawn on purpose | every one, 0 violations | 25 of 26 over eleven draws, 0 violations in each; 72.9% of the die; the last, crossed by one net, is left to the release build | `scripts/drc_eco_windows.py` |
 | CI, clean clone, machine otherwise idle | 31.7 min (beside other runs) | 20 min or less, or the best figure with its cause | 23.7 min at d7ee17b with nothing else running (28.1 min for the old CI beside light work); synthesis and placement, the release flow, take 16.6 of it | .ci/run |
 
 ### Closed
@@ -181,7 +181,7 @@ remain:
   `signoff run --release` with the ECO configuration, `make handoff`,
   `handoff-base` and `handoff-compare`, and the drc draws over every window
   with a rerouted wire remain to be run on one build of one commit.
-- Eight drc draws on the patched GDS of the trial reached 25 of the 26
+- Eleven drc draws on the patched GDS of the trial reached 25 of the 26
   windows that hold a rerouted wire, with 0 violations. The last, at x 50
   um and y 170 um, is crossed by one net and holds few shapes, which the
   draw seldom takes; the draws continue on the release build (run record
