@@ -33,7 +33,7 @@ REG_OVERFLOW = 0x014
 REG_PACKETS = 0x018
 REG_STATUS = 0x01C
 REG_ACCESS_CODE = 0x100
-BLOCK_ID = 0xB07E0D01
+BLOCK_ID = 0xB07E0D03
 
 
 # ----------------------------------------------------------------------------
@@ -243,7 +243,7 @@ def write_case(name, case, folder):
     reads = [
         (REG_ID, BLOCK_ID),
         (REG_OVERFLOW, min(len(case["dropped"]), 0xFFFF)),
-        (REG_PACKETS, len(case["reports"]) & 0xFFFF),
+        (REG_PACKETS, min(len(case["reports"]), 0xFFFF)),
         (REG_STATUS, 0),
     ]
     write_mem(folder / "reads.mem", 44, [(a << 32) | d for a, d in reads], (1 << 44) - 1)

@@ -171,7 +171,7 @@ module config_regs
       packet_count <= '0;
     end else if (write_access && select_packets) begin
       packet_count <= {15'd0, packet_pulse};
-    end else if (packet_pulse) begin
+    end else if (packet_pulse && (packet_count != 16'hFFFF)) begin
       packet_count <= packet_count + 16'd1;
     end
   end

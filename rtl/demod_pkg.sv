@@ -66,7 +66,7 @@ package demod_pkg;
   localparam logic [11:0] REG_STATUS        = 12'h01C;
   localparam logic [11:0] REG_ACCESS_CODE   = 12'h100;   // 0x100 + 8c low word, 0x104 + 8c high word
 
-  localparam logic [31:0] BLOCK_ID          = 32'hB07E_0D01;
+  localparam logic [31:0] BLOCK_ID          = 32'hB07E_0D03;
 
   // Reset values
   localparam logic [15:0] RESET_CHANNEL_ENABLE = 16'h0000;

@@ -14,6 +14,10 @@ module register_file_tb;
   localparam int      ARESETN_MINIMUM  = 8;
   localparam int      TIMEOUT          = 400;
 
+  // ID is compared with a literal rather than BLOCK_ID, so a package still at
+  // an older layout revision fails here.
+  localparam logic [31:0] LAYOUT_ID = 32'hB07E_0D03;
+
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -326,6 +330,11 @@ module register_file_tb;
     model_packets  = 0;
   endtask
 
+  // Both event counters stop at 0xFFFF
+  function automatic int saturated(input int count);
+    return (count > 16'hFFFF) ? 16'hFFFF : count;
+  endfunction
+
   function automatic logic [31:0] model_value(input logic [11:0] address);
     logic [9:0] word;
     word = address[11:2];
@@ -333,7 +342,7 @@ module register_file_tb;
       return model_code[address[6:2]];
     end
     case (word)
-      10'h000: return BLOCK_ID;
+      10'h000: return LAYOUT_ID;
       10'h001: return {16'd0, model_control};
       10'h002: return {22'd0, model_sync};
       10'h003: return {16'd0, model_epsilon, 4'd0, model_mu_shift};
@@ -748,6 +757,19 @@ module register_file_tb;
     read_all();
     $display("unmapped offsets and read-only registers checked");
 
+    // Layout revision, writes ignored
+    axi_read(REG_ID, data);
+    if (data !== LAYOUT_ID) begin
+      fail($sformatf("ID 0x%08h, expected 0x%08h", data, LAYOUT_ID));
+    end
+    axi_write(REG_ID, ~LAYOUT_ID, 4'hF);
+    axi_write(REG_ID, 32'h0000_0001, 4'h1);
+    axi_read(REG_ID, data);
+    if (data !== LAYOUT_ID) begin
+      fail($sformatf("ID 0x%08h after writes, expected 0x%08h", data, LAYOUT_ID));
+    end
+    $display("layout revision checked");
+
     // Counters
     write_checked(REG_OVERFLOW, 32'd0, 4'h0);
     write_checked(REG_PACKETS, 32'd0, 4'h0);
@@ -773,9 +795,34 @@ module register_file_tb;
     repeat (65536) @(negedge core_clk);
     overflow_pulse = 1'b0;
     packet_pulse   = 1'b0;
-    model_overflow = 16'hFFFF;
-    model_packets  = 1;
+    model_overflow = saturated(model_overflow + 65536);
+    model_packets  = saturated(model_packets + 65536);
     read_checked(REG_OVERFLOW);
+    read_checked(REG_PACKETS);
+
+    // Further events at 0xFFFF
+    pulses(1'b1, 40, 1);
+    pulses(1'b0, 40, 1);
+    model_overflow = saturated(model_overflow + 40);
+    model_packets  = saturated(model_packets + 40);
+    read_checked(REG_OVERFLOW);
+    read_checked(REG_PACKETS);
+
+    // PACKETS cleared at 0xFFFF with a report
+    meet_packets = 1'b1;
+    write_checked(REG_PACKETS, $urandom, 4'hF);
+    meet_packets = 1'b0;
+    model_packets = 1;
+    read_checked(REG_PACKETS);
+
+    // Saturated again, cleared without a report
+    @(negedge core_clk);
+    packet_pulse = 1'b1;
+    repeat (65536) @(negedge core_clk);
+    packet_pulse = 1'b0;
+    model_packets = saturated(model_packets + 65536);
+    read_checked(REG_PACKETS);
+    write_checked(REG_PACKETS, $urandom, 4'h0);
     read_checked(REG_PACKETS);
     $display("counters checked");
 
