@@ -9,12 +9,10 @@ BUILD      := build/$(DESIGN)
 RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC   := constraints/demod_func.sdc
 
-# The released layout is the base layout with this release's metal-only
-# patch applied.
-RELEASE_PATCH ?= eco/revision2.tcl
-FINAL_DIR     ?= $(BUILD)/metal_eco/$(basename $(notdir $(RELEASE_PATCH)))
-INPUT         ?= $(FINAL_DIR)/final.odb
-SPEF          ?= $(FINAL_DIR)/final.spef
+# Released layout
+FINAL_DIR  ?= $(BUILD)/eco
+INPUT      ?= $(FINAL_DIR)/final.odb
+SPEF       ?= $(FINAL_DIR)/final.spef
 
 LIB_GROUPS  = AO_$(1)VT_SS_nldm_211120.lib.gz INVBUF_$(1)VT_SS_nldm_220122.lib.gz \
               OA_$(1)VT_SS_nldm_211120.lib.gz SIMPLE_$(1)VT_SS_nldm_211120.lib.gz \
@@ -198,27 +196,20 @@ cases-check:
 signoff-function:
 	signoff run signoff/demod.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/function
 
-# The whole sign-off of the release: every stage of the base layout to GDS,
-# the release's metal-only patch on a copy of it, then the command with the
-# ECO configuration on the patched layout, and the project's own checks on
-# the same build. An own check runs even when the command fails, and the
-# target fails if either did.
+# The whole sign-off: every stage to GDS, then the command, then the
+# project's own checks on the same build. An own check runs even when the
+# command fails, and the target fails if either did.
 signoff: pnr reports
-	$(MAKE) --no-print-directory metal-eco revision-synth
 	@status=0; \
-	signoff run signoff/demod_eco.toml --out build/signoff/demod_eco || status=1; \
+	signoff run signoff/demod.toml --out build/signoff/demod || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED (see above)"; fi; \
 	exit $$status
 
-# The base layout's own sign-off run, with the frozen RTL
-signoff-base: pnr reports
-	signoff run signoff/demod.toml --out build/signoff/demod
-
-signoff-own: own-checks-revision revision-unit revision-unit-fails \
+signoff-own: own-checks unit \
              check-chains check-chains-final scan-shift-final divider-phase-final vt-share-final \
-             slack-pairs clock-figures utilization hold-buffers worst-paths \
-             spare-map check-spares check-spares-fails check-spares-used-fails
+             slack-pairs clock-figures clock-figures-fails utilization hold-buffers worst-paths \
+             spare-map check-spares check-spares-fails
 
 # Count, chains and location of the hold buffers, against the release's
 # limit on their number
@@ -241,7 +232,7 @@ scan-shift-final: $(INPUT)
 	bash scripts/scan_shift.sh $(INPUT) $(BUILD)/cts/chains.rpt
 
 .PHONY: check-placed check-chains check-chains-cts check-chains-final vt-share unit own-checks cases-check signoff-function
-.PHONY: signoff signoff-base signoff-own
+.PHONY: signoff signoff-own
 .PHONY: vt-share-final scan-shift-final divider-phase-final hold-buffers
 
 # The picture is drawn by KLayout from a DEF of the placed database, since
@@ -271,6 +262,4 @@ include flow/scan_shift.mk
 include flow/signoff_own.mk
 include flow/handoff.mk
 include flow/worst_paths.mk
-include flow/metal_eco.mk
 include flow/ci.mk
-include flow/revision.mk

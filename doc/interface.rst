@@ -135,7 +135,7 @@ data and strobes). The register map is given in the next table.
 =============== =================== ======= ======= ================ ==================================================
 Offset          Name                Bits    Access  Reset            Meaning
 =============== =================== ======= ======= ================ ==================================================
-0x000           ID                  31:0    RO      0xB07E0D02       block identifier, bits 7:0 the layout revision
+0x000           ID                  31:0    RO      0xB07E0D03       block identifier, bits 7:0 the layout revision
 0x004           CONTROL             15:0    RW      0x0000           ``channel_enable``, bit c enables channel c
 0x008           SYNC                9:0     RW      160              ``sync_threshold``, correlation threshold
 0x00C           EQUALIZER           3:0     RW      6                ``eq_mu_shift``, step size mu = 2^-eq_mu_shift
@@ -149,17 +149,15 @@ Offset          Name                Bits    Access  Reset            Meaning
 =============== =================== ======= ======= ================ ==================================================
 
 The layout revision in bits 7:0 of ID tells software which layout it runs
-on, as the next table gives. Release 1.4 changes two registers by a
-metal-only ECO on the spare cells of the release 1.3 layout. The frozen RTL
-under ``rtl/`` still reads revision 0x01 and lets PACKETS wrap, until the
-patch kept under ``eco/`` is merged into a new RTL revision.
+on, as the next table gives. Revision 0x02 was not released.
 
-======= ========== ============ ==================================================
-Release ID         PACKETS      Made from
-======= ========== ============ ==================================================
-1.3     0xB07E0D01 wraps to 0   the frozen RTL
-1.4     0xB07E0D02 saturates    the release 1.3 layout and a metal-only patch
-======= ========== ============ ==================================================
+======= ========== ===============================================================
+Release ID         Function
+======= ========== ===============================================================
+1.3     0xB07E0D01 PACKETS wraps to 0. A record and its report can leave twice
+                   when ``rst_n`` falls, and QAM content can be taken for a packet.
+1.4     0xB07E0D03 as this specification gives
+======= ========== ===============================================================
 
 Bit 0 of an access code is the first sync symbol sent. The units of
 ``sync_threshold`` and ``eq_epsilon`` are given in the sync and equalizer
@@ -208,9 +206,8 @@ OVERFLOW event and a clearing write        The clear loads the event of its own 
 in the same cycle
 PACKETS report and a clearing write in     The clear loads the report of its own cycle, so the register reads 1.
 the same cycle                             This holds at 0xFFFF too, and a clear without a report reads 0.
-PACKETS at 0xFFFF                          Further reports leave it at 0xFFFF (release 1.4). Release 1.3 wraps to 0.
-Write to ID                                Ignored. ID reads the revision of the layout, 0x02 from release 1.4
-                                           and 0x01 in release 1.3.
+PACKETS at 0xFFFF                          Further reports leave it at 0xFFFF.
+Write to ID                                Ignored.
 OVERFLOW at 0xFFFF                         Further drops leave it at 0xFFFF.
 Sample into a full FIFO                    The sample is dropped and counted, the FIFO contents are kept.
 Buffer bank write against a read           The write goes first. A read waits at most one ``clk_half`` cycle, or two

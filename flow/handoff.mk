@@ -5,9 +5,8 @@
 # ----------------------------------------------------------------------------
 # Inputs and outputs
 # ----------------------------------------------------------------------------
-# Every view is made from the released database in FINAL_DIR, the output
-# of the metal-only ECO stage, and from the own sign-off reports of that
-# database. No rule here builds FINAL_DIR, so a released database is never
+# Every view is made from the released database in FINAL_DIR and from the
+# own sign-off reports of that database. No rule here builds FINAL_DIR, so a released database is never
 # remade by the hand-off.
 HANDOFF      := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work

@@ -73,6 +73,30 @@ clock-figures:
 	$(call timing_session,scripts/clock_figures.tcl,func,ff)
 	$(call merge_parts,scripts/clock_figures.tcl)
 
+# The first SRAM clock pin of a copy of the SS part is put 1 ps over its
+# clock's insertion limit, and the merge of the copy must fail and name it.
+CLOCK_FAIL := $(OWN_REPORTS)/clock_fail
+
+clock-figures-fails:
+	@test -f $(OWN_REPORTS)/parts/clock_ss.txt || { echo "CHECK FAIL: no clock_ss part, run make clock-figures"; exit 1; }
+	@rm -rf $(CLOCK_FAIL)
+	@mkdir -p $(CLOCK_FAIL)/parts
+	@cp $(OWN_REPORTS)/parts/clock_ss.txt $(OWN_REPORTS)/parts/clock_ff.txt $(CLOCK_FAIL)/parts
+	@awk -v limits="$(CLOCK_INSERTION_PS)" -v moved=$(CLOCK_FAIL)/moved_pin.txt ' \
+	  BEGIN { count = split(limits, words, " "); for (i = 1; i < count; i += 2) limit[words[i]] = words[i + 1] } \
+	  $$1 == "sram" && !done && ($$2 in limit) { $$4 = sprintf("%.1f", limit[$$2] + 1); print $$3 > moved; done = 1 } \
+	  { print }' $(OWN_REPORTS)/parts/clock_ss.txt > $(CLOCK_FAIL)/parts/clock_ss.txt
+	@pin=$$(cat $(CLOCK_FAIL)/moved_pin.txt 2>/dev/null); \
+	if [ -z "$$pin" ]; then echo "CHECK FAIL: no SRAM clock pin was moved"; exit 1; fi; \
+	INPUT=$(INPUT) SPEF=$(SPEF) OUT_DIR=$(CLOCK_FAIL) $(OPENROAD) scripts/clock_figures.tcl > /dev/null; \
+	status=$$?; \
+	grep "^FAIL  $$pin " $(CLOCK_FAIL)/clock_figures.rpt; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL  $$pin insertion at ss" $(CLOCK_FAIL)/clock_figures.rpt; then \
+	  echo "CLOCK FIGURES FAIL AS EXPECTED: exit status $$status, $$pin reported"; \
+	else \
+	  echo "CHECK FAIL: the clock figures did not fail for $$pin (exit status $$status)"; exit 1; \
+	fi
+
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
@@ -89,9 +113,10 @@ utilization:
 SPARE_FAIL      := $(OWN_REPORTS)/spare_fail
 SPARE_LIST_FAIL := $(OWN_REPORTS)/spare_list_fail
 
-# Spares used by the metal-only patch, as listed by the ECO stage. Leave it
-# empty for a database without a patch (USED_SPARES=).
-USED_SPARES ?= $(FINAL_DIR)/used_spares.txt
+# Spares used by a metal-only patch, as listed by the metal-only ECO stage
+# (USED_SPARES=build/demod/metal_eco/NAME/used_spares.txt). Empty for a
+# layout without one.
+USED_SPARES ?=
 
 spare-map: $(OWN_REPORTS)/spare_map.csv
 
@@ -186,4 +211,4 @@ check-spares-used-fails:
 	if [ $$result -eq 0 ]; then echo "SPARE LIST CHECK FAILS AS EXPECTED"; fi; \
 	exit $$result
 
-.PHONY: slack-pairs clock-figures utilization check-spares check-spares-fails check-spares-used-fails spare-map
+.PHONY: slack-pairs clock-figures clock-figures-fails utilization check-spares check-spares-fails check-spares-used-fails spare-map

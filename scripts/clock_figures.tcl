@@ -73,6 +73,8 @@ if {[info exists ::env(CORNER)]} {
   set flops      {}
   set rows       {}
   set root_sinks 0
+  set sram_pins  {}
+  set inst_clock {}
   dict for {clock pins} [::clock_arrival::latencies] {
     dict for {pin corners} $pins {
       set name [sta::get_full_name $pin]
@@ -83,8 +85,9 @@ if {[info exists ::env(CORNER)]} {
           set is_root 1
         }
       }
+      dict set inst_clock [sta::get_full_name [$pin instance]] $clock
       if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-        lappend rows [list sram $clock $name [format %.1f $time]]
+        lappend sram_pins [list $pin $clock $name [format %.1f $time]]
       } elseif {$is_root} {
         incr root_sinks
       } else {
@@ -93,12 +96,34 @@ if {[info exists ::env(CORNER)]} {
     }
   }
 
-  dict for {clock times} $flops {
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    lappend rows [list domain $clock [llength $times] [format %.1f [tcl::mathfunc::min {*}$times]] \
-      [format %.1f $mean] [format %.1f [tcl::mathfunc::max {*}$times]]]
+  # SRAM crossings
+  # An SRAM clock pin takes part in a crossing when a register of the other
+  # clock launches one of its inputs or captures one of its outputs.
+  foreach entry $sram_pins {
+    lassign $entry pin clock name time
+    set macro   [$pin instance]
+    set inputs  [get_pins -of_objects $macro -filter "direction == input"]
+    set outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set others  {}
+    set ends    {}
+    if {[llength $inputs]} {
+      lappend ends {*}[all_fanin -to $inputs -flat -startpoints_only]
+    }
+    if {[llength $outputs]} {
+      lappend ends {*}[all_fanout -from $outputs -flat -endpoints_only]
+    }
+    foreach end $ends {
+      if {[$end is_top_level_port]} continue
+      set owner [sta::get_full_name [$end instance]]
+      if {$owner eq [sta::get_full_name $macro]} continue
+      if {![dict exists $inst_clock $owner]} continue
+      set other [dict get $inst_clock $owner]
+      if {$other ne $clock && $other ni $others} {
+        lappend others $other
+      }
+    }
+    lappend rows [list sram $clock $name $time [lsort $others]]
   }
-  lappend rows [list root_sinks $root_sinks]
 
   file mkdir $parts
   set part $parts/clock_$corner.txt
@@ -134,9 +159,10 @@ foreach corner {ss ff} {
         dict set domains $corner $clock [list $count $low $mean $high]
       }
       sram {
-        lassign $row - clock name time
+        lassign $row - clock name time others
         dict set srams $name clock $clock
         dict set srams $name $corner $time
+        dict set srams $name others $others
       }
       root_sinks {
         dict set root_sinks $corner [lindex $row 1]
@@ -172,6 +198,57 @@ proc judge {value limit what} {
   return pass
 }
 
+proc verdict {results} {
+  if {"FAIL" in $results} {
+    return FAIL
+  }
+  if {"pass" in $results} {
+    return pass
+  }
+  return "-"
+}
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+# Every SRAM clock pin is a sink of its domain. In a crossing it counts only
+# where it takes part, with a register of the other clock on one of its
+# inputs or outputs.
+set sinks {}
+foreach corner {ss ff} {
+  foreach clock $clocks {
+    if {![dict exists $domains $corner $clock]} continue
+    lassign [dict get $domains $corner $clock] count low mean high
+    set sum [expr {$mean * $count}]
+    dict for {name pin} $srams {
+      if {[dict get $pin clock] ne $clock || ![dict exists $pin $corner]} continue
+      set time [dict get $pin $corner]
+      incr count
+      set sum  [expr {$sum + $time}]
+      set low  [expr {min($low, $time)}]
+      set high [expr {max($high, $time)}]
+    }
+    dict set sinks $corner $clock [list $count $low [expr {$sum / $count}] $high]
+  }
+}
+
+proc crossing_span {corner first second} {
+  lassign [dict get $::domains $corner $first] - low_first - high_first
+  lassign [dict get $::domains $corner $second] - low_second - high_second
+  set low  [expr {min($low_first, $low_second)}]
+  set high [expr {max($high_first, $high_second)}]
+  dict for {name pin} $::srams {
+    if {![dict exists $pin $corner]} continue
+    set clock [dict get $pin clock]
+    if {($clock eq $first && $second in [dict get $pin others]) ||
+        ($clock eq $second && $first in [dict get $pin others])} {
+      set low  [expr {min($low, [dict get $pin $corner])}]
+      set high [expr {max($high, [dict get $pin $corner])}]
+    }
+  }
+  return [list $low $high]
+}
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
@@ -181,46 +258,44 @@ puts $report [format "%-12s %s" input $::env(INPUT)]
 puts $report [format "%-12s %s" parasitics \
   [expr {$::env(SPEF) eq "" ? "global-route estimate" : $::env(SPEF)}]]
 puts $report ""
-puts $report "Insertion is the latest register clock-pin latency of a domain and skew the"
-puts $report "spread over its registers. The SRAM clock pins are listed apart, and the"
-puts $report [format "divider and its synchronizer (%s clock pins at SS, %s at FF) are left out." \
+puts $report "Insertion is the latest clock-pin latency of a domain and skew the spread"
+puts $report "over its sinks, the registers and the SRAM clock pins. The divider and its"
+puts $report [format "synchronizer (%s clock pins at SS, %s at FF) are left out." \
   [expr {[dict exists $root_sinks ss] ? [dict get $root_sinks ss] : "-"}] \
   [expr {[dict exists $root_sinks ff] ? [dict get $root_sinks ff] : "-"}]]
 puts $report ""
 
 puts $report "Domains are given in the next table."
 puts $report ""
-puts $report [format "%-12s %-6s %9s %8s %8s %10s %6s %8s %6s  %s" clock corner registers \
-  min mean insertion limit skew limit result]
+puts $report [format "%-12s %-6s %6s %5s %8s %8s %10s %6s %8s %6s  %s" clock corner \
+  registers srams min mean insertion limit skew limit result]
 foreach clock $clocks {
   foreach corner {ss ff} {
-    if {![dict exists $domains $corner $clock]} continue
-    lassign [dict get $domains $corner $clock] count low mean high
+    if {![dict exists $sinks $corner $clock]} continue
+    lassign [dict get $sinks $corner $clock] count low mean high
+    set registers [lindex [dict get $domains $corner $clock] 0]
     set skew [format %.1f [expr {$high - $low}]]
     set insertion_limit [expr {[dict exists $insertion_limits $clock] ? [dict get $insertion_limits $clock] : ""}]
     set domain_limit [expr {$clock in $related ? $skew_limit : ""}]
-    set results [list [judge $high $insertion_limit "$clock insertion at $corner"] \
-      [judge $skew $domain_limit "$clock skew at $corner"]]
-    set result [expr {"FAIL" in $results ? "FAIL" : ("pass" in $results ? "pass" : "-")}]
-    puts $report [format "%-12s %-6s %9s %8s %8s %10s %6s %8s %6s  %s" $clock $corner $count \
-      $low $mean $high [expr {$insertion_limit eq "" ? "-" : $insertion_limit}] $skew \
+    set result [verdict [list [judge [format %.1f $high] $insertion_limit "$clock insertion at $corner"] \
+      [judge $skew $domain_limit "$clock skew at $corner"]]]
+    puts $report [format "%-12s %-6s %6s %5s %8.1f %8.1f %10.1f %6s %8s %6s  %s" $clock $corner \
+      $registers [expr {$count - $registers}] $low $mean $high \
+      [expr {$insertion_limit eq "" ? "-" : $insertion_limit}] $skew \
       [expr {$domain_limit eq "" ? "-" : $domain_limit}] $result]
   }
 }
 puts $report ""
 
 puts $report "Crossings are given in the next table. Their skew is the spread over the"
-puts $report "registers of both clocks."
+puts $report "registers of both clocks and the SRAM clock pins that take part."
 puts $report ""
 puts $report [format "%-26s %-6s %8s %8s %8s %6s  %s" crossing corner min max skew limit result]
 foreach crossing $crossings {
   lassign $crossing first second
   foreach corner {ss ff} {
     if {![dict exists $domains $corner $first] || ![dict exists $domains $corner $second]} continue
-    lassign [dict get $domains $corner $first] - low_first - high_first
-    lassign [dict get $domains $corner $second] - low_second - high_second
-    set low  [expr {min($low_first, $low_second)}]
-    set high [expr {max($high_first, $high_second)}]
+    lassign [crossing_span $corner $first $second] low high
     set skew [format %.1f [expr {$high - $low}]]
     set result [judge $skew $skew_limit "$first - $second skew at $corner"]
     puts $report [format "%-26s %-6s %8.1f %8.1f %8s %6s  %s" "$first - $second" $corner \
@@ -229,14 +304,40 @@ foreach crossing $crossings {
 }
 puts $report ""
 
-puts $report "SRAM clock pins are given in the next table."
+puts $report "SRAM clock pins are given in the next table. A pin's skew is its largest"
+puts $report "distance from another sink of its domain, or of a crossing that it takes"
+puts $report "part in (named by the other clock)."
 puts $report ""
-puts $report [format "%-44s %-12s %8s %8s" "SRAM clock pin" clock ss ff]
+puts $report [format "%-36s %-10s %-6s %9s %6s %7s %-24s %s" "SRAM clock pin" clock corner \
+  insertion limit skew crossing-skew result]
 foreach name [lsort -dictionary [dict keys $srams]] {
-  set pin [dict get $srams $name]
-  puts $report [format "%-44s %-12s %8s %8s" $name [dict get $pin clock] \
-    [expr {[dict exists $pin ss] ? [dict get $pin ss] : "-"}] \
-    [expr {[dict exists $pin ff] ? [dict get $pin ff] : "-"}]]
+  set pin   [dict get $srams $name]
+  set clock [dict get $pin clock]
+  foreach corner {ss ff} {
+    if {![dict exists $pin $corner]} {
+      lappend problems "$name has no latency at $corner"
+      continue
+    }
+    if {![dict exists $sinks $corner $clock]} continue
+    set time [dict get $pin $corner]
+    lassign [dict get $sinks $corner $clock] - low - high
+    set skew [format %.1f [expr {max($time - $low, $high - $time)}]]
+    set insertion_limit [expr {[dict exists $insertion_limits $clock] ? [dict get $insertion_limits $clock] : ""}]
+    set results [list [judge $time $insertion_limit "$name insertion at $corner"] \
+      [judge $skew $skew_limit "$name skew in $clock at $corner"]]
+    set crossing_skews {}
+    foreach other [dict get $pin others] {
+      if {$other ni $related || $clock ni $related} continue
+      if {![dict exists $domains $corner $other]} continue
+      lassign [crossing_span $corner $clock $other] low high
+      set crossing_skew [format %.1f [expr {max($time - $low, $high - $time)}]]
+      lappend results [judge $crossing_skew $skew_limit "$name skew in $clock - $other at $corner"]
+      lappend crossing_skews "$other $crossing_skew"
+    }
+    puts $report [format "%-36s %-10s %-6s %9.1f %6s %7s %-24s %s" $name $clock $corner $time \
+      [expr {$insertion_limit eq "" ? "-" : $insertion_limit}] $skew \
+      [expr {[llength $crossing_skews] ? [join $crossing_skews ", "] : "-"}] [verdict $results]]
+  }
 }
 
 puts $report ""
