@@ -75,6 +75,14 @@ rules below, and the block handles each case as stated.
 * A sample may arrive in any cycle, at 256 Msps on average for 16 channels.
 * Samples of one channel must be at least 64 ``clk_core`` cycles apart
   (70.3 cycles nominal at 16 Msps), and arrive in time order.
+* Samples of every enabled channel must keep arriving at the nominal rate,
+  also after a packet. The last records of a packet wait for later samples
+  of the channel, because the equalizer's later taps need them, and so do
+  its report and the fall of its STATUS bit. Counted from the last sample of
+  the last payload symbol, the last record and the report need at most 37
+  further samples of the channel, and the STATUS bit falls after at most 7.
+  Both counts depend on the timing phase of the channel (31 to 37 and 3 to
+  7) and not on the payload length.
 * Traffic that keeps the 64-cycle rule is never dropped. A sample that
   finds the ingest FIFO full is dropped, counts once in OVERFLOW and does not
   advance the channel's sample count.
@@ -165,8 +173,9 @@ Bit 0 of an access code is the first sync symbol sent. The units of
 ``sync_threshold`` and ``eq_epsilon`` are given in the sync and equalizer
 unit sections. CONTROL, SYNC and the access codes are used only to find a
 packet, so a change while a channel's STATUS bit is 1 does not affect that
-channel's packet in progress. EQUALIZER should be changed only while every
-STATUS bit is 0, and a change of TRACKING applies from the next symbol.
+channel's packet in progress. EQUALIZER may be changed only while no packet
+is in flight, that is, while every STATUS bit is 0 and every decoded packet
+has sent its report. A change of TRACKING applies from the next symbol.
 
 6 AXI4-Lite behaviour
 =====================

@@ -54,12 +54,16 @@ Payload     L          128-      16-QAM       Gray-mapped, 4 bits a symbol, L = 
 
 An access-code bit of 1 and a header bit of 1 are both sent as a frequency
 step up (+1). The training sequence is PRBS7 (x^7 + x^6 + 1, seed 7'h7F),
-four bits a symbol, with bit 3 of symbol 0 sent first.
+four bits a symbol, with bit 3 of symbol 0 sent first. The first bit sent is
+the one leaving stage 7, so the sequence starts 1111111 0000001.
+``TRAINING_SEQUENCE`` is 128'h556ee2d8db5b94c1af4d954e158140ef and holds
+symbol k in bits 4k+3 to 4k.
 
 2.1 Zero payload length
 -----------------------
 
-A header with a payload length of 0 is rejected at header decode. The channel
+A header with a payload length of 0 is rejected at header decode. Such a
+header is followed by its guard, as in every packet. The channel
 then produces no sync decision, no handoff and no symbols. Exactly one packet
 report with the error flag set and a length of 0 is sent, and the channel
 returns to search. Sync reports the event as a header event with

@@ -49,9 +49,9 @@ port                 dir   function
 ``eq_*``             out   payload point to the slicer, half to quarter rule
 ==================== ===== ====================================================
 
-``eq_mu_shift`` and ``eq_epsilon`` are registered at the input and are meant
-to be changed only while no packet is in the coherent path. A change in
-traffic takes effect from the next pipeline stage that uses it.
+``eq_mu_shift`` and ``eq_epsilon`` are registered at the input. When they
+may be changed is given in section 5 of the interface specification. A change
+in traffic takes effect from the next pipeline stage that uses it.
 
 3 Arithmetic
 ============

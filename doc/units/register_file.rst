@@ -107,14 +107,17 @@ RESPONSE        ``s_axi_bvalid`` or ``s_axi_rvalid`` is held until the
 The timing of one access with the master always ready is given in the next
 table. Edges are rising ``aclk`` edges, counted from the edge of the address
 handshake. The computed range allows one extra cycle at each synchronizer.
+Its lower end allows for an ``aclk`` slightly slower than half of
+``clk_core``, because the acknowledge can then rise before edge 1 and each
+two-flop crossing can complete one edge earlier.
 The measured figures come from the unit test (section 7), with ``aclk`` at
 1.781 ns and ``clk_core`` at 0.888 ns, in a zero-delay simulation.
 
 ======================================== ====================== ==========
 Step                                     Computed               Measured
 ======================================== ====================== ==========
-B or R handshake                         edge 5 to 7            edge 5
-next address handshake after it          4 edges or more        4 edges
+B or R handshake                         edge 4 to 7            edge 5
+next address handshake after it          3 edges or more        4 edges
 ======================================== ====================== ==========
 
 4 Event counters

@@ -122,8 +122,13 @@ second takes its angle from the phase that the first is writing, so the
 result does not depend on the spacing of symbols. The error dynamics follow
 z^2 - z + 2^-track_shift = 0, which is stable for track_shift of 1 or more.
 track_shift = 0 puts the loop at its stability limit and should not be used.
-For a carrier drift of D (2^-16 cycle a symbol), the loop settles with a phase
-lag of D 2^track_shift.
+For a carrier drift of D (2^-16 cycle a symbol), the settled loop derotates
+each symbol by an angle that lags the carrier by D 2^track_shift + r. The
+floors of the error and the correction make r about 2^(track_shift - 1) on
+average, and the 2^-8 cycle angle step makes it vary from symbol to symbol.
+In a sweep of the reference model with noise-free symbols, track_shift 1 to
+8 and D 2^track_shift up to 1,500 in magnitude, abs(r) stayed below 300.
+Noise widens the spread, most at track_shift 1.
 
 6 Reset
 -------
