@@ -186,6 +186,7 @@ unit:
 own-checks:
 	bash scripts/divider_phase.sh
 	bash scripts/reset_xcheck.sh
+	bash scripts/reset_window.sh
 	bash scripts/scan_exit.sh
 	python3 scripts/handoff_latency.py
 

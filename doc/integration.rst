@@ -177,9 +177,9 @@ modem comes out of reset in the order below, counted in clk_core rising edges
 with edge 0 the first at which ``rst_n`` is sampled high (block
 specification, section 7.2).
 
-1. While ``rst_n`` is low, the divider is held at 0 with both gates closed.
-   clk_half and clk_quarter stop within two clk_core edges of ``rst_n``
-   falling, and the modem reset rises on the fourth clk_core edge after it.
+1. The modem reset rises on the fourth clk_core edge after ``rst_n`` falls.
+   The divider runs up to that edge and is then held at 0 with both gates
+   closed until ``rst_n`` rises.
 2. The divider restarts after edge 1. The first clk_half edge is edge 3 and
    the first clk_quarter edge is edge 5.
 3. The resets of the three modem domains fall together on edge 25, 25 to

@@ -254,10 +254,11 @@ Reset              Outcome of an AXI access in flight
 both               No response is given, and every register takes its reset value.
 ================== ================================================================================================
 
-A sample or record transfer in flight at ``rst_n`` is lost. The block keeps
-running for the four ``clk_core`` cycles that the reset synchronizer needs,
-so a record can still leave in those cycles. From the fifth ``clk_core``
-edge after ``rst_n`` falls, ``sym_valid`` and ``report_valid`` stay low until
-a packet that starts after the reset completes. A packet in progress at the
-reset gets no report. ``aresetn`` alone leaves the sample, symbol and report
+The block keeps running up to the fourth ``clk_core`` edge after ``rst_n``
+falls, while the reset passes its synchronizer. A record or report that has
+not yet left can leave on these edges, and none leaves a second time. From
+the fifth edge, ``sym_valid`` and ``report_valid`` stay low until a packet
+that starts after the reset is decoded. The other samples and records in
+flight are lost, and a packet whose last record has not left by the fourth
+edge gets no report. ``aresetn`` alone leaves the sample, symbol and report
 buses untouched.

@@ -313,10 +313,10 @@ edge after the change.
 The sequence below is read off ``clock_reset``. Edge numbers count clk_core
 rising edges, with edge 0 the first at which ``rst_n`` is sampled high.
 
-1. While ``rst_n`` is low, the root synchronizer holds the divider at 0 with
-   both gates closed. clk_half and clk_quarter stop within two clk_core
-   edges of ``rst_n`` falling, and ``core_reset`` rises on the fourth
-   clk_core edge after ``rst_n`` falls.
+1. ``core_reset`` and the reset copies rise on the fourth clk_core edge
+   after ``rst_n`` falls. The divider runs up to that edge and is then held
+   at 0 with both gates closed, so clk_half and clk_quarter give no edge
+   from the fifth clk_core edge after the fall until the divider restarts.
 2. The divider restarts after edge 1. The first clk_half edge is edge 3, and
    the first clk_quarter edge is edge 5, which is also a clk_half edge.
 3. The modem holds all three resets for 20 settling cycles, in which the
@@ -329,14 +329,26 @@ rising edges, with edge 0 the first at which ``rst_n`` is sampled high.
 
 The edge counts of steps 1 to 4 are read off the RTL. The divider-phase
 simulation (scripts/divider_phase.sh) on the full RTL measures E0 on the
-26th edge, with 5 clk_quarter edges in reset, after each of its 37 releases.
-The sequence is the same whichever of the two synchronizers resolves first,
-because the core side measures the divider phase before it releases.
+26th edge, with 5 clk_quarter edges in reset, after each of its 37
+releases. It also requires both divided clocks to keep their phase until
+``core_reset`` rises and to give no edge from the fifth clk_core edge after
+``rst_n`` falls. The sequence is the same whichever of the two
+synchronizers resolves first, because the core side measures the divider
+phase before it releases.
 
-Note that clk_half and clk_quarter stop before their resets are asserted,
-and run one edge with reset deasserted when the divider restarts. Their
-state in between is unused, because the clk_core domain is held in reset and
-every SRAM read is guarded by write pointers and fill counts.
+The divider path (two synchronizer stages and two delay flops on the root)
+is as long as the path to the reset copies, so every clk_core register that
+reads clk_half or clk_quarter state sees each divided edge up to the edge
+on which its own reset rises. If the root synchronizer catches ``rst_n`` one
+edge before the core synchronizer, the divider stops one edge early. No
+reader is affected, because a reader captures on the clk_core edge after
+the divided edge and is in reset by then.
+
+Note that the half and quarter reset flops load ``modem_hold`` only on their
+own edges. A divided domain whose last edge came before ``modem_hold`` rose
+runs the first edge after the restart with its reset deasserted. That state
+is unused, because the clk_core domain is held in reset and every SRAM read
+is guarded by write pointers and fill counts.
 
 7.3 A reset of one side alone
 -----------------------------

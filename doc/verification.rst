@@ -657,7 +657,8 @@ value. No AXI response without a request and no record may appear. The unit
 assertions are compiled in.
 
 The clk_half and clk_quarter reset copies load ``modem_hold`` only on their
-own clock edges, and the divider holds both clocks while ``rst_n`` is low.
+own clock edges, and the divider holds both clocks from the fifth clk_core
+edge with ``rst_n`` low.
 The units therefore run the first clk_half edge after the divider restarts
 with the random value of their copy, and the coherent and derotator
 assertions, which are disabled by ``reset`` alone, fire on that edge. The
@@ -899,3 +900,76 @@ it was seen to fail with the divider's reset synchronizer stage tied high
 (5,866 errors) and with a divider flop input tied low (35 errors). The
 simulation has no delays, so insertion, skew and the clock gate's latch
 timing are left to the timing analysis.
+
+11 Records across a modem reset
+===============================
+
+``scripts/reset_window.sh`` (tb/reset_window_tb.sv, built by Verilator)
+lowers ``rst_n`` close to the launch of a record and checks that every
+record and report leaves once. The case in tests/cases/reset_window is
+written by ``python3 model/make_reset_window.py``, which marks each file as
+generated. It enables channel 0 alone and sends 20 clean packets (one tap,
+40 dB, 20 kHz carrier offset) of 40 and 7 payload symbols in turn, 24
+symbols apart. The samples are exactly 70 clk_core cycles apart, so the
+records of a packet leave 560 cycles apart. Besides the files of section 4,
+the case holds packets.mem, with one word {first sample[23:0], flags[5:0],
+length[9:0]} for each packet.
+
+11.1 Sequence
+-------------
+
+The launch edge is the clk_core edge on which the chosen record leaves. For
+each offset from -3 to +5, ``rst_n`` falls just after edge launch + offset,
+once at record 3 of a 40-symbol packet and once at the last record of the
+7-symbol packet that follows. A negative offset takes the launch edge as
+560 edges after the record before. ``rst_n`` stays low for 16 clk_core
+cycles, and 64 cycles after it rises the bench writes config.mem again. The
+samples keep arriving throughout, and the last two packets run without a
+reset.
+
+11.2 Checks
+-----------
+
+The checks below are made at every falling clk_core edge.
+
+* Each record carries channel 0 and the hard bits of the next payload symbol
+  of its packet, ``sym_last`` only on the last. A packet gives at most its
+  length in records, and consecutive records leave 560 edges apart.
+* A packet gives at most one report, equal to its expected word and after
+  its last record. After each reset, a report has left exactly when the
+  packet's last record has.
+* No record or report leaves from the fifth edge after ``rst_n`` falls until
+  the next packet starts.
+* PACKETS never exceeds the number of reports since it last read 0. The
+  bench reads ``packet_count`` inside ``config_regs`` for this, because the
+  reset clears PACKETS before a register read can reach it. After the two
+  last packets, PACKETS must read 2 over AXI, and each of them must give
+  every record and one report.
+
+The run prints one line for each reset and ends with ``RESET WINDOW PASS``
+or ``RESET WINDOW FAIL``. Build and run take about 10 s.
+
+11.3 Results
+------------
+
+On the RTL, record 3 leaves in every trial, also at the negative offsets,
+where it is launched on one of the four edges after the fall. Every 7-symbol
+packet gives its 7 records and one report. The run ends with ``RESET WINDOW
+PASS: 18 resets, 146 records, 11 reports``.
+
+The bad inputs of the next table were each run once. The divider and
+PACKETS inputs are copies of ``clock_reset`` and ``config_regs``, and the
+quiet check was moved in a copy of the bench.
+
+================================= ===================================================================================
+Bad input                         Result
+================================= ===================================================================================
+divider without its delay flops   offset 0 fails and the other offsets pass. Record 3 leaves again 4 edges later
+                                  (``packet 0 record 4 on edge 78907, 4 edges after the one before``), and the last
+                                  record and its report leave twice (``packet 1: report 2 on edge 188178, data
+                                  00000070``), 5 errors
+PACKETS adding 2 for each report  ``PACKETS 2 after 1 reports`` at the first report
+quiet check from the third edge   offset -3 fails with ``sym_valid 1 report_valid 0 on edge 1651383, 3 edges after
+                                  rst_n fell``
+missing case folder               ``case tests/cases/nothing unreadable``
+================================= ===================================================================================

@@ -41,7 +41,7 @@ SITE             := asap7sc7p5t
 # Divider, reset synchronizers, every synchronizer's first stage and the
 # reset flops stay off the chains. Shift or power-up contents then never show
 # a unit reset released while rst_n is low.
-SCAN_EXCLUDE := u_clock_reset/divider_count* u_clock_reset/u_*_sync/* \
+SCAN_EXCLUDE := u_clock_reset/divider_count* u_clock_reset/divider_delay* u_clock_reset/u_*_sync/* \
                 */u_*reset_sync/* */first_stage_reg \
                 u_clock_reset/modem_hold_reg u_clock_reset/*_reset_reg \
                 u_clock_reset/*u_copy/reset_reg
@@ -75,7 +75,7 @@ SLEW_MARGIN_PCT  := 20
 CLOCK_GROUP_UM   := 12
 CLOCK_GROUP      := u_clock_reset/u_*_gate/* u_clock_reset/u_*_mux/* \
                     u_clock_reset/u_core_buffer/* u_clock_reset/divider_count* \
-                    u_clock_reset/u_divider_sync/*
+                    u_clock_reset/divider_delay* u_clock_reset/u_divider_sync/*
 # Placement clusters ahead of global placement (flow/place_bounds.tcl), as
 # NAME=patterns entries; empty for none. Clusters of the sync channel
 # records were tried for release 1.3 and lost setup at the tree stage (run
@@ -150,7 +150,8 @@ SCAN_ORDER_TOLERANCE_PS := 3
 
 # The divider and its synchronizer are clocked from the clk_core root ahead
 # of the trees, so they are left out of the tree figures.
-CLOCK_ROOT_SINKS   := u_clock_reset/divider_count* u_clock_reset/u_divider_sync/*
+CLOCK_ROOT_SINKS   := u_clock_reset/divider_count* u_clock_reset/divider_delay* \
+                      u_clock_reset/u_divider_sync/*
 
 # Post-tree repair
 SETUP_REPAIR_TNS   := 0

@@ -32,6 +32,8 @@ module clock_reset
   // --------------------------------------------------------------------------
   // These flops are clocked ahead of the tree and drive nothing but the two
   // gate enables, so no tree-clocked flop reads them.
+  logic       divider_released;
+  logic [1:0] divider_delay;
   logic       divider_run;
   logic [1:0] divider_count;
   logic       half_enable;
@@ -40,8 +42,18 @@ module clock_reset
   sync_bit u_divider_sync (
     .clock    (clk_core),
     .data_in  (rst_n),
-    .data_out (divider_run)
+    .data_out (divider_released)
   );
+
+  // The divider stops two edges after its synchronizer, on the edge that
+  // asserts the modem resets, so a clk_core register never reads a divided
+  // domain that has missed an edge while the register is out of reset. It
+  // restarts with the synchronizer.
+  always_ff @(posedge clk_core) begin
+    divider_delay <= {divider_delay[0], divider_released};
+  end
+
+  assign divider_run = divider_released | divider_delay[1];
 
   always_ff @(posedge clk_core) begin
     if (!divider_run) begin

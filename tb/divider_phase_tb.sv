@@ -109,8 +109,8 @@ module divider_phase_tb;
   // --------------------------------------------------------------------------
   // A pulse counts as functional only if scan_mode was 0 over its whole
   // length. Any pulse, functional or not, must be at least a core half period.
-  // Pulses before the reset synchronizers have settled are unknown and are
-  // not checked.
+  // Pulses before the divider has settled (six clk_core edges) are unknown
+  // and are not checked.
   realtime mode_change_time  = 0.0;
   realtime half_rise_time    = -1.0;
   realtime half_fall_time    = -1.0;
@@ -203,13 +203,13 @@ module divider_phase_tb;
       end else begin
         low_cycles = 0;
       end
-      if (low_cycles > 3 && (half_rose || quarter_rose)) begin
+      if (low_cycles > 5 && (half_rose || quarter_rose)) begin
         fail("divided clock running while rst_n is asserted");
       end
 
       // Cycle count from rst_n release to the common release edge
       if (waiting_release) begin
-        if (quarter_rose && dut.quarter_reset !== 1'b0 && dut.core_reset === 1'b1) begin
+        if (quarter_rose && rise_count > 0 && dut.quarter_reset !== 1'b0 && dut.core_reset === 1'b1) begin
           quarter_in_reset++;
         end
         if (rise_count > RELEASE_LIMIT) begin
@@ -244,13 +244,7 @@ module divider_phase_tb;
         since_release = -1;
       end
 
-      // The divider stops two cycles ahead of core_reset, so the phase
-      // check ends as soon as rst_n is asserted.
-      if (!rst_n) begin
-        since_release = -1;
-      end
-
-      // Steady phase after release
+      // Steady phase from the release until core_reset rises
       if (since_release >= 0 && dut.core_reset === 1'b0) begin
         if (dut.core_phase !== since_release[1:0]) begin
           fail($sformatf("core_phase %0d, expected %0d", dut.core_phase, since_release[1:0]));
@@ -331,9 +325,9 @@ module divider_phase_tb;
 
   initial begin
     // Power-up
-    core_cycles(4);
+    core_cycles(6);
     checking = 1'b1;
-    core_cycles(4);
+    core_cycles(2);
     aresetn = 1'b1;
     release_reset(0.1);
     core_cycles(RELEASE_LIMIT + 24);
