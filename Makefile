@@ -179,6 +179,9 @@ unit:
 	python3 tests/unit/slicer_test.py
 	python3 tests/unit/packer_test.py
 	python3 tests/unit/run_sync.py
+	python3 tests/unit/sync_silence_test.py
+	python3 tests/unit/sync_foreign_test.py
+	python3 tests/unit/sync_refill_test.py
 	python3 tests/unit/coherent_test.py
 	python3 tests/unit/run_equalizer.py --engines 3,4
 	bash tests/unit/register_file.sh

@@ -210,8 +210,9 @@ and a write of one address on the same edge of a 1R1W macro return the old
 word.
 
 SRAM contents are undefined after power-up and survive ``rst_n``. Sync
-counts the symbols written for each channel since reset and makes no
-decision for a channel until 64 have been written, which also covers the
+counts the symbols written for each channel since reset, and again from the
+end of each packet, and makes no decision for a channel until 64 have been
+written, which also covers the
 48-symbol buffer. The coherent path starts at the first guard sample, so the
 8 guard symbols fill all 16 delay-line samples of the channel before its
 first training output, and the delay line is never initialized. The taps of

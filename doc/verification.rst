@@ -94,8 +94,8 @@ outputs saturate in both directions for the rest of the packet.
 
 SYNC is 160 in every case except length0. There the generator computes the
 correlation of every packet with the discriminator and sync models and sets
-SYNC to the lowest peak of the case (214). The weakest packet (channel 12,
-first packet) is therefore detected on its peak sample with no margin, and a
+SYNC to the lowest peak of the case (212). The weakest packet (channel 9,
+second packet) is therefore detected on its peak sample with no margin, and a
 correlation that is one LSB low on that sample loses the packet. The
 stronger packets are detected as usual, on the rising edge of their peaks.
 
@@ -504,7 +504,7 @@ sync, ``now_age_up <= 3`` stuck at 1                The peak search then also ta
                                                     for more than a symbol after the first crossing. The access
                                                     codes are balanced with runs of at most 5, and one symbol
                                                     before the peak they correlate at most 21 in the length0
-                                                    case, against peaks of 214 and more. A code with long runs
+                                                    case, against peaks of 212 and more. A code with long runs
                                                     would reach it, but the block without the mutant would then
                                                     decode a shifted header as well.
 =================================================== ==============================================================

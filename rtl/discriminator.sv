@@ -163,14 +163,16 @@ module discriminator
   assign step      = round_angle - round_previous;
   assign soft_wide = {step[11], step[11:6]} + {6'd0, step[5]};
 
-  // Soft values outside -8..7 saturate, and weak samples give 0.
+  // Weak samples give 0. The soft value is limited to the +-4 of a GFSK
+  // symbol, because a QAM phase step would otherwise weigh up to twice a
+  // sync symbol in the correlation.
   always_comb begin
     if (round_magnitude[15:10] == 6'd0) begin
       soft_value = 4'd0;
-    end else if (!soft_wide[6] && (soft_wide[5:3] != 3'b000)) begin
-      soft_value = 4'd7;
-    end else if (soft_wide[6] && (soft_wide[5:3] != 3'b111)) begin
-      soft_value = 4'd8;
+    end else if (!soft_wide[6] && (soft_wide[5:2] != 4'b0000)) begin
+      soft_value = 4'd4;
+    end else if (soft_wide[6] && (soft_wide[5:2] != 4'b1111)) begin
+      soft_value = 4'b1100;
     end else begin
       soft_value = soft_wide[3:0];
     end

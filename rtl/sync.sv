@@ -342,6 +342,7 @@ module sync
   logic [19:0]    next_magnitude;
   logic [12:0]    busy_count;
   logic           detected;
+  logic           refill;
 
   assign age_up          = now_age_up;
   assign age_down        = now_age_down;
@@ -376,6 +377,7 @@ module sync
     take_reference  = 1'b0;
     take_window     = 1'b0;
     take_decision   = 1'b0;
+    refill          = 1'b0;
 
     case (now_state)
       SEARCH: begin
@@ -429,6 +431,7 @@ module sync
         if (engine_idle) begin
           accept     = 1'b1;
           next_state = age_zero ? SEARCH : BUSY;
+          refill     = age_zero;
         end
       end
 
@@ -436,6 +439,7 @@ module sync
         next_age = age_down;
         if (age_zero) begin
           next_state = SEARCH;
+          refill     = 1'b1;
         end
       end
 
@@ -461,7 +465,11 @@ module sync
       channel_busy <= '0;
     end else if (state_valid) begin
       state_table[update_channel] <= next_state;
-      if (now_fill != FILL_LIMIT) begin
+      // The window still holds the packet that ended, so a channel that
+      // returns to SEARCH counts its fill again from 0.
+      if (refill) begin
+        fill_table[update_channel] <= '0;
+      end else if (now_fill != FILL_LIMIT) begin
         fill_table[update_channel] <= now_fill + 8'd1;
       end
       channel_busy[update_channel] <= (next_state == GUARD) || (next_state == WAIT) || (next_state == BUSY);

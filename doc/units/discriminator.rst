@@ -36,7 +36,7 @@ Port               Width Direction Meaning
 ``disc_channel``   4     out       copied from the input
 ``disc_phase``     2     out       copied from the input
 ``disc_word``      7     out       copied from the input
-``disc_soft``      4     out       soft frequency value, signed
+``disc_soft``      4     out       soft frequency value, signed, -4 to 4
 ``disc_frequency`` 12    out       phase step, signed, 2^-12 cycle a kept sample (not used by sync)
 ``disc_angle``     12    out       angle, 2^-12 cycle, 0 to 4095
 ``disc_magnitude`` 16    out       magnitude, unsigned, about 3.2935 times abs(I + jQ)
@@ -85,10 +85,18 @@ The soft value is computed from the phase step f and the magnitude m.
 * If m < 1024 (``magnitude[15:10]`` = 0), soft = 0. Noise alone has a phase
   step spread evenly over a full cycle, and this squelch keeps such samples
   out of the correlation. It applies below about 311 LSB of input magnitude.
-* Otherwise soft = (f + 32) >> 6, limited to -8 to 7.
+* Otherwise soft = (f + 32) >> 6, limited to -4 to 4.
 
 At h = 0.5 and 4 kept samples a symbol, a long run of equal bits gives a
-step of +-256 and a soft value of +-4.
+step of +-256 and a soft value of +-4. A QAM symbol change turns the
+carrier by up to half a cycle, which would give up to +-8. The limit gives
+such content no more weight than a sync symbol, which keeps the correlation
+of a QAM part well below that of a sync word.
+
+Only the sync unit reads ``disc_soft``. It writes the value into the
+correlation history, from which the detection and the timing estimate
+follow, and takes its sign as a header bit. The frequency, phase and gain
+estimates use ``disc_angle`` and ``disc_magnitude``.
 
 5 Pipeline and reset
 ====================
@@ -119,6 +127,11 @@ It takes the (I, Q) list of one channel from reset and returns one record
 together with 16 channels of GFSK packets and compares every ``disc_*``
 output with the model.
 
+The soft-value limit is covered by ``tests/unit/sync_silence_test.py`` and
+``tests/unit/sync_foreign_test.py``, which run on the same bench and are
+given in the sync unit, section 8. With the soft value limited to -8 to 7,
+both make a header event that they forbid.
+
 7 Synthesis
 ===========
 
@@ -130,6 +143,6 @@ table.
 =============== ========= ===================================================
 Figure          Value     Note
 =============== ========= ===================================================
-Cells           8,149     1,121 flops
-Worst slack     +131.0 ps CORDIC iteration, 18-bit add and subtract
+Cells           8,139     1,121 flops
+Worst slack     +66.7 ps  CORDIC iteration, 18-bit add and subtract
 =============== ========= ===================================================

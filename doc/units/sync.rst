@@ -69,14 +69,17 @@ oldest in bits 3:0. For every kept sample the word is read, shifted down by
 The correlation C of sample n is computed from the new word w as the sum
 over k = 0 to 63 of +w_k where code bit k is 1 and -w_k where it is 0, with
 w_k the signed nibble in bits 4k+3:4k. Code bit 0 therefore meets the oldest
-value (sync symbol s = 8) and bit 63 the newest (s = 71). C is 11-bit signed
-(-512 to 512).
+value (sync symbol s = 8) and bit 63 the newest (s = 71). The soft values
+lie in -4 to 4 (discriminator unit, section 4), so C lies in -256 to 256
+and is held as 11-bit signed. A ``sync_threshold`` above 256 never detects.
 
 The SRAM contents are undefined after power-up and survive reset. Every
-channel counts its kept samples since reset in an 8-bit fill counter that
-stops at 255. The correlation of a sample is used only when the counter read
-255 before the sample, that is from the 256th kept sample on, when all four
-words of the channel have been written 64 times since reset.
+channel counts its kept samples in an 8-bit fill counter that stops at 255.
+The counter is cleared by reset and when the channel returns to SEARCH after
+a packet (section 5). The correlation of a sample is used only when the
+counter read 255 before the sample, that is from the 256th kept sample after
+the clear on, when all four words of the channel have been written 64 times
+since the clear.
 
 4 Slot schedule
 ===============
@@ -162,12 +165,20 @@ GUARD
 WAIT
   age -= 1. The record is frozen, and every sample offers it to the engine
   again. When the engine takes it, the channel enters BUSY, or SEARCH if the
-  age has reached 0.
+  age has reached 0. A return to SEARCH clears the fill counter, as in BUSY.
 
 BUSY
-  age -= 1. When the age reaches 0 the channel returns to SEARCH and
-  ``channel_busy`` is cleared. This sample is n_p + 4L + 228, about 3 symbols
-  after the centre of the last payload symbol.
+  age -= 1. When the age reaches 0 the channel returns to SEARCH, and the
+  fill counter and ``channel_busy`` are cleared. The fill counter is cleared
+  because the history words still hold the guard, training and payload of
+  the packet. This sample is n_p + 4L + 228, about one symbol after the
+  centre of the last payload symbol.
+
+The channel can detect again 256 kept samples after its return to SEARCH,
+about 65 symbols after the last payload symbol. The sync word of a packet
+that starts right after the previous one ends 72 symbols after it, so that
+packet is still found. A packet whose sync word ends earlier overlaps the
+previous packet and is not found.
 
 x is the carrier phase against the sample before the window, which stays
 within half a cycle for a carrier offset below about 250 kHz. The fixed
@@ -268,6 +279,28 @@ engine latency. The divider is checked alone against the model for 812
 operand pairs, including the limit and a zero divisor. The same stimulus is
 run in Verilator and in four-state Icarus simulation.
 
+Three further tests run one channel without carrier offset or noise at
+SYNC 160 on the same bench, and compare its header events and decisions
+with the model and with the expected ones. They are given in the next
+table. The payloads of the first two are drawn with fixed seeds, chosen so
+that the payload reaches SYNC 160 when the soft value is limited to -8 to 7
+and the fill counter is cleared only by reset.
+
+=================================== ===================================================== ===================================
+Test                                Stimulus                                              Expected
+=================================== ===================================================== ===================================
+``tests/unit/sync_silence_test.py`` channel 8, one packet at 3,000 LSB with 40 payload    one header and one decision, both
+                                    symbols and flags 38, then 128 symbols of zero        of length 40
+                                    samples
+``tests/unit/sync_foreign_test.py`` channel 13, a packet of another access code at        no header and no decision
+                                    3,000 LSB with 172 payload symbols
+``tests/unit/sync_refill_test.py``  channel 4, packets at 1,500 LSB with 100 and 8         headers and decisions of the 100
+                                    payload symbols, and a packet with the same code at   and the 8-symbol packet only
+                                    6,000 LSB over the payload of the first, whose sync
+                                    word ends about 13 symbols after the channel returns
+                                    to SEARCH
+=================================== ===================================================== ===================================
+
 The bench does not reach a flat peak with d other than 0, nor ``reset``
 during traffic.
 
@@ -282,9 +315,11 @@ table.
 =============== ========= ===================================================
 Figure          Value     Note
 =============== ========= ===================================================
-Cells           25,366    3,901 flops, 16 channel records of 180 bits
-Worst slack     +51.8 ps  20-bit magnitude sum of the guard window
+Cells           25,782    3,901 flops, 16 channel records of 180 bits
+Worst slack     +7.0 ps   carrier phase of the decision engine
 =============== ========= ===================================================
 
 The channel records dominate. Each bit is a flop, a hold multiplexer and a
-share of the 16-way read multiplexer.
+share of the 16-way read multiplexer. The worst path lies in the arithmetic
+of the decision engine, and its slack moves by tens of picoseconds with the
+ABC mapping of small changes elsewhere in the RTL.

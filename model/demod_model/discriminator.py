@@ -12,8 +12,7 @@ ITERATIONS = 12
 PRESCALE = 2
 ANGLE_BITS = 12
 SOFT_SHIFT = 6
-SOFT_MIN = -8
-SOFT_MAX = 7
+SOFT_LIMIT = 4
 SQUELCH = 1024
 
 # Arctangent of 2^-k in 2^-16 cycle units
@@ -60,7 +59,7 @@ def soft_value(frequency, magnitude):
     # Noise alone has a uniform phase step, so weak samples carry no vote.
     if magnitude < SQUELCH:
         return 0
-    return max(SOFT_MIN, min(SOFT_MAX, (frequency + 32) >> SOFT_SHIFT))
+    return max(-SOFT_LIMIT, min(SOFT_LIMIT, (frequency + 32) >> SOFT_SHIFT))
 
 
 # ----------------------------------------------------------------------------

@@ -128,6 +128,7 @@ def process(disc, code, threshold):
     peak = 0
 
     for n, record in enumerate(disc):
+        refill = False
         word = history[n % 4]
         word.append(record.soft)
         del word[:-HISTORY_SYMBOLS]
@@ -184,13 +185,13 @@ def process(disc, code, threshold):
                                      phase_sum, magnitude_sum, length))
                 state = WAIT
                 age = 4 * length + BUSY_AFTER_DECISION
+        elif state in (WAIT, BUSY) and age == 0:
+            state = SEARCH
+            refill = True
         elif state == WAIT:
             state = BUSY
-            if age == 0:
-                state = SEARCH
-        elif state == BUSY and age == 0:
-            state = SEARCH
 
+        # Fresh window after a packet
         previous = correlation
-        fill = min(fill + 1, FILL_LIMIT)
+        fill = 0 if refill else min(fill + 1, FILL_LIMIT)
     return events
