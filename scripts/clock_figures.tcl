@@ -87,11 +87,31 @@ if {[info exists ::env(CORNER)]} {
       }
       dict set inst_clock [sta::get_full_name [$pin instance]] $clock
       if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-        lappend sram_pins [list $pin $clock $name [format %.1f $time]]
+        continue
       } elseif {$is_root} {
         incr root_sinks
       } else {
         dict lappend flops $clock $time
+      }
+    }
+  }
+
+  # SRAM clock pins
+  # The latency list holds only clock pins that launch, so a write clock
+  # pin is missing from it. Every SRAM clock pin is therefore read here,
+  # at its rising edge where it launches nothing.
+  foreach cell [get_cells -hierarchical *] {
+    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin port_name] ni $::env(SRAM_CLOCK_PINS)} continue
+      set vertex [lindex [$pin vertices] 0]
+      set edge [::clock_arrival::active_edge $vertex]
+      if {$edge eq ""} {
+        set edge rise
+      }
+      dict for {clock corners} [::clock_arrival::at_vertex $vertex $edge] {
+        set time [expr {[dict get $corners $corner] * 1e12}]
+        lappend sram_pins [list $pin $clock [sta::get_full_name $pin] [format %.1f $time]]
       }
     }
   }
