@@ -269,11 +269,13 @@ the check or run that shows each one closed.
 3 Findings on the release 1.4 plan
 ==================================
 
-The plan for release 1.4 (PACKETS saturates and ID reads revision 0x02, both
-delivered by a metal-only ECO on the spare cells of the release 1.3 layout)
-was read once against the requirements, the flow scripts and the locked
-testbench before work on it started. Its five findings are given in the
-next table.
+The first plan for release 1.4 was a metal-only revision 2 of the release
+1.3 layout on its spare cells, in which PACKETS saturates and ID reads
+revision 0x02. It was read once against the requirements, the flow scripts
+and the locked testbench before work on it started. Revision 2 was built
+and signed off as a trial and was not released, and release 1.4 is a new
+layout (integration notes, section 11). The five findings on the plan are
+given in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -329,10 +331,61 @@ next table.
      - README, CI time
    * - ER-5
      - The abstract obstructs the drawn shapes of every routing layer, so
-       rerouted wires change the obstructions of the LEF, and the 1.3 and
-       1.4 LEFs cannot compare equal.
+       rerouted wires change the obstructions of the LEF, and the LEFs of
+       release 1.3 and revision 2 cannot compare equal.
      - minor
      - The comparison of the views covers SIZE, PIN shapes and the Liberty
        arcs, and allows obstruction changes inside the outline on M1 to M7
        only.
      - ``make handoff-compare`` and its failing case
+
+4 Faults found in release 1.3
+=============================
+
+Three faults of release 1.3 were found after its sign-off. They are given
+in the next table with the repair that release 1.4 carries and the check
+that shows each one closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 9 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RR-1
+     - A record and its report leave twice when ``rst_n`` falls just after
+       the clk_core edge k that launches the record. The record leaves
+       again on edge k + 4, and for the last record of a packet the report
+       and ``packet_pulse`` leave again as well.
+     - serious
+     - The divider stops on the edge that asserts the modem resets, so
+       every clk_core register sees each divided edge up to the edge on
+       which its own reset rises (block specification, section 7.2).
+     - ``scripts/reset_window.sh``, 18 resets at offsets -3 to +5 from the
+       launch edge. It fails on the release 1.3 RTL at offset 0 with 5
+       errors.
+   * - RR-2
+     - A packet is found in QAM content and in the silence after a packet.
+       On channel 8, a packet of length 40 followed by silence gives a
+       second header and a decision of length 1,023. A packet of another
+       device with 172 QAM payload symbols gives a header and a decision on
+       channel 13.
+     - serious
+     - The discriminator limits the soft value to -4 to 4, and sync
+       restarts the fill count when a channel leaves BUSY (discriminator
+       unit, section 4, and sync unit, sections 3 and 5).
+     - ``tests/unit/sync_silence_test.py``,
+       ``tests/unit/sync_foreign_test.py`` and
+       ``tests/unit/sync_refill_test.py``, each of which fails on the
+       release 1.3 RTL
+   * - RR-3
+     - The clock-figures check left the 13 SRAM clock pins of clk_half
+       unjudged.
+     - moderate
+     - Every SRAM clock pin is judged as a clk_half sink, in insertion, in
+       the skew of the domain and in the skew of each crossing in which it
+       takes part (verification, section 10).
+     - ``make clock-figures`` and ``make clock-figures-fails``

@@ -385,52 +385,45 @@ flops of a cluster are clocked from the clk_core and clk_half trees and
 capture a constant 0, so they are sinks of the block's trees and appear in
 its clock latency and power, and they are on no scan chain.
 
-A fault found after tape-out is fixed on the release database by the
-block's metal-only ECO stage, with a patch that connects spares and nets
-(ECO guide, "Metal-only ECOs", sections 1 to 3). The stage keeps every
-cell, filler and tap in place, reroutes only the nets that the patch
-touches, on M1 to M7 and V1 to V6, and writes a new GDS, DEF and netlist.
-It has its own sign-off configuration, which compares the patched
-database with the release database and requires the same cells in the
-same places and M8, M9 and their vias unchanged. A top level then takes a
-new GDS and netlist of the block with the same LEF, and only the metal
-and via masks of the block change.
+A fault found after tape-out can be fixed on the release database by a
+metal-only ECO, with a patch that connects spares and nets. The stage that
+does this is kept outside the build and runs at commit aa8949d (ECO guide,
+"Metal-only ECOs", sections 1 to 3). It keeps every cell, filler and tap in
+place, reroutes only the nets that the patch touches, on M1 to M7 and V1 to
+V6, and writes a new GDS, DEF and netlist. Its own sign-off configuration
+compares the patched database with the release database and requires the
+same cells in the same places and M8, M9 and their vias unchanged. A top
+level then takes a new GDS and netlist of the block with the same LEF, and
+only the metal and via masks of the block change.
 
 11 Release 1.4
 ==============
 
-Release 1.4 is the release 1.3 layout with a metal-only ECO on its spare
-cells. Two registers change for software, as the next table gives, and
-nothing else in the function of the block (interface specification,
-sections 5 and 7).
+Release 1.4 is a new layout, built by the whole flow from synthesis to
+GDS. Its RTL differs from that of release 1.3 at the ports and registers as
+the next table gives (interface specification, sections 5, 7 and 8).
 
-========== ================= ====================== ==========================================
-Offset     Register          Release 1.3            Release 1.4
-========== ================= ====================== ==========================================
-0x000      ID                0xB07E0D01             0xB07E0D02 (bits 7:0 are the layout revision)
-0x018      PACKETS           wraps to 0             stops at 0xFFFF, a clear loads the report
-                                                    of its own cycle
-========== ================= ====================== ==========================================
+======================== ============================ ==============================================
+Item                     Release 1.3                  Release 1.4
+======================== ============================ ==============================================
+ID (0x000)               0xB07E0D01                   0xB07E0D03 (bits 7:0 are the layout revision)
+PACKETS (0x018)          wraps to 0                   stops at 0xFFFF
+Records and reports when a record and its report can  every record and report leaves once
+``rst_n`` falls          leave twice
+QAM content and the      can be found as a packet     not found as a packet
+silence after a packet
+======================== ============================ ==============================================
 
-Every cell, filler and tap of the block keeps its master, place and
-orientation, and the supply layers V7 to M9 are unchanged, so only the
-metal and via masks from M1 to M7 change. The patch connects 24 spares in
-six clusters at the west edge, next to the register file and the packet
-report register, and reroutes about 60 nets there. The netlist gains connections and no cells, and the spare
-map marks the 24 used spares with their new function.
+Otherwise the records, reports and STATUS keep their format and timing.
+Sync now correlates a soft value limited to -4 to 4 (discriminator unit,
+section 4), which moves its timing estimate slightly, so for the same
+samples the soft values of a record can differ from those of release 1.3.
 
-The clock-to-output of ``report_valid`` is 95.8 ps shorter at SS and
-40.1 ps at FF than in release 1.3, because the QN net of its register no
-longer runs to the counter. Its hold slack at FF in the flat timing of the
-views is 70.3 ps, against 101.3 ps in release 1.3. Every other arc of the
-views is within 0.9 ps of release 1.3, and the port delays of the SDCs
-within 0.6 ps (run record "revision 2 on a trial of the release 1.3
-base").
-
-The views are made by ``make handoff`` from the patched database
-(``FINAL_DIR``, ``build/demod/metal_eco/revision2``), and ``make
-handoff-compare`` compares them with the views of release 1.3. The LEF
-keeps its size, its pins and their shapes, and only its obstructions on
-M1 to M7 inside the outline may change, because the abstract obstructs the
-drawn wires. The Liberty arcs of every port are compared value by value,
-since a rerouted net may pass close to a port's own wires.
+Every view of release 1.4 is new, the LEF with its pin shapes and the
+timing models included, and must be taken whole. None of them can be
+compared with or patched against the views of release 1.3. The views are
+made by ``make handoff`` from the final database of the release build
+(``build/demod/eco``). The outline, the pin order, layers and pitches, and
+the grid of ``flow/pdn.tcl`` are settings of the flow and stay as sections
+2 and 3 give them. Every other figure of this document is that of release
+1.3 until release 1.4 is signed off.

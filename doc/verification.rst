@@ -710,20 +710,24 @@ it change the netlist, so the same run must be repeated on their databases
 10 Checks on the final layout
 =============================
 
-``make signoff`` runs the checks of the next table on the build of the same
-run, after ``signoff run``. From release 1.4 they read the patched database
-of the release's metal-only ECO (``FINAL_DIR``), and the RTL checks run on
-the patched source copy of revision 2. Each prints a last line that ends in
+``make signoff`` builds every stage to GDS, runs ``signoff run
+signoff/demod.toml`` and then the checks of the next table on the final
+database of the same build (``FINAL_DIR``, ``build/demod/eco``). The checks
+run even when ``signoff run`` fails. Each prints a last line that ends in
 PASS or FAIL, and the target fails if any of them fails. A missing input, a
 session that stops, or a report that cannot be read counts as a failure.
 
 =========================== ============================================ =====================================
 Target                      Check                                        Limit
 =========================== ============================================ =====================================
-``own-checks-revision``     divider phase, four-state reset and scan     as in sections 9 and the unit
-                            exit on the revision's RTL, handoff latency  sections
-``revision-unit``           register file unit test of revision 2        PACKETS saturates, ID 0xB07E0D02
-``revision-unit-fails``     the same test on the frozen register file    must fail
+``own-checks``              divider phase, four-state reset, records     as in sections 9.4, 10.1 and 11 and
+                            across a modem reset, scan exit and handoff  the register file unit
+                            latency on the RTL
+``unit``                    unit tests of ingest, slicer, packer,        as in each unit section
+                            discriminator and sync (with the silence,
+                            foreign-packet and refill tests), coherent
+                            path, equalizer at 3 and 4 engines, and the
+                            register file
 ``check-chains``            chain structure from scan_in to scan_out     16 chains, one lockup latch
 ``check-chains-final``      chains of the final database traced through  equal to the tree stage's chain
                             hold buffers                                 report
@@ -735,7 +739,10 @@ Target                      Check                                        Limit
 ``slack-pairs``             worst slack, TNS and endpoints for each      no negative slack
                             clock pair, func and shift, SS and FF
 ``clock-figures``           insertion and skew by domain and crossing,   350 ps clk_core, 420 ps divided
-                            SS and FF                                    clocks, skew 80 ps
+                            SS and FF, SRAM clock pins included          clocks, skew 80 ps
+``clock-figures-fails``     the merge of ``clock-figures`` on a copy of  the check must fail and name that
+                            the SS part with one SRAM clock pin 1 ps     pin
+                            over its insertion limit
 ``utilization``             starting and final utilization, cells,       starting 54% within one point
                             outline
 ``hold-buffers``            hold buffers in the final database by what   at most 3,750
@@ -747,14 +754,16 @@ Target                      Check                                        Limit
                             cell, location, cluster and unit             database
 ``check-spares``            spare mix of every cluster, ties, open       full mix, 8 loads a tie, every
                             outputs, grid, share of the cells, density   open grid point, 1% of the cells
-                            in the dense units, farthest register; on a  in free spares, dense units at
-                            patched database the used spares by the      least the density of the other
-                            stage's list                                 units, the list exact
+                            in the dense units, farthest register        in free spares, dense units at
+                                                                         least the density of the other
+                                                                         units
 ``check-spares-fails``      the spare check on a copy of the final       the check must fail and name
                             database with one cluster removed            that cluster's grid point
-``check-spares-used-fails`` the spare check with a used spare left out   each must fail and name the spare
-                            of the list, and with a free spare added
 =========================== ============================================ =====================================
+
+An SRAM clock pin counts in the insertion and skew of clk_half, and in the
+skew of every crossing in which it takes part, that is where a register of
+the other clock launches one of its inputs or captures one of its outputs.
 
 The timing checks load one corner in each OpenROAD session, because with
 both corners loaded a divided clock takes its SS latency at FF as well and
@@ -764,8 +773,9 @@ SDC and the parasitics again, in the order of the sign-off timing check,
 because the SDC sets the port budgets against the clock arrival at the
 register that it picks while it is read. With the SDC read first, the port
 figures of release 1.2 came out up to 6 ps apart from sign-off's, and in
-this order they equal them within 1 fs (run record "release 1.3 build"). The SDCs set no transition limit on clock paths, so no clock
-slew check is made.
+this order they equal them within 1 fs (run record "release 1.3 build").
+The SDCs set no transition limit on clock paths, so no clock slew check is
+made.
 
 The results of the release 1.3 build of commit 254694d (run record
 "release 1.3 build") are given in the next table.
@@ -798,25 +808,10 @@ Target                      Result                                              
 =========================== ========================================================== ======
 
 The reset flops are off the scan chains in this build, and
-``divider-phase-final`` ran with the wrapper of section 10.2.
-
-The same checks on the patched database of revision 2, on the trial of
-the release 1.3 base (run record "revision 2 on a trial of the release 1.3
-base"), gave the figures of release 1.3 above, with the differences of the
-next table.
-
-=========================== ========================================================== ======
-Target                      Result on the patched database                             Pass
-=========================== ========================================================== ======
-``own-checks-revision``     as ``own-checks`` above, on the revision's RTL             yes
-``revision-unit``           saturation, clears at 0xFFFF with and without a report,    yes
-                            ID 0xB07E0D02
-``revision-unit-fails``     26 errors on the frozen register file                      yes
-``check-spares``            24 spares on the used-spare list, 1,861 free (1.58% of     yes
-                            the cells), farthest register 14.0 um
-``check-spares-used-fails`` fails with ``spare_x00y12_nor0`` left out and with         yes
-                            ``spare_x00y12_buf0`` added
-=========================== ========================================================== ======
+``divider-phase-final`` ran with the wrapper of section 10.2. The build
+predates the reset window test and the ``unit`` and
+``clock-figures-fails`` targets, and its clock figures do not judge the
+SRAM clock pins.
 
 10.1 Handoff latency
 --------------------
@@ -906,14 +901,15 @@ timing are left to the timing analysis.
 
 ``scripts/reset_window.sh`` (tb/reset_window_tb.sv, built by Verilator)
 lowers ``rst_n`` close to the launch of a record and checks that every
-record and report leaves once. The case in tests/cases/reset_window is
-written by ``python3 model/make_reset_window.py``, which marks each file as
-generated. It enables channel 0 alone and sends 20 clean packets (one tap,
-40 dB, 20 kHz carrier offset) of 40 and 7 payload symbols in turn, 24
-symbols apart. The samples are exactly 70 clk_core cycles apart, so the
-records of a packet leave 560 cycles apart. Besides the files of section 4,
-the case holds packets.mem, with one word {first sample[23:0], flags[5:0],
-length[9:0]} for each packet.
+record and report leaves once. It runs in ``make own-checks``. The case in
+tests/cases/reset_window is written by ``python3
+model/make_reset_window.py``, which marks each file as generated. It
+enables channel 0 alone and sends 20 clean packets (one tap, 40 dB, 20 kHz
+carrier offset) of 40 and 7 payload symbols in turn, 24 symbols apart. The
+samples are exactly 70 clk_core cycles apart, so the records of a packet
+leave 560 cycles apart. Besides the files of section 4, the case holds
+packets.mem, with one word {first sample[23:0], flags[5:0], length[9:0]}
+for each packet.
 
 11.1 Sequence
 -------------

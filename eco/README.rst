@@ -8,16 +8,19 @@ Metal-only ECOs
 A metal-only ECO changes the connections of spare cells and the wires of
 the nets that it touches, and nothing else. Every standard cell, filler,
 decap and tap keeps its master, place and orientation, so only metal and
-via masks change. The stage is defined in ``flow/metal_eco.mk`` and is run
-on a routed database with a patch from this folder::
+via masks change. The stage is defined in ``flow/metal_eco.mk``. It is kept
+with revision 2 outside the build and CI, because the Makefile no longer
+includes ``flow/metal_eco.mk`` or ``flow/revision.mk``. Both run at commit
+aa8949d, where the Makefile included the two files and ``RELEASE_PATCH``
+named ``eco/revision2.tcl``. There the stage is run on a routed database
+with a patch from this folder::
 
     make metal-eco START=build/demod/eco/final.odb PATCH=eco/NAME.tcl
 
 ``START`` defaults to the base database ``build/demod/eco/final.odb`` and
-``PATCH`` to the release's patch (``RELEASE_PATCH``, ``eco/revision2.tcl``).
-It is taken as it stands, and make never rebuilds it for the stage. The
-stage copies it into ``build/demod/metal_eco/NAME/`` and runs these steps
-in that folder:
+``PATCH`` to ``RELEASE_PATCH``. The start database is taken as it stands,
+and make never rebuilds it for the stage. The stage copies it into
+``build/demod/metal_eco/NAME/`` and runs these steps in that folder:
 
 1. The patch is sourced on the copy. The stage fails if a cell was created,
    removed, moved or resized, or if no connection changed.
@@ -107,9 +110,10 @@ Logic spares, their tie cells and tie nets are dont_touch. ``spare_free``
 clears the flag on the spare for its new connections and keeps it on the
 tie nets, and the stage sets it again on every used spare once the patch
 has run. The stage writes the used spares with their functions to
-``used_spares.txt``, which the spare check and the spare map read. Raw ``odb`` calls are allowed in a patch. The stage finds the
-touched nets by comparing every pin's net before and after the patch, so a
-connection made without the procedures is still routed.
+``used_spares.txt``, which the spare check and the spare map read when
+``USED_SPARES`` names it. Raw ``odb`` calls are allowed in a patch. The
+stage finds the touched nets by comparing every pin's net before and after
+the patch, so a connection made without the procedures is still routed.
 
 A functional change is written against the resynthesized netlist of the
 changed RTL (section 6). Its sign-off then names that netlist as
@@ -146,24 +150,28 @@ netlist the copy's::
 
 ``-D final=FOLDER`` judges another stage folder with the same design, and
 ``-D start=DATABASE`` names another start database. The neutral patch was
-judged with the configuration of release 1.3, whose design was the frozen
-RTL. The frozen check
-compares the cells and fill (``base_layers``), ports, pins and outline, and
-every shape on the supply layers V7 to M9. The signal layers M1 to M7 and
-the vias V1 to V6 may change.
+judged with the configuration of release 1.3, whose design was the release
+1.3 RTL. The frozen check compares the cells and fill (``base_layers``),
+ports, pins and outline, and every shape on the supply layers V7 to M9. The
+signal layers M1 to M7 and the vias V1 to V6 may change.
 
 6 Revision 2
 ============
 
-Revision 2 is release 1.4: PACKETS saturates at 0xFFFF and ID reads
-0xB07E0D02 (interface specification, sections 5 and 7). The frozen RTL,
-model and testbench stay as released, and the change of sources is the
-unified diff ``revision2.patch`` against them. It changes the ID constant of
-``demod_pkg``, the PACKETS counter of ``config_regs``, the same two values in
-the case generator, the register file unit test, the case folder of the
+Revision 2 is a metal-only change of the release 1.3 layout: PACKETS
+saturates at 0xFFFF and ID reads 0xB07E0D02. It was built and signed off on
+a trial of the release 1.3 base and was not released. Its function is now
+in the RTL, with ID 0xB07E0D03, and release 1.4 is a new layout of that RTL
+(integration notes, section 11).
+
+The change of sources is the unified diff ``revision2.patch`` against the
+release 1.3 RTL, model and testbench. It changes the ID constant of
+``demod_pkg``, the PACKETS counter of ``config_regs``, the same two values
+in the case generator, the register file unit test, the case folder of the
 testbench (to the copy's cases, and nothing else in it) and the file lists
-of the copy's ``design.json``. The targets of ``flow/revision.mk`` build on
-it in ``build/demod/revision2``, as the next table gives.
+of the copy's ``design.json``. At commit aa8949d the targets of
+``flow/revision.mk`` build on it in ``build/demod/revision2``, as the next
+table gives.
 
 ==========================  ==========================================================
 Target                      Action
@@ -171,7 +179,7 @@ Target                      Action
 ``revision``                copies the sources and locked cases, applies the patch,
                             runs the copy's case generator and writes ``cases.diff``
 ``revision-unit``           register file unit test of the copy on its own RTL
-``revision-unit-fails``     the same test on the frozen register file, which must fail
+``revision-unit-fails``     the same test on the release 1.3 register file, must fail
 ``revision-synth``          the release's synthesis script and settings on the copy
 ``revision-cones``          registers whose next state differs between the release
                             and the revision netlists (``compare_cones.sh``)

@@ -123,15 +123,12 @@ next address handshake after it          3 edges or more        4 edges
 4 Event counters
 ================
 
-OVERFLOW counts ``overflow_pulse`` and stops at 0xFFFF. PACKETS counts
-``packet_pulse`` and also stops at 0xFFFF from release 1.4. The frozen RTL
-of release 1.3 lets PACKETS wrap, and the release 1.4 change is the patch of
-revision 2 under ``eco/``, delivered on the spare cells (interface
-specification, section 5). Any write to either offset clears it, whatever
-its data and strobes. A clearing write loads the event of its own cycle, so
-an event that meets the clear is counted and the counter reads 1 afterwards,
-also at 0xFFFF. A read returns the count before any event of the access
-cycle.
+OVERFLOW counts ``overflow_pulse`` and PACKETS counts ``packet_pulse``,
+and both stop at 0xFFFF (interface specification, section 5). Any write to
+either offset clears that counter, whatever its data and strobes. A
+clearing write loads the event of its own cycle, so an event that meets the
+clear is counted and the counter reads 1 afterwards, also at 0xFFFF. A read
+returns the count before any event of the access cycle.
 
 5 Resets
 ========
@@ -249,12 +246,13 @@ register file unit test      ``tests/unit/register_file.sh``  reset values, ever
                                                               address bits 1:0, write and read of one register
                                                               pending together and back to back, slow master,
                                                               unmapped offsets, read-only registers, counters with
-                                                              a clear on the event's edge, saturation and wrap
-                                                              (revision 2: both saturate, clears at 0xFFFF with
-                                                              and without a report, ID read as 0xB07E0D02),
-                                                              each reset alone and both at the minimum lengths at
-                                                              14 points of an access, with an access presented in
-                                                              the first cycle after the reset
+                                                              a clear on the event's edge, saturation of both
+                                                              with further events at 0xFFFF, a clear of PACKETS
+                                                              at 0xFFFF with and without a report, ID
+                                                              0xB07E0D03 with writes ignored, each reset alone
+                                                              and both at the minimum lengths at 14 points of an
+                                                              access, with an access presented in the first
+                                                              cycle after the reset
 divider phase                ``scripts/divider_phase.sh``     37 releases: power-up, ``rst_n`` pulses of 4 to 31
                                                               cycles at four phases, ``rst_n`` again before E0,
                                                               and four returns from shift with clk_core running
@@ -279,10 +277,11 @@ clk_quarter gate enabled at divider count 2           clk_quarter rises without 
 clock gate replaced by an AND gate                    runt and short low phase on clk_half
 release one clk_core edge early                       modem resets not released on one edge
 ``aresetn`` unknown during a write (``+bad_input``)   ``s_axi_awready`` and ``s_axi_wready`` unknown
-frozen RTL under the revision 2 unit test             ID reads 0xB07E0D01, PACKETS wraps to 1
-revision 2 clear at 0xFFFF drops the report           PACKETS reads 0, expected 1
-revision 2 clear at 0xFFFF always loads 1             PACKETS reads 1, expected 0
-revision 2 write to ID flips bit 0                    ID reads 0xB07E0D03 after the writes
+``config_regs`` and ``demod_pkg`` of release 1.3      ID reads 0xB07E0D01, PACKETS wraps to 1
+clear of PACKETS at 0xFFFF drops the report           PACKETS reads 0, expected 1
+clear of PACKETS at 0xFFFF always loads 1             PACKETS reads 1, expected 0
+bit 0 of ID inverted after a write to it              ID reads 0xB07E0D02, also after the writes of the
+                                                      ID check
 ===================================================== =====================================================
 
 The unit test starts from one state in mid-access (AXI side waiting with

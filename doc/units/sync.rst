@@ -294,7 +294,7 @@ Test                                Stimulus                                    
                                     samples
 ``tests/unit/sync_foreign_test.py`` channel 13, a packet of another access code at        no header and no decision
                                     3,000 LSB with 172 payload symbols
-``tests/unit/sync_refill_test.py``  channel 4, packets at 1,500 LSB with 100 and 8         headers and decisions of the 100
+``tests/unit/sync_refill_test.py``  channel 4, packets at 1,500 LSB with 100 and 8        headers and decisions of the 100
                                     payload symbols, and a packet with the same code at   and the 8-symbol packet only
                                     6,000 LSB over the payload of the first, whose sync
                                     word ends about 13 symbols after the channel returns
