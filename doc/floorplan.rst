@@ -206,10 +206,12 @@ BUFx12f SLVT buffers above the leaves and BUFx6f SLVT leaf buffers of at
 most 16 flops within 25 um, and the clock buffer, gates and muxes of the
 group are swapped to SLVT. The BUFx6f leaves draw about half the internal
 power of BUFx12f ones at a worst clock pin slew near 30 ps at TT. Each SRAM
-clock pin gets a BUFx12f of its own beside the macro, driven from three
-tree levels above the nearest leaf, so that the SRAMs are clocked ahead of
-the registers that write them and their 50 ps input hold needs fewer
-buffers. Hold repair, and only hold repair, may use the HB2xp67 to HB4xp67
+clock pin gets a BUFx12f of its own beside the macro, driven from two tree
+levels above the nearest leaf. That puts the SRAM clock pins among the
+clk_half registers, and they are judged as sinks of clk_half for insertion
+and skew. Driven from the leaf's parent they came 40 to 56 ps after the
+registers and their 50 ps input hold took more buffers, and from three
+levels above they came up to 23 ps ahead of every register of the domain. Hold repair, and only hold repair, may use the HB2xp67 to HB4xp67
 delay cells, which give about 2.6 times the delay of a BUFx2 at FF for 1.4
 times its area (run record "hold repair recovery at the tree stage and in
 the trial"). The root delays that balance clk_half, clk_quarter and aclk

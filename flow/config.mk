@@ -142,7 +142,10 @@ CTS_DELAY_BUFFER   := BUFx4f_ASAP7_75t_SL
 CTS_BALANCE_PS     := 15
 CTS_BALANCE_MAX    := 16
 SRAM_CLOCK_PINS    := clk rclk wclk
-SRAM_CLOCK_LEVELS  := 3
+# Two levels above the leaf put every SRAM clock pin inside the span of the
+# clk_half registers at the tree stage. Three put some of them 23 ps ahead
+# of it, outside the domain's skew limit.
+SRAM_CLOCK_LEVELS  := 2
 # Chains are re-ordered on the balanced trees. A hop may rise by this much
 # in clock arrival at FF, which also sets the window of leaves walked
 # together.

@@ -132,10 +132,10 @@ foreach entry $sram_pins {
 
   # A pin hung on the leaf net itself took that net's slew at TT to 139 ps,
   # so each SRAM pin gets a leaf buffer of its own beside it. The buffer is
-  # driven from SRAM_CLOCK_LEVELS levels above the chosen leaf, because the
-  # macros need 50 ps of hold at every input and clocked with the flops
-  # they took 1,178 hold buffers. Their inputs have over 200 ps of setup
-  # slack at SS.
+  # driven from SRAM_CLOCK_LEVELS levels above the chosen leaf, which puts
+  # the pin among the flops of its domain. The macros need 50 ps of hold at
+  # every input, so a pin later than the flops costs hold buffers and one
+  # earlier than them costs skew.
   set leaf_buffer {}
   foreach candidate [$best getITerms] {
     if {[$candidate getIoType] eq "OUTPUT"} {
