@@ -84,14 +84,16 @@ clock-figures-fails:
 	@cp $(OWN_REPORTS)/parts/clock_ss.txt $(OWN_REPORTS)/parts/clock_ff.txt $(CLOCK_FAIL)/parts
 	@awk -v limits="$(CLOCK_INSERTION_PS)" -v moved=$(CLOCK_FAIL)/moved_pin.txt ' \
 	  BEGIN { count = split(limits, words, " "); for (i = 1; i < count; i += 2) limit[words[i]] = words[i + 1] } \
-	  $$1 == "sram" && !done && ($$2 in limit) { $$4 = sprintf("%.1f", limit[$$2] + 1); print $$3 > moved; done = 1 } \
+	  $$1 == "sram" && !done && ($$2 in limit) { \
+	    $$4 = sprintf("%.1f", limit[$$2] + 1); name = $$3; gsub(/[{}]/, "", name); print name > moved; done = 1 \
+	  } \
 	  { print }' $(OWN_REPORTS)/parts/clock_ss.txt > $(CLOCK_FAIL)/parts/clock_ss.txt
 	@pin=$$(cat $(CLOCK_FAIL)/moved_pin.txt 2>/dev/null); \
 	if [ -z "$$pin" ]; then echo "CHECK FAIL: no SRAM clock pin was moved"; exit 1; fi; \
 	INPUT=$(INPUT) SPEF=$(SPEF) OUT_DIR=$(CLOCK_FAIL) $(OPENROAD) scripts/clock_figures.tcl > /dev/null; \
 	status=$$?; \
-	grep "^FAIL  $$pin " $(CLOCK_FAIL)/clock_figures.rpt; \
-	if [ $$status -ne 0 ] && grep -q "^FAIL  $$pin insertion at ss" $(CLOCK_FAIL)/clock_figures.rpt; then \
+	grep -F "FAIL  $$pin " $(CLOCK_FAIL)/clock_figures.rpt; \
+	if [ $$status -ne 0 ] && grep -q -F "FAIL  $$pin insertion at ss " $(CLOCK_FAIL)/clock_figures.rpt; then \
 	  echo "CLOCK FIGURES FAIL AS EXPECTED: exit status $$status, $$pin reported"; \
 	else \
 	  echo "CHECK FAIL: the clock figures did not fail for $$pin (exit status $$status)"; exit 1; \

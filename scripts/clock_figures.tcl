@@ -74,7 +74,6 @@ if {[info exists ::env(CORNER)]} {
   set rows       {}
   set root_sinks 0
   set sram_pins  {}
-  set inst_clock {}
   dict for {clock pins} [::clock_arrival::latencies] {
     dict for {pin corners} $pins {
       set name [sta::get_full_name $pin]
@@ -85,7 +84,6 @@ if {[info exists ::env(CORNER)]} {
           set is_root 1
         }
       }
-      dict set inst_clock [sta::get_full_name [$pin instance]] $clock
       if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
         continue
       } elseif {$is_root} {
@@ -96,14 +94,21 @@ if {[info exists ::env(CORNER)]} {
     }
   }
 
+  dict for {clock times} $flops {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend rows [list domain $clock [llength $times] [format %.1f [tcl::mathfunc::min {*}$times]] \
+      [format %.1f $mean] [format %.1f [tcl::mathfunc::max {*}$times]]]
+  }
+  lappend rows [list root_sinks $root_sinks]
+
   # SRAM clock pins
   # The latency list holds only clock pins that launch, so a write clock
   # pin is missing from it. Every SRAM clock pin is therefore read here,
   # at its rising edge where it launches nothing.
   foreach cell [get_cells -hierarchical *] {
-    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    if {[get_property $cell ref_name] ni $::env(MACROS)} continue
     foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin port_name] ni $::env(SRAM_CLOCK_PINS)} continue
+      if {[get_property $pin lib_pin_name] ni $::env(SRAM_CLOCK_PINS)} continue
       set vertex [lindex [$pin vertices] 0]
       set edge [::clock_arrival::active_edge $vertex]
       if {$edge eq ""} {
@@ -118,31 +123,20 @@ if {[info exists ::env(CORNER)]} {
 
   # SRAM crossings
   # An SRAM clock pin takes part in a crossing when a register of the other
-  # clock launches one of its inputs or captures one of its outputs.
+  # clock launches one of its macro's inputs or captures one of its outputs.
   foreach entry $sram_pins {
     lassign $entry pin clock name time
-    set macro   [$pin instance]
-    set inputs  [get_pins -of_objects $macro -filter "direction == input"]
-    set outputs [get_pins -of_objects $macro -filter "direction == output"]
-    set others  {}
-    set ends    {}
-    if {[llength $inputs]} {
-      lappend ends {*}[all_fanin -to $inputs -flat -startpoints_only]
-    }
-    if {[llength $outputs]} {
-      lappend ends {*}[all_fanout -from $outputs -flat -endpoints_only]
-    }
-    foreach end $ends {
-      if {[$end is_top_level_port]} continue
-      set owner [sta::get_full_name [$end instance]]
-      if {$owner eq [sta::get_full_name $macro]} continue
-      if {![dict exists $inst_clock $owner]} continue
-      set other [dict get $inst_clock $owner]
-      if {$other ne $clock && $other ni $others} {
+    set inputs [get_pins -of_objects [$pin instance] -filter "direction == input"]
+    set others {}
+    foreach other $related {
+      if {$other eq $clock || [llength [get_clocks -quiet $other]] == 0} continue
+      set into [find_timing_paths -from [get_clocks $other] -to $inputs -path_delay min_max]
+      set from [find_timing_paths -from $pin -to [get_clocks $other] -path_delay min_max]
+      if {[llength $into] || [llength $from]} {
         lappend others $other
       }
     }
-    lappend rows [list sram $clock $name $time [lsort $others]]
+    lappend rows [list sram $clock $name $time $others]
   }
 
   file mkdir $parts
