@@ -387,5 +387,8 @@ that shows each one closed.
      - moderate
      - Every SRAM clock pin is judged as a clk_half sink, in insertion, in
        the skew of the domain and in the skew of each crossing in which it
-       takes part (verification, section 10).
-     - ``make clock-figures`` and ``make clock-figures-fails``
+       takes part (verification, section 10). The SRAM clock drivers hang
+       two tree levels above the nearest leaf, which puts the pins inside
+       the register span of clk_half.
+     - ``make clock-figures`` and ``make clock-figures-fails``; run record
+       "release 1.4: three repairs in one new layout"

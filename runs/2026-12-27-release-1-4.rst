@@ -1,0 +1,117 @@
+=============================================
+Release 1.4: three repairs in one new layout
+=============================================
+
+Release 1.3 carried three faults, each found by a probe of the released
+block. A record and its report could leave twice when ``rst_n`` fell just
+after the record's launch edge. QAM content, and the silence after a
+packet, could correlate into a header event. The clock-figures check
+judged the clk_half insertion and skew over the registers alone and left
+the 13 SRAM clock pins of clk_half unjudged. The RTL repairs, the wider
+check and the function of revision 2 (PACKETS saturates, ID carries the
+layout revision, now 0xB07E0D03) were merged into the RTL and laid out
+once by the whole flow.
+
+1 Records and reports repeated at a reset
+=========================================
+
+The divider stopped through its own synchronizer two edges after
+``rst_n`` fell, while the modem resets reached the clk_core registers only
+on the fourth edge. In between, the packer took ``core_phase`` 0 as a new
+clk_quarter load and launched the record of edge k again on edge k+4, and
+for the last record of a packet the report and ``packet_pulse`` too. The
+history read of the correlator had the same window but was discarded by
+the reset. The divider now runs until the edge that asserts the modem
+resets (two more root flops, ``divider_delay``), so every clk_core reader
+sees a fresh divided edge until it is held in reset. The restart, E0 and
+the five clk_quarter edges in reset are unchanged.
+
+The new own test (``scripts/reset_window.sh``) drops ``rst_n`` at offsets
+-3 to +5 from a record's launch edge, once inside a packet of 40 symbols
+and once on the last record of a packet of 7, and holds it 16 cycles.
+
+============================ ==================================================
+RTL                          Result
+============================ ==================================================
+release 1.3 ``clock_reset``  5 errors, all at offset 0: record 3 of the 40-symbol
+                             packet leaves again 4 edges later, the 7-symbol
+                             packet gives 8 records and two reports
+repaired                     ``RESET WINDOW PASS: 18 resets, 146 records, 11 reports``
+============================ ==================================================
+
+The divider-phase bench now checks that no divided edge is lost before
+``core_reset`` rises. It fails on the release 1.3 RTL with "edge out of
+phase" and passes on the repaired RTL (37 releases, E0 on edge 26).
+
+2 Packets found in QAM content
+==============================
+
+The discriminator saturated its soft value at -8 and +7, twice the weight
+of a GFSK symbol at h = 0.5, and sync kept the fill count of a channel
+through BUSY, so the window held the packet's own guard, training and
+payload when the channel returned to SEARCH. The soft value is now limited
+to -4..+4 and the fill count restarts when a channel leaves BUSY. The three
+new unit tests run the sync unit RTL against the model.
+
+========================= ============= ============ ============== ======
+Test                      release 1.3   limit alone  restart alone  both
+========================= ============= ============ ============== ======
+``sync_silence_test``     FAIL          PASS         PASS           PASS
+``sync_foreign_test``     FAIL          PASS         FAIL           PASS
+``sync_refill_test``      FAIL          FAIL         PASS           PASS
+========================= ============= ============ ============== ======
+
+On the release 1.3 RTL the silence test gave the headers (40, 38) and
+(1023, 63), and the foreign test a header (125, 12). The rates below are
+from the model at SYNC 160 over 1,024 packets each.
+
+=============================================================== ============== ==============
+Figure                                                          release 1.3    release 1.4
+=============================================================== ============== ==============
+other device, 200 QAM symbols, clean: packets with a detection  10             0
+the same with offset, echo and 18 to 36 dB SNR                  18             0
+highest correlation in those QAM parts, clean and impaired      202, 207       117, 120
+own packets, peak correlation, clean (min, median, max)         213, 221, 232  213, 221, 232
+own packets, peak correlation, impaired (min, median, max)      207, 235, 275  194, 226, 254
+=============================================================== ============== ==============
+
+The case files were regenerated from the corrected model. The records
+change through the timing estimate, and the length-0 case's threshold is
+212 (was 214). On the merged RTL ``signoff run --only
+lock,design,bench,mutants,coverage`` passed: bench 17 of 17, coverage 3 of
+3, mutants 26 of 30 and 15 of 20, the same survivors as release 1.3.
+
+3 SRAM clock pins in the clock figures
+======================================
+
+``make clock-figures`` now takes every SRAM clock pin as a sink of its
+domain, the write clocks included (they launch nothing, so the latency list
+of the sign-off SDC code leaves them out), and judges each pin's insertion,
+its skew in the domain and its skew in each crossing where a register of
+the other clock launches into its macro or captures from it. Only the
+history SRAM takes part in a crossing (clk_core). ``make
+clock-figures-fails`` puts the first SRAM pin of a copy of the SS part 1 ps
+over its limit and must see the check fail on it::
+
+    FAIL  u_buffer_bank[0].u_ram/u_macro/clk insertion at ss 421.0 ps over 420 ps
+    CLOCK FIGURES FAIL AS EXPECTED: exit status 1, u_buffer_bank[0].u_ram/u_macro/clk reported
+
+Each SRAM clock driver was hung three tree levels above the nearest leaf.
+Two trial builds of the release 1.3 RTL at commit aa8949d were taken to
+global route, one with three levels and one with two, and the check was
+run on each with global-route parasitics.
+
+=========================================== ============== ==============
+clk_half at global route                    three levels   two levels
+=========================================== ============== ==============
+SRAM clock pins at SS                       277.1 to 316.7 294.5 to 311.6
+registers at SS                             299.2 to 353.4 287.4 to 332.1
+domain skew with the SRAM pins, SS and FF   76.3, 56.1     44.7, 28.7
+setup, clk_half to clk_half, SS             +2.6 ps        +12.2 ps
+setup, clk_core to clk_half, SS             +32.3 ps       +83.5 ps
+hold buffers of the tree stage              849            861
+=========================================== ============== ==============
+
+Three levels passed the limit at global route by 3.7 ps, and the SRAM pins
+set the low end of the domain. With two levels every SRAM pin lies inside
+the register span at both corners, so ``SRAM_CLOCK_LEVELS`` is now 2.

@@ -255,7 +255,7 @@ The test command, which CI runs from a clean checkout through .ci/run, is
 
 It checks the committed cases against the generator, runs
 `signoff run signoff/demod.toml --only lock,design,bench,mutants,coverage`,
-the divider-phase, four-state reset, scan-exit and handoff-latency checks,
+the divider-phase, four-state reset, reset-window, scan-exit and handoff-latency checks,
 the flow through placement and repair, the placed-database gate
 (unconstrained endpoints, SDC objects that match nothing, illegal macros,
 unconnected supply pins), the floorplan check, `signoff run --early` on the
@@ -269,15 +269,11 @@ The whole sign-off is
 
     make signoff
 
-It builds every stage of the base layout from synthesis to the GDS (the
-release 1.3 flow), applies the release's metal-only patch
-(`RELEASE_PATCH`, eco/revision2.tcl) to a copy of the base database, builds
-and resynthesizes the patched source copy of revision 2, runs
-`signoff run signoff/demod_eco.toml` on the patched layout, and then the
-project's own checks on it (verification section 10). It takes about four
-hours on 8 threads and needs about 20 GB of memory in detailed routing.
-`make signoff-base` runs `signoff run signoff/demod.toml` on the base
-layout with the frozen RTL.
+It builds every stage from synthesis to the GDS, runs
+`signoff run signoff/demod.toml` on the final database, and then the
+project's own checks on it, unit tests included (verification section 10).
+It takes about three hours on 8 threads and needs about 20 GB of memory in
+detailed routing.
 
 Other targets:
 
@@ -292,22 +288,22 @@ Other targets:
 | `make gds` | GDS of the final views, streamed by KLayout |
 | `make reports` | placed timing per clock pair (setup at SS, hold at FF) |
 | `make unit` | unit tests against the model |
-| `make own-checks` | divider-phase, four-state reset, scan-exit and handoff-latency checks on the RTL |
+| `make own-checks` | divider-phase, four-state reset, reset-window, scan-exit and handoff-latency checks on the RTL |
 | `make vt-share`, `vt-share-final` | share of SLVT cells, at most 28%, placed and final |
 | `make scan-shift`, `scan-shift-final` | shift simulation of every chain, stitched and final netlist |
 | `make divider-phase-final` | divider-phase simulation on the final netlist |
-| `make slack-pairs`, `clock-figures`, `utilization` | per-pair slack in both modes at SS and FF, insertion and skew, utilization |
+| `make slack-pairs`, `clock-figures`, `utilization` | per-pair slack in both modes at SS and FF, insertion and skew over the registers and SRAM clock pins, utilization |
+| `make clock-figures-fails` | the clock figures with one SRAM clock pin put over its insertion limit, which must fail |
 | `make picture`, `picture-final`, `picture-units` | doc/layout_placed.png, doc/layout_final.png and doc/layout_units.png |
 | `make hold-buffers` | count, chains and location of the hold buffers in the final database, spare cells left out; fails above 3,750 |
 | `make worst-paths` | the ten worst setup paths at SS and the five worst hold paths at FF in each mode, with clock arrivals and delayed clock pins |
 | `make spare-map`, `check-spares`, `check-spares-fails` | the spare map of the final database; the spare check (mix, ties, grid, share, density in the dense units, farthest register); the check run on a copy with one cluster removed, which must fail |
-| `make metal-eco [PATCH=eco/NAME.tcl] [START=...]` | metal-only ECO of a patch (the release's by default) on the spare cells, on a copy of the base database, with its GDS, the list of used spares and the slack of the touched nets (ECO guide in eco/) |
-| `make neutral-pairs` | chooses the nets of the neutral test patch eco/neutral_pairs.tcl |
-| `make revision`, `revision-unit`, `revision-unit-fails`, `revision-synth`, `revision-cones`, `own-checks-revision` | the patched source copy of revision 2 with its regenerated cases, its register file unit test (and that test on the frozen RTL, which must fail), its synthesis, the registers whose next state it changes, and the own RTL checks on it (eco/README.rst, section 6) |
-| `make check-spares-used-fails` | the spare check on the patched database with a used spare left out of the list and with a free spare added to it, each of which must fail |
-| `make handoff-compare`, `handoff-compare-fails` | the views of this release against those of the base (`BASE_HANDOFF`): LEF size and pins, obstructions only on M1 to M7, Liberty arcs of every port, SDC and pin list; and the comparison with a pin moved, which must fail |
-| `python3 scripts/drc_eco_windows.py DEF TOUCHED DRC_FOLDER...` | the drc windows of 10 um that hold a rerouted wire of a metal-only ECO, and which of them the given drc draws reached |
 | `make handoff` | the views for the top level (GDS, LEF, netlist, SPEF, SS and FF Liberty models of both modes, func and shift SDC for each corner, pin order, per-pair slack, spare map with the used spares marked) of the released layout (`FINAL_DIR`) in build/demod/handoff, each read back by the tool that uses it (integration notes) |
+
+The metal-only ECO stage, the revision 2 patch and their targets
+(`make metal-eco`, `revision`, `revision-synth`, `revision-cones`,
+`check-spares-used-fails`, `handoff-compare`) are kept in flow/ and eco/
+outside the build and CI. They run at commit aa8949d (eco/README.rst).
 
 A stage is redone only when the content of its inputs or its own settings
 change. build/ may be a link to a cache folder. `signoff run` takes
@@ -328,7 +324,7 @@ separately.
 | constraints/ | SDC for the func and shift modes |
 | flow/ | Yosys and OpenROAD scripts, settings and the pin order |
 | scripts/ | own checks and the picture |
-| signoff/ | sign-off configurations of the block and of its metal-only ECOs, locked limits, pending list |
+| signoff/ | sign-off configuration of the block, locked limits, pending list, and the configuration of the metal-only ECO kept outside the build |
 | eco/ | metal-only ECO guide, patches and the neutral test patch |
 | runs/ | run table and run records |
 | doc/ | specification and design documents |
