@@ -127,7 +127,8 @@ each symbol by an angle that lags the carrier by D 2^track_shift + r. The
 floors of the error and the correction make r about 2^(track_shift - 1) on
 average, and the 2^-8 cycle angle step makes it vary from symbol to symbol.
 In a sweep of the reference model with noise-free symbols, track_shift 1 to
-8 and D 2^track_shift up to 1,500 in magnitude, abs(r) stayed below 300.
+8 and D 2^track_shift up to 1,500 in magnitude, r stayed within -286 and
++293 with every decision correct (``model/tracking_lag.py``, 5,152 runs).
 Noise widens the spread, most at track_shift 1.
 
 6 Reset
