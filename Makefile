@@ -211,7 +211,7 @@ signoff: pnr reports
 	exit $$status
 
 signoff-own: own-checks unit \
-             check-chains check-chains-final scan-shift-final divider-phase-final vt-share-final \
+             check-chains check-chains-final scan-shift-final divider-phase-final divider-phase-final-random vt-share-final \
              slack-pairs clock-figures clock-figures-fails utilization hold-buffers worst-paths \
              spare-map check-spares check-spares-fails
 
@@ -228,6 +228,15 @@ hold-buffers: $(INPUT)
 divider-phase-final: $(INPUT)
 	sh scripts/divider_phase_netlist.sh $(INPUT)
 
+# The same bench under Verilator, where every flop starts from a random
+# value instead of X. Icarus keeps the divider count at X through reset on
+# the release 1.4 netlist, whose next-state logic of divider_count[1]
+# reads the flop twice (S & ~S), so this run shows the phase from known
+# start states.
+divider-phase-final-random: $(INPUT)
+	SIMULATOR=verilator OUTPUT_DIR=build/divider_phase_netlist_random \
+	  sh scripts/divider_phase_netlist.sh $(INPUT)
+
 vt-share-final: $(INPUT)
 	INPUT=$(INPUT) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
 	  $(OPENROAD) scripts/vt_share.tcl
@@ -237,7 +246,7 @@ scan-shift-final: $(INPUT)
 
 .PHONY: check-placed check-chains check-chains-cts check-chains-final vt-share unit own-checks cases-check signoff-function
 .PHONY: signoff signoff-own
-.PHONY: vt-share-final scan-shift-final divider-phase-final hold-buffers
+.PHONY: vt-share-final scan-shift-final divider-phase-final divider-phase-final-random hold-buffers
 
 # The picture is drawn by KLayout from a DEF of the placed database, since
 # the OpenROAD GUI needs a display.

@@ -51,3 +51,9 @@ date,rtl,stage,cells,cell_area_um2,core_um,utilization_pct,setup_wns_ps,setup_tn
 2026-12-26,revision 2 (patched copy); first gate patch on the release 1.3 base (trial),metal_eco,117450,,175.12x227.61,60.7,-374.4,,,,0,2026-12-26-revision-2-trial.rst,not signed off: count decode and clear at the head of the PACKETS carry chain miss setup at SS (-103.9 and -374.4 ps through the touched nets)
 2026-12-26,revision 2 (patched copy); second gate patch on the release 1.3 base (trial),metal_eco,117450,,175.12x227.61,60.7,1.7,0.0,7.7,,0,2026-12-26-revision-2-trial.rst,SIGNOFF PASS with the ECO configuration; report_valid clock-to-output 36 ps longer at SS
 2026-12-26,revision 2 (patched copy); third gate patch on the release 1.3 base (trial),metal_eco,117450,17600.7,175.12x227.61,60.7,1.7,0.0,7.7,,0,2026-12-26-revision-2-trial.rst,SIGNOFF PASS with the ECO configuration; 62 nets rerouted; every own check passed; hand-off and comparison passed
+2026-12-27,release 1.3 RTL at aa8949d; SRAM clock drivers three levels above the leaf (trial),grt,117338,17575,175.12x227.61,,-29.7,-29.7,9.2,0,,2026-12-27-release-1-4.rst,clk_half skew with the SRAM clock pins 76.3 ps at SS (global-route parasitics)
+2026-12-27,release 1.3 RTL at aa8949d; SRAM clock drivers two levels above the leaf (trial),grt,117357,17579,175.12x227.61,,-29.7,-29.7,9.1,0,,2026-12-27-release-1-4.rst,clk_half skew with the SRAM clock pins 44.7 ps at SS; two levels taken
+2026-12-27,release 1.4 RTL; release build of 6a16a64,cts,114894,17164,175.12x227.61,,0.1,0.0,5.7,,,2026-12-27-release-1-4.rst,921 hold buffers at the tree stage
+2026-12-27,release 1.4 RTL; release build of 6a16a64,grt,117279,17585,175.12x227.61,,-1.5,-3.0,10.2,0,,2026-12-27-release-1-4.rst,
+2026-12-27,release 1.4 RTL; release build of 6a16a64,drt (extracted),117279,17585,175.12x227.61,,0.8,0.0,5.1,,0,2026-12-27-release-1-4.rst,
+2026-12-27,release 1.4 RTL; release build of 6a16a64,eco,117384,17611.4,175.12x227.61,61.2,0.6,0.0,9.1,,0,2026-12-27-release-1-4.rst,signoff run FAIL on crossings alone (chain 15 ends on s_axi_rdata[3]_reg); record 18 of 18
