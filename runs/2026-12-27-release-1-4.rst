@@ -115,3 +115,54 @@ hold buffers of the tree stage              849            861
 Three levels passed the limit at global route by 3.7 ps, and the SRAM pins
 set the low end of the domain. With two levels every SRAM pin lies inside
 the register span at both corners, so ``SRAM_CLOCK_LEVELS`` is now 2.
+
+4 Release build
+===============
+
+The build ran in a clean clone on an empty build folder, 8 threads. Its
+checkout was commit f596057 when the tree stage started and was moved
+forward during the run only by commits that change no stage input. The
+stages took 1 h 29 min, as the next table gives.
+
+============== ========= =============================================
+Stage          Finished  Figures
+============== ========= =============================================
+synthesis      03:31     112,214 cells
+placement      03:39     legal, 54.0% starting utilization
+stitch         03:41     16 chains
+tree           03:50     setup +0.1 ps, hold +5.7 ps, 921 hold buffers
+global route   04:03     overflow 0, setup -1.5 ps, hold +10.2 ps
+detailed route 04:32     0 violations, setup +0.8 ps, hold +5.1 ps
+repair         04:55     setup +0.6 ps, hold +9.1 ps, 105 cells, one route
+GDS            04:55
+============== ========= =============================================
+
+The first ``signoff run`` (commit 6a16a64) passed every check but one::
+
+    FAIL  crossings    6 of 8 items passed, 232 s
+        fail unlisted/func: 1 crossings with no [[crossing]] entry:
+        u_axi_regs.s_axi_rdata[3]_reg (aclk) to scan_out[15] (clk_core).
+
+Chain 15 ends on the aclk register that the tree stage puts last, and in
+the new layout that is ``s_axi_rdata[3]`` where release 1.3 had
+``s_axi_rdata[20]``. The entry of signoff/demod.toml now names it, and
+``--only crossings`` on the same build passed 8 of 8. The record check
+passed 18 of 18 against the figures of release 1.3. ``signoff run
+--record`` at 6376167 on the same build gave SIGNOFF PASS with 28 checks
+and wrote runs/signoff.csv, and ``make signoff`` at 125bab7, which holds
+that record, reran the command and every own check on the same databases.
+
+5 Divider phase of the final netlist
+====================================
+
+The Icarus run of the divider-phase bench on the final netlist failed with
+1,228 errors, every one of them from clk_quarter pulses at X. Synthesis
+built the next state of ``divider_count[1]`` from the flop's own QN on two
+paths that meet again (an OA21x2 fed by a NAND2x1). While the divider is
+stopped it is 0 for either value of the flop but X for X, so the count
+never leaves X in a simulation whose flops start at X. The RTL run and
+the release 1.3 netlist resolve it. The same bench under Verilator, where
+every flop starts from a random value, passed 37 releases with E0 on edge
+26 for seeds 1 to 6 (``make divider-phase-final-random`` runs seed 1).
+The Icarus run stays in ``make signoff`` as a listed miss in
+signoff/pending.
