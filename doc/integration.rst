@@ -8,10 +8,11 @@ Botevgrad-DEMOD Integration Notes
 Botevgrad-DEMOD is delivered as one flat hard block (``demod``) for the
 combo chip, placed next to the modem controller with its long edge facing
 west. It runs at 1.125 GHz on ``clk_core`` with ten SRAM macros inside, and
-every port is on the west or the south edge. The block is signed off
-(section 9). Unless another run is named with a figure, every figure below
-comes from the release 1.3 build of commit 254694d or from ``make handoff``
-on its final database (run record "release 1.3 build").
+every port is on the west or the south edge. Release 1.3 is the last
+signed-off release, and release 1.4 is not signed off (section 9). Unless
+another run is named with a figure, every figure below comes from the
+release 1.4 build of commit 125bab7 or from ``make handoff`` on its final
+database (run record "release 1.4: three repairs in one new layout").
 
 ``make handoff`` builds the views below into ``build/demod/handoff/`` from
 the final database of a build (``build/demod/eco``) and the build's own
@@ -46,12 +47,11 @@ File                        Content
 ==================
 
 The die is 179.44 um wide and 231.93 um high (41,618 um2), with a core of
-175.12 um by 227.61 um inside a 2.16 um margin (run record "detailed
-route, repair and GDS"). The origin of the abstract is the die's south-west
-corner. Pins stand on the die edge in the order of ``demod.pins``, which
-lists the west edge north to south and the south edge west to east. Their
-layers and pitches are given in the next table (floorplan and clocking
-section, section 4).
+175.12 um by 227.61 um inside a 2.16 um margin. The origin of the
+abstract is the die's south-west corner. Pins stand on the die edge in the
+order of ``demod.pins``, which lists the west edge north to south and the
+south edge west to east. Their layers and pitches are given in the next
+table (floorplan and clocking section, section 4).
 
 ========  =================================  ======  =====  ===========
 Edge      Group, in order                    Pins    Layer  Pitch
@@ -76,10 +76,9 @@ and cross the block on M8 between the block's straps or above it.
 
 The block has one supply pair, VDD and VSS, and its supply pins are the
 M9 straps of its mesh. The grid of ``flow/pdn.tcl`` and the final layout
-agree on the upper layers, as the next table shows (run record "hand-off
-views"; the grid and outline are unchanged since). The M9 straps run the full core height (2.151 um to 229.779 um),
-VSS from x = 5.36 um and VDD from x = 16.16 um, each 1.6 um wide at a
-pitch of 21.6 um.
+agree on the upper layers, as the next table shows. The M9 straps run the
+full core height (2.151 um to 229.779 um), VSS from x = 5.36 um and VDD
+from x = 16.16 um, each 1.6 um wide at a pitch of 21.6 um.
 
 ======  ================================  ========================  ============================
 Layer   Grid in ``flow/pdn.tcl``          Final layout              Abstract
@@ -96,13 +95,13 @@ run takes ideal supplies at the 16 M9 pin shapes, so the block's static
 IR-drop limit of 2% per rail is the block's share alone. The drop of the
 top-level grid up to those pins adds to it, and the chip's budget for each
 rail must cover both levels, so the top grid may drop at most the chip's
-limit less 2%. The
-figures of the sign-off run are given in the next table (run record "release 1.3 build").
+limit less 2%. The figures of the sign-off run are given in the next
+table.
 
 =====================================  ================================
 Quantity                               Sign-off run
 =====================================  ================================
-Power at the bench workload, TT        77.2 mW
+Power at the bench workload, TT        77.0 mW
 Static drop on VDD                     1.70% (11.9 mV) at ``u_delay``
 Static drop on VSS                     1.88% (13.2 mV) at ``u_delay``
 SRAM power assumed for the drop        2.0 mW each 256x64, 2.5 mW the
@@ -144,17 +143,18 @@ The register clock latencies of each clock are given in the next table,
 in ps. The mean is midway between early and late over every register, and
 the reference register is the one nearest the mean that the port budgets
 count from. Latencies are from ``make handoff`` and insertion and skew
-from ``make clock-figures``, both on the release 1.3 build (run record "release 1.3 build").
+from ``make clock-figures``. Insertion and skew of clk_half count its 13
+SRAM clock pins as sinks beside the registers.
 
 =========== ====== ====== =============== =============== ========= ======
 Clock       Mean   Mean   Reference,      Reference,      Insertion Skew
             at SS  at FF  SS early, late  FF early, late  at SS     at SS
 =========== ====== ====== =============== =============== ========= ======
-clk_core    303.6  198.5  278.3, 328.9    183.5, 213.6    330.4     50.7
-clk_half                                                  317.4     45.7
-clk_quarter                                               290.7     32.4
-aclk        276.4  169.1  256.5, 296.3    157.5, 180.8    279.2     6.0
-scan_clk    325.6  227.2  300.8, 350.3    210.7, 243.8
+clk_core    296.4  194.0  271.3, 321.5    179.0, 209.1    314.5     27.3
+clk_half                                                  321.2     43.3
+clk_quarter                                               303.9     17.1
+aclk        286.3  175.2  266.0, 306.7    163.3, 187.0    288.4     4.3
+scan_clk    341.6  237.3  314.6, 368.6    219.4, 255.2
 =========== ====== ====== =============== =============== ========= ======
 
 5 Resets
@@ -231,25 +231,25 @@ when it is read, at the corner of the session. The hand-off SDCs write the
 budgets as numbers from the clock pin instead, so each mode has one SDC for
 each corner. Each input budget adds, and each output budget subtracts, the
 reference arrival of section 4 at the file's own corner. The results are
-given in the next table, in ps (run record "release 1.3 build").
+given in the next table, in ps.
 
 ================= ========== ====== ====== ======= ======= ======= =======
 Ports             Clock      Budget Budget SS max  SS min  FF max  FF min
                              max    min
 ================= ========== ====== ====== ======= ======= ======= =======
-``sample_*`` in   clk_core   355    0      683.9   278.3   568.6   183.5
-``sym_*`` out     clk_core   400    0      71.1    -278.3  186.4   -183.5
-``report_*`` out  clk_core   400    0      71.1    -278.3  186.4   -183.5
-``s_axi_*`` in    aclk       890    0      1186.3  256.5   1070.8  157.5
-``s_axi_*`` out   aclk       890    0      593.7   -256.5  709.2   -157.5
-``scan_in`` in    clk_core   355    0      683.9   278.3   568.6   183.5
-``scan_out`` out  clk_core   400    0      71.1    -278.3  186.4   -183.5
+``sample_*`` in   clk_core   355    0      676.5   271.3   564.1   179.0
+``sym_*`` out     clk_core   400    0      78.5    -271.3  190.9   -179.0
+``report_*`` out  clk_core   400    0      78.5    -271.3  190.9   -179.0
+``s_axi_*`` in    aclk       890    0      1196.7  266.0   1077.0  163.3
+``s_axi_*`` out   aclk       890    0      583.3   -266.0  703.0   -163.3
+``scan_in`` in    clk_core   355    0      676.5   271.3   564.1   179.0
+``scan_out`` out  clk_core   400    0      78.5    -271.3  190.9   -179.0
 ================= ========== ====== ====== ======= ======= ======= =======
 
 In shift mode every data and scan port has 2,000 ps outside the block on
-``scan_clk``. This gives 2,350.3 ps and 300.8 ps on the inputs and
-1,649.7 ps and -300.8 ps on the outputs at SS, and 2,243.8 ps, 210.7 ps,
-1,756.2 ps and -210.7 ps at FF. The scan ports carry no data in functional
+``scan_clk``. This gives 2,368.6 ps and 314.6 ps on the inputs and
+1,631.4 ps and -314.6 ps on the outputs at SS, and 2,255.2 ps, 219.4 ps,
+1,744.8 ps and -219.4 ps at FF. The scan ports carry no data in functional
 mode, and their functional budgets are those of the other clk_core ports,
 so that every port is timed in both modes. ``rst_n`` and ``aresetn`` are
 bounded by one period of the mode's clock and have no hold check. Every
@@ -308,7 +308,8 @@ holds both pins, the arcs of ``scan_en`` and ``scan_mode`` are not timed.
 With the earlier single functional SDC, the SS model gave 148.4 ps of
 setup slack on ``report_valid`` where the flat netlist gives 130.0 ps, so
 the model reads that output about 18 ps optimistic (run record "hand-off
-views").
+views"). That comparison was made on an earlier build and was not repeated
+on the release 1.4 build.
 
 The four SDC files are generated from ``constraints/demod_func.sdc`` and
 ``constraints/demod_shift.sdc`` by ``flow/handoff_sdc.py``, one mode and
@@ -330,50 +331,55 @@ estimate.
 9 Status
 ========
 
-The block is signed off as release 1.3. One ``make signoff`` in a clean
-clone of commit 254694d, on an empty build folder, built every stage and
-ran the result through ``signoff run``, which ended with SIGNOFF PASS.
-Every own check passed too. ``signoff run --release`` on the same build
-also gave SIGNOFF PASS, and signoff/pending is empty (run record "release
-1.3 build").
+Release 1.3 is the last signed-off release of the block. Release 1.4 is
+not signed off. One ``make signoff`` in a clean clone of commit 125bab7,
+on an empty build folder, built every stage and ran the result through
+``signoff run signoff/demod.toml``, which ended with SIGNOFF PASS on 29
+checks (frozen, antenna, rebuilt, levels and faults are not applicable).
+Every own check passed except the divider-phase simulation of the final
+netlist under Icarus, which is listed as a miss in signoff/pending. The
+synthesized next state of ``divider_count[1]`` is built from the flop's
+own output and stays X through reset in a 4-state simulation, so the
+clk_quarter pulses are X. The same bench passes on the RTL and, under
+Verilator from random start values, on the final netlist.
 
 Points for the top level:
 
-* Hold at FF is +7.7 ps in both modes, and setup at SS +1.7 ps. Flat
-  timing of the block inside the top can read hold 4 to 6 ps worse than
-  the block alone, which the block's margin of 6 ps at FF covers, and the
-  top level should still time the block flat, with its netlist and SPEF,
-  before it relies on the models.
+* Hold at FF is +10.7 ps in both modes, and setup at SS +0.6 ps. The
+  sign-off goal keeps at least 6 ps of hold at FF, because flat timing of
+  the block inside the top can read hold 4 to 6 ps worse than the block
+  alone. That figure is an estimate from before release 1.4 and was not
+  measured on the release 1.4 build. The top level should time the block
+  flat, with its netlist and SPEF, before it relies on the models.
 * Each hand-off SDC is right at its own corner only, so the SS and FF
   files must be read in sessions of their own corner (section 7).
 * The SRAM views are typical only (section 8), so every SRAM path is an
   estimate.
 
-``make handoff`` on the final database of the release 1.3 build ended with
-HANDOFF READBACK PASS (run record "release 1.3 build"). It times the flat
-netlist with the hand-off SPEF in both modes at SS and FF, each with its
-own corner's SDC, and fails on any negative slack. Its worst slacks are
-given in the next table, in ps, and each equals the figure of the sign-off
-run to within 0.1 ps.
+``make handoff`` on the final database of the release 1.4 build ended
+with HANDOFF READBACK PASS. It times the flat netlist with the hand-off
+SPEF in both modes at SS and FF, each with its own corner's SDC, and fails
+on any negative slack. Its worst slacks are given in the next table, in
+ps, and each equals the figure of the sign-off run to within 0.1 ps.
 
 ============ =========== ========== ============ =========== ============= ============
 Mode, corner Input setup Input hold Output setup Output hold All endpoints All endpoints
                                                              setup         hold
 ============ =========== ========== ============ =========== ============= ============
-func, SS     42.3        30.0       132.3        101.8       1.7           27.6
-func, FF     265.2       11.0       223.1        46.6        223.1         7.7
-shift, SS    7,182.0     28.6       7,324.8      98.1        624.7         20.9
-shift, FF    7,423.6     11.6       7,464.6      43.8        741.9         7.7
+func, SS     64.3        33.0       100.0        103.1       0.6           33.0
+func, FF     266.8       13.6       192.8        48.2        192.8         10.7
+shift, SS    7,159.3     29.2       7,235.9      91.2        624.0         29.2
+shift, FF    7,405.4     11.9       7,438.7      42.1        739.2         10.7
 ============ =========== ========== ============ =========== ============= ============
 
 10 Spare cells and metal-only fixes
 ===================================
 
-The block holds 145 clusters of spare cells, each with inverters, NAND2,
+The block holds 148 clusters of spare cells, each with inverters, NAND2,
 NOR2, AOI22, OAI22, XOR2, a buffer, an HB4 delay cell and two scan flops,
 on a grid of 20 um with a second cluster in the squares of u_equalizer,
 u_coherent and u_sync (floorplan and clocking, section 8). The spare map
-``demod_spares.csv`` lists each of the 2,465 spare and tie cells with its
+``demod_spares.csv`` lists each of the 2,516 spare and tie cells with its
 cell, lower-left corner, orientation, cluster and unit, and its header
 names the database that it was written from. The read-back finds every
 row of the map in ``demod.v`` with the same cell, and every spare of the
@@ -425,5 +431,5 @@ compared with or patched against the views of release 1.3. The views are
 made by ``make handoff`` from the final database of the release build
 (``build/demod/eco``). The outline, the pin order, layers and pitches, and
 the grid of ``flow/pdn.tcl`` are settings of the flow and stay as sections
-2 and 3 give them. Every other figure of this document is that of release
-1.3 until release 1.4 is signed off.
+2 and 3 give them, and every other figure of this document is that of
+the release 1.4 build (section 1).
