@@ -163,12 +163,28 @@ if {[info exists ::env(CORNER)]} {
     return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   }
 
+  # A 1R1W SRAM has two clock pins, so the one with an arc to or from the
+  # path's pin is taken.
   proc clock_pin {pin_name} {
     set pin [get_pins -quiet $pin_name]
     if {![llength $pin]} {
       return {}
     }
-    return [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+    set clocks [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+    if {[llength $clocks] < 2} {
+      return $clocks
+    }
+    foreach clock $clocks {
+      if {[get_full_name $clock] eq [get_full_name $pin]} {
+        return $clock
+      }
+    }
+    foreach clock $clocks {
+      if {![catch {get_timing_edges -from $clock -to $pin} edges] && [llength $edges]} {
+        return $clock
+      }
+    }
+    return [lindex $clocks 0]
   }
 
   # Clock arrival at a register's clock pin on its active edge, late or early
