@@ -166,3 +166,58 @@ every flop starts from a random value, passed 37 releases with E0 on edge
 26 for seeds 1 to 6 (``make divider-phase-final-random`` runs seed 1).
 The Icarus run stays in ``make signoff`` as a listed miss in
 signoff/pending.
+
+6 Own checks and release runs
+=============================
+
+``make signoff`` at 125bab7 ran the command and the own checks on the
+release build, and ``signoff run --release`` followed on the same build.
+Their results are given in the next table.
+
+=================================== ===========================================================
+Check                               Result
+=================================== ===========================================================
+``signoff run``                     SIGNOFF PASS, 29 passed, record 18 of 18
+``signoff run --release``           SIGNOFF PASS, 29 passed
+own checks on the RTL               divider phase (37 releases), four-state reset, reset window
+                                    (18 resets), scan exit (8 states), handoff latency (9 cycles)
+``make unit``                       every unit test, the three sync tests among them
+chains and scan shift               16 of 16 chains on the stitched and final databases
+divider phase, final netlist        FAIL under Icarus (section 5), PASS under Verilator
+SLVT share                          9.8% of 116,505 cells
+slack pairs                         every pair met, setup +0.6 ps at SS, hold +10.7 ps at FF
+clock figures                       PASS: insertion 314.5, 321.2, 303.9 ps at SS, skew at most
+                                    43.3 ps; the failing case reports its SRAM pin
+utilization                         54.0% starting, 60.8% final
+hold buffers                        1,495, limit 3,750
+worst paths                         crashed at FF (below), PASS after the mend on the same build
+spare map and check                 148 clusters, 1,924 spares (1.64%); FAIL on the u_sync density;
+                                    the failing case fails as it must
+``make handoff``                    HANDOFF READBACK PASS
+=================================== ===========================================================
+
+The worst-path report stopped in both FF sessions::
+
+    Error: worst_paths.tcl, 320 TypeError in method 'sta_to_db_pin', argument 1 of type 'Pin *'
+
+The worst hold paths now end at the inputs of a 1R1W SRAM, whose cell has
+two clock pins, and the script passed both to ``sta_to_db_pin``. It now
+takes the clock pin with a timing arc to the path's pin (commit f19549a).
+
+The spare check failed on one rule::
+
+    u_sync                 21             5050                      4.158
+    CHECK FAIL: u_sync has 4.158 clusters per 1000 um2, fewer than the 4.689 of the other units
+
+The second clusters of the dense units go to grid squares where at least
+30% of the registers belong to one of them. In this placement u_sync gets
+too few of those squares for its area. The miss stands in signoff/pending
+with the divider-phase run. Neither was mended here, because each needs a
+new layout.
+
+7 Not run
+=========
+
+CI was not timed again. The drc draws over rerouted windows belong to a
+metal-only ECO and do not apply to a new layout, which the drc check of
+the command judged as it judged release 1.3.

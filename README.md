@@ -27,14 +27,22 @@ channels and the dense areas stand out. Its legend names the colours.
 ## Status
 
 Release 1.4 is the release for integration. One `make signoff` of commit
-125bab7 on the release build gave SIGNOFF PASS with 29 checks, and every
-own check passed but one: the divider-phase simulation of the final
-netlist under Icarus, where the divider count stays X through reset
-because of the way synthesis built its next state (X-pessimism). The same
-bench passes on that netlist under Verilator from random start values,
-and on the RTL. The miss stands in signoff/pending, so release 1.4 is not
-signed off. Release 1.3 (commit 254694d) is the last signed-off release,
-and it carries the faults that release 1.4 repairs.
+125bab7 on the release build gave SIGNOFF PASS with 29 checks, and
+`signoff run --release` on the same build passed too. Two own checks
+failed and stand in signoff/pending:
+
+- The divider-phase simulation of the final netlist under Icarus, where
+  the divider count stays X through reset because of the way synthesis
+  built its next state (X-pessimism). The same bench passes on that
+  netlist under Verilator from random start values, and on the RTL.
+- The spare check, because u_sync holds fewer spare clusters per area than
+  the units outside the dense ones.
+
+The worst-path report of that run stopped on a 1R1W SRAM's two clock pins.
+The script was mended at commit f19549a and its rerun on the same build
+passed. Release 1.4 is therefore not signed off. Release 1.3 (commit
+254694d) is the last signed-off release, and it carries the faults that
+release 1.4 repairs.
 
 Release 1.4 is a new layout of the RTL, built by the whole flow from
 synthesis to the GDS. Against release 1.3 it carries these changes, each
@@ -111,7 +119,7 @@ The release's own targets are given in the next table. Those that
 | Records and reports when `rst_n` falls | each leaves once | a record and its report leave again 4 edges later at offset 0 | each once at 18 offsets | `make own-checks` (reset window) |
 | Detections in QAM content and silence | none | 10 of 1,024 foreign packets (model, SYNC 160) | 0 of 1,024 | `make unit` (sync tests) |
 | SRAM clock pins in insertion and skew | judged, within the limits | not judged | 13 pins at 285.9 to 302.3 ps at SS, at most 35.3 ps from another clk_half sink; u_history 24.4 ps in clk_core - clk_half | `make clock-figures` |
-| Spare cells | at least 1% of the final standard cells, clusters at most 20 um apart | 1,885 spare cells (1.60%), farthest register 14.0 um from a cluster | @SPARES@ | `make check-spares` |
+| Spare cells | at least 1% of the final standard cells, clusters at most 20 um apart | 1,885 spare cells (1.60%), farthest register 14.0 um from a cluster | 148 clusters, 1,924 spare cells (1.64%), farthest register 14.1 um from a cluster; u_sync 4.158 clusters per 1000 um2 against 4.689 elsewhere, short of the rule | `make check-spares` |
 | Power at the bench workload, TT | at most 79.0 mW | 77.2 mW | 77.0 mW | `signoff run`, goals |
 | Setup at SS, functional mode | 0 ps or better | +1.7 ps | +0.6 ps | same |
 | Hold at FF, both modes | +6.0 ps or better | +7.7 ps | +10.7 ps | same |
@@ -135,17 +143,17 @@ The release's own targets are given in the next table. Those that
   balanced at SS alone, scan order by clock arrival, hold repair with delay
   cells in both modes, global and detailed route, fill, extraction, a
   repair stage on the routed database and the GDS.
-- `signoff run` on the release 1.4 build: SIGNOFF PASS, with every class
-  of the command passing in both modes, and its record in
-  runs/signoff.csv.
+- `signoff run` and `signoff run --release` on the release 1.4 build:
+  SIGNOFF PASS, with every class of the command passing in both modes, and
+  its record in runs/signoff.csv.
 - Own checks of `make signoff` on that build: chain structure on the
   stitched and final databases, scan shift through 16 of 16 chains, the
   four-state reset, the reset window, the divider phase on the RTL and
   under Verilator on the final netlist, per-pair slack in both modes at SS
   and FF, insertion and skew with the SRAM clock pins and its failing
   case, utilization, SLVT share, handoff latency, the unit tests, the hold
-  buffer limit, the worst-path report and the spare check with its failing
-  case.
+  buffer limit, the worst-path report (rerun after its mend) and the
+  failing case of the spare check.
 - `make handoff` on the release 1.4 build: HANDOFF READBACK PASS.
 - Spare cells with their map and check. The metal-only ECO stage and its
   configuration are kept outside the build (eco/README.rst).
@@ -159,8 +167,12 @@ The release's own targets are given in the next table. Those that
   "release 1.4: three repairs in one new layout", section 5). The next
   layout needs a form that resolves from X, for example an explicit clear
   of the count by the stopped divider that synthesis keeps as one gate.
-- `signoff run --release` on the release 1.4 build refuses while the miss
-  above is listed, as it must (not run on purpose; nothing may be open).
+- The spare check fails on the release 1.4 layout: u_sync holds 21
+  clusters in 5,050 um2 of placed area (4.158 per 1000 um2) against 4.689
+  for the units outside the dense ones. The second clusters go to grid
+  squares where at least 30% of the registers belong to a dense unit, and
+  this placement gives u_sync too few of them for its area
+  (signoff/pending). The next layout needs the rule to follow unit area.
 - Setup at SS is +0.6 ps, on clk_core paths of u_sync.
 - Scan_mode changed within the first four clk_core edges after `rst_n`
   falls can shorten a divided clock pulse, since the divider now runs up
