@@ -717,49 +717,51 @@ run even when ``signoff run`` fails. Each prints a last line that ends in
 PASS or FAIL, and the target fails if any of them fails. A missing input, a
 session that stops, or a report that cannot be read counts as a failure.
 
-=========================== ============================================ =====================================
-Target                      Check                                        Limit
-=========================== ============================================ =====================================
-``own-checks``              divider phase, four-state reset, records     as in sections 9.4, 10.1 and 11 and
-                            across a modem reset, scan exit and handoff  the register file unit
-                            latency on the RTL
-``unit``                    unit tests of ingest, slicer, packer,        as in each unit section
-                            discriminator and sync (with the silence,
-                            foreign-packet and refill tests), coherent
-                            path, equalizer at 3 and 4 engines, and the
-                            register file
-``check-chains``            chain structure from scan_in to scan_out     16 chains, one lockup latch
-``check-chains-final``      chains of the final database traced through  equal to the tree stage's chain
-                            hold buffers                                 report
-``scan-shift-final``        shift simulation of every chain, final       length and inversion of the chain
-                            netlist                                      report
-``divider-phase-final``     divider phase after every reset and on       clk_half and clk_quarter rise on
-                            leaving shift, final netlist                 one clk_core edge
-``vt-share-final``          share of SLVT cells in the final database    at most 28%
-``slack-pairs``             worst slack, TNS and endpoints for each      no negative slack
-                            clock pair, func and shift, SS and FF
-``clock-figures``           insertion and skew by domain and crossing,   350 ps clk_core, 420 ps divided
-                            SS and FF, SRAM clock pins included          clocks, skew 80 ps
-``clock-figures-fails``     the merge of ``clock-figures`` on a copy of  the check must fail and name that
-                            the SS part with one SRAM clock pin 1 ps     pin
-                            over its insertion limit
-``utilization``             starting and final utilization, cells,       starting 54% within one point
-                            outline
-``hold-buffers``            hold buffers in the final database by what   at most 3,750
-                            they feed, spare cells left out
-``worst-paths``             ten worst setup paths at SS, five worst      report only
-                            hold paths at FF in each mode, with clock
-                            arrivals and delayed clock pins
-``spare-map``               every spare and spare tie cell with its      every cluster of the final
-                            cell, location, cluster and unit             database
-``check-spares``            spare mix of every cluster, ties, open       full mix, 8 loads a tie, every
-                            outputs, grid, share of the cells, density   open grid point, 1% of the cells
-                            in the dense units, farthest register        in free spares, dense units at
-                                                                         least the density of the other
-                                                                         units
-``check-spares-fails``      the spare check on a copy of the final       the check must fail and name
-                            database with one cluster removed            that cluster's grid point
-=========================== ============================================ =====================================
+================================ ============================================ =====================================
+Target                           Check                                        Limit
+================================ ============================================ =====================================
+``own-checks``                   divider phase, four-state reset, records     as in sections 9.4, 10.1 and 11 and
+                                 across a modem reset, scan exit and handoff  the register file unit
+                                 latency on the RTL
+``unit``                         unit tests of ingest, slicer, packer,        as in each unit section
+                                 discriminator and sync (with the silence,
+                                 foreign-packet and refill tests), coherent
+                                 path, equalizer at 3 and 4 engines, and the
+                                 register file
+``check-chains``                 chain structure from scan_in to scan_out     16 chains, one lockup latch
+``check-chains-final``           chains of the final database traced through  equal to the tree stage's chain
+                                 hold buffers                                 report
+``scan-shift-final``             shift simulation of every chain, final       length and inversion of the chain
+                                 netlist                                      report
+``divider-phase-final``          divider phase after every reset and on       clk_half and clk_quarter rise on
+                                 leaving shift, final netlist                 one clk_core edge
+``divider-phase-final-random``   the same under Verilator, every flop from a  as ``divider-phase-final``
+                                 random start value
+``vt-share-final``               share of SLVT cells in the final database    at most 28%
+``slack-pairs``                  worst slack, TNS and endpoints for each      no negative slack
+                                 clock pair, func and shift, SS and FF
+``clock-figures``                insertion and skew by domain and crossing,   350 ps clk_core, 420 ps divided
+                                 SS and FF, SRAM clock pins included          clocks, skew 80 ps
+``clock-figures-fails``          the merge of ``clock-figures`` on a copy of  the check must fail and name that
+                                 the SS part with one SRAM clock pin 1 ps     pin
+                                 over its insertion limit
+``utilization``                  starting and final utilization, cells,       starting 54% within one point
+                                 outline
+``hold-buffers``                 hold buffers in the final database by what   at most 3,750
+                                 they feed, spare cells left out
+``worst-paths``                  ten worst setup paths at SS, five worst      report only
+                                 hold paths at FF in each mode, with clock
+                                 arrivals and delayed clock pins
+``spare-map``                    every spare and spare tie cell with its      every cluster of the final
+                                 cell, location, cluster and unit             database
+``check-spares``                 spare mix of every cluster, ties, open       full mix, 8 loads a tie, every
+                                 outputs, grid, share of the cells, density   open grid point, 1% of the cells
+                                 in the dense units, farthest register        in free spares, dense units at
+                                                                              least the density of the other
+                                                                              units
+``check-spares-fails``           the spare check on a copy of the final       the check must fail and name
+                                 database with one cluster removed            that cluster's grid point
+================================ ============================================ =====================================
 
 An SRAM clock pin counts in the insertion and skew of clk_half, and in the
 skew of every crossing in which it takes part, that is where a register of
@@ -777,41 +779,42 @@ this order they equal them within 1 fs (run record "release 1.3 build").
 The SDCs set no transition limit on clock paths, so no clock slew check is
 made.
 
-The results of the release 1.3 build of commit 254694d (run record
-"release 1.3 build") are given in the next table.
+The results of ``make signoff`` at commit 125bab7 on the release 1.4
+build (run record "release 1.4: three repairs in one new layout") are
+given in the next table. Those of release 1.3 are in its own run record.
 
-=========================== ========================================================== ======
-Target                      Result                                                     Pass
-=========================== ========================================================== ======
-``own-checks``              divider phase 37 releases, reset, scan exit from 8         yes
-                            states, handoff 9 cycles over 89 decisions
-``check-chains``            16,555 scan flops on 16 chains, 290 spare flops left out   yes
-``check-chains-final``      16,555 scan flops, equal to the tree stage's report        yes
-``scan-shift-final``        16 of 16 chains at their lengths and inversions            yes
-``divider-phase-final``     37 releases, each on clk_core edge 26                      yes
-``vt-share-final``          9.3% of 116,583 cells                                      yes
-``slack-pairs``             every pair met in both modes at SS and FF: setup +1.7 ps   yes
-                            at SS, hold +27.6 ps at SS and +7.7 ps at FF, shift hold
-                            +7.7 ps at FF
-``clock-figures``           insertion 330.4, 317.4 and 290.7 ps at SS; skew at most    yes
-                            50.7 ps in a domain and 72.1 ps at a crossing
-``utilization``             54.2% starting, 60.7% final                                yes
-``hold-buffers``            1,457 hold buffers                                         yes
-``worst-paths``             report written; worst setup +1.7 ps, worst hold at FF      yes
-                            +7.7 ps in both modes
-``spare-map``               2,465 spare and tie cells in 145 clusters                  yes
-``check-spares``            145 clusters, 1.60% of the cells, farthest register        yes
-                            14.0 um, dense units 4.8 to 5.2 clusters per 1000 um2
-                            against 4.4 elsewhere
-``check-spares-fails``      fails on the copy without ``spare_x00y00``, naming its     yes
-                            grid point
-=========================== ========================================================== ======
+=============================== ====================================================== ======
+Target                          Result                                                 Pass
+=============================== ====================================================== ======
+``own-checks``                  divider phase 37 releases, reset, reset window 18      yes
+                                resets, scan exit from 8 states, handoff 9 cycles
+``unit``                        every unit test, the three sync tests among them       yes
+``check-chains``                16,555 scan flops on 16 chains, 296 spare flops left   yes
+                                out
+``check-chains-final``          16,555 scan flops, equal to the tree stage's report    yes
+``scan-shift-final``            16 of 16 chains at their lengths and inversions        yes
+``divider-phase-final``         1,228 errors, ``divider_count[1]`` at X through reset  no
+``divider-phase-final-random``  37 releases, each on clk_core edge 26                  yes
+``vt-share-final``              9.8% of 116,505 cells                                  yes
+``slack-pairs``                 every pair met in both modes at SS and FF: setup       yes
+                                +0.6 ps at SS, hold +10.7 ps at FF in both modes
+``clock-figures``               insertion 314.5, 321.2 and 303.9 ps at SS; skew at     yes
+                                most 43.3 ps, SRAM clock pins included
+``clock-figures-fails``         fails on the moved pin and names it                    yes
+``utilization``                 54.0% starting, 60.8% final                            yes
+``hold-buffers``                1,495 hold buffers                                     yes
+``worst-paths``                 stopped at FF on a two-clock SRAM; passed after the    yes
+                                mend of commit f19549a on the same build
+``spare-map``                   2,516 spare and tie cells in 148 clusters              yes
+``check-spares``                u_sync 4.158 clusters per 1000 um2 against 4.689       no
+                                elsewhere
+``check-spares-fails``          fails on the copy without ``spare_x00y00``             yes
+=============================== ====================================================== ======
 
-The reset flops are off the scan chains in this build, and
-``divider-phase-final`` ran with the wrapper of section 10.2. The build
-predates the reset window test and the ``unit`` and
-``clock-figures-fails`` targets, and its clock figures do not judge the
-SRAM clock pins.
+The two misses stand in signoff/pending. In the Icarus run of the final
+netlist the next state of ``divider_count[1]``, as synthesis built it, is X
+for a flop at X even while the divider is stopped. Verilator starts every
+flop from a random value, and there the same bench passes.
 
 10.1 Handoff latency
 --------------------
