@@ -208,7 +208,8 @@ Shift is entered and left as below (block specification, section 6).
 1. Assert ``rst_n`` and ``aresetn`` with clk_core and aclk running, and
    stop ``scan_clk`` low.
 2. Change ``scan_mode`` while both resets are asserted and ``scan_clk`` is
-   low. ``scan_mode`` is otherwise static.
+   low, from the fourth clk_core edge after ``rst_n`` falls on.
+   ``scan_mode`` is otherwise static.
 3. In shift, hold ``scan_en`` at 1 and clock ``scan_clk``. Every flop then
    runs on ``scan_clk`` and the divider is bypassed.
 4. To leave shift, set ``scan_mode`` to 0 under both resets, and keep both

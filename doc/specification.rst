@@ -277,7 +277,9 @@ shift   1             1           scan_clk on every flop, dividers bypassed
 ======= ============= =========== ================================================
 
 ``scan_mode`` may change only while ``rst_n`` and ``aresetn`` are both
-asserted and scan_clk is low. After every change both resets must stay
+asserted and scan_clk is low, and not before the fourth clk_core edge after
+``rst_n`` falls, on which the divider stops (section 7.2). An earlier change
+can cut a divided clock pulse short. After every change both resets must stay
 asserted for their minimum lengths (section 7.1) once the functional clocks
 run again. Leaving shift therefore restarts the divider and the modem
 through the reset sequence of section 7.2, and clears the AXI side, whose

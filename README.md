@@ -174,10 +174,6 @@ The release's own targets are given in the next table. Those that
   this placement gives u_sync too few of them for its area
   (signoff/pending). The next layout needs the rule to follow unit area.
 - Setup at SS is +0.6 ps, on clk_core paths of u_sync.
-- Scan_mode changed within the first four clk_core edges after `rst_n`
-  falls can shorten a divided clock pulse, since the divider now runs up
-  to the fourth edge (integration notes, section 6, asks for the change
-  under reset only after that).
 - CI was not timed again for release 1.4. It took 23.7 minutes in a clean
   clone of d7ee17b on the otherwise idle machine, against an aim of 20.
   Synthesis and placement take 16.6 minutes of it.
