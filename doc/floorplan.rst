@@ -335,4 +335,5 @@ follows.
 ``make spare-map`` writes the spare map from the final database, which
 ships with the hand-off views, and ``make check-spares`` counts the spares
 on it (verification). A metal fix finds the nearest unused spare of a kind
-through the metal-only ECO stage (integration notes).
+through the metal-only ECO stage, which is kept outside the build and runs
+at commit aa8949d (integration notes, section 10).
