@@ -215,9 +215,11 @@ too few of those squares for its area. The miss stands in signoff/pending
 with the divider-phase run. Neither was mended here, because each needs a
 new layout.
 
-7 Not run
-=========
+7 CI and what was not run
+=========================
 
-CI was not timed again. The drc draws over rerouted windows belong to a
-metal-only ECO and do not apply to a new layout, which the drc check of
-the command judged as it judged release 1.3.
+CI (``.ci/run`` with an empty HOME) passed in a clean clone of 4e8a8cd on
+an empty build folder in 1,296 s (21.6 min), with nothing else running.
+Synthesis took 6.6 minutes and placement 9.6. The drc draws over rerouted
+windows belong to a metal-only ECO and do not apply to a new layout, which
+the drc check of the command judged as it judged release 1.3.

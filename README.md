@@ -125,7 +125,7 @@ The release's own targets are given in the next table. Those that
 | Hold at FF, both modes | +6.0 ps or better | +7.7 ps | +10.7 ps | same |
 | Hold buffers in the final database | at most 3,750 | 1,457 | 1,495 | `make hold-buffers` |
 | Attempts of the repair-stage route | one | one | one | eco/attempts.txt |
-| CI time, clean clone | 20 min or less, or the best figure with its cause | 23.7 min at d7ee17b on the idle machine | not timed again | .ci/run |
+| CI time, clean clone | 20 min or less, or the best figure with its cause | 23.7 min at d7ee17b on the idle machine | 21.6 min at 4e8a8cd on the idle machine | .ci/run |
 
 ### Closed
 
@@ -174,9 +174,10 @@ The release's own targets are given in the next table. Those that
   this placement gives u_sync too few of them for its area
   (signoff/pending). The next layout needs the rule to follow unit area.
 - Setup at SS is +0.6 ps, on clk_core paths of u_sync.
-- CI was not timed again for release 1.4. It took 23.7 minutes in a clean
-  clone of d7ee17b on the otherwise idle machine, against an aim of 20.
-  Synthesis and placement take 16.6 minutes of it.
+- CI misses its aim of 20 minutes. A clean clone of 4e8a8cd took 21.6
+  minutes on the otherwise idle machine. Synthesis (6.6 min) and placement
+  (9.6 min), which every layout check must wait for, take 16.2 minutes of
+  it.
 - Four mutants of the all-modules draw survive (the bar of 26 of 30 is met
   with no margin). They change only SRAM pins or when a load reaches them,
   and the bench check refuses a checker bound to the macro models
@@ -228,7 +229,7 @@ unconnected supply pins), the floorplan check, `signoff run --early` on the
 placed database, the SLVT share, and the scan stitching with its chain
 check and shift simulation. The function checks run beside the layout
 stages, and once placement is done its checks, `signoff run --early` and
-the scan steps run side by side (flow/ci.mk). The whole took 23.7 minutes
+the scan steps run side by side (flow/ci.mk). The whole took 21.6 minutes
 in a clean clone on the otherwise idle machine.
 
 The whole sign-off is
