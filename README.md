@@ -101,7 +101,7 @@ layout").
 | Router rules on the database | clean | 0 violations | 0 violations | `signoff run`, routing |
 | Power at the bench workload, TT | reported | 77.2 mW | 77.0 mW | `signoff run`, power |
 | SLVT share | at most 28% of cells | 9.3% | 9.8% | `make vt-share-final` |
-| Standard cells | 104,000 ceiling; 1.5 times at synthesis | 113,597 synthesized, 117,450 final (2,465 spare and tie cells) | 112,214 synthesized, 117,384 final | `signoff run`, size |
+| Standard cells | 104,000 ceiling; 1.5 times at synthesis | 113,597 synthesized, 117,450 final (2,465 spare and tie cells) | 112,214 synthesized, 117,384 final (2,516 spare and tie cells) | `signoff run`, size |
 | Die area | at most 41,618 um2 | 41,618 um2 | 41,618 um2 | `signoff run`, goals |
 | Starting and final utilization | 54% starting | 54.2%, 60.7% | 54.0%, 60.8% | `make utilization` |
 | Handoff latency | fixed, at most 12 clk_core cycles | 9 cycles | 9 cycles | `make own-checks` |
