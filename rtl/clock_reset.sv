@@ -35,6 +35,7 @@ module clock_reset
   logic       divider_released;
   logic [1:0] divider_delay;
   logic       divider_run;
+  (* fsm_encoding = "none" *)
   logic [1:0] divider_count;
   logic       half_enable;
   logic       quarter_enable;
@@ -55,16 +56,17 @@ module clock_reset
 
   assign divider_run = divider_released | divider_delay[1];
 
+  // The count is a two-bit Johnson counter: 00, 01, 11, 10. Each bit's next
+  // state is the run signal and one literal of the other bit, with no path
+  // that leaves a bit and meets itself again, so a stopped divider clears
+  // from any start value, X included, in a four-state gate simulation. The
+  // half clock passes in steps 1 and 3, the quarter clock in step 3.
   always_ff @(posedge clk_core) begin
-    if (!divider_run) begin
-      divider_count <= 2'd0;
-    end else begin
-      divider_count <= divider_count + 2'd1;
-    end
+    divider_count <= {divider_run & divider_count[0], divider_run & ~divider_count[1]};
   end
 
-  assign half_enable    = divider_run & divider_count[0];
-  assign quarter_enable = divider_run & (divider_count == 2'd3);
+  assign half_enable    = divider_run & (divider_count[1] ^ divider_count[0]);
+  assign quarter_enable = divider_run & divider_count[1] & ~divider_count[0];
 
   // --------------------------------------------------------------------------
   // Clock gates, matching cell and scan muxes
