@@ -213,7 +213,7 @@ signoff: pnr reports
 signoff-own: own-checks unit \
              check-chains check-chains-final scan-shift-final divider-phase-final divider-phase-final-random vt-share-final \
              slack-pairs clock-figures clock-figures-fails utilization hold-buffers worst-paths \
-             spare-map check-spares check-spares-fails
+             spare-map check-spares check-spares-fails check-spares-density-fails
 
 # Count, chains and location of the hold buffers, against the release's
 # limit on their number

@@ -130,6 +130,7 @@ $(OWN_REPORTS)/spare_map.csv: $(INPUT) $(USED_SPARES) scripts/spare_map.tcl
 check-spares:
 	@mkdir -p $(OWN_REPORTS)/logs
 	@rm -f $(OWN_REPORTS)/spares.rpt $(OWN_REPORTS)/spare_units.txt
+	$(OPENROAD) -log $(OWN_REPORTS)/logs/unit_bins_test.log scripts/unit_bins_test.tcl
 	INPUT=$(INPUT) TABLE=$(OWN_REPORTS)/spare_units.txt \
 	  $(OPENROAD) -log $(OWN_REPORTS)/logs/spare_units.log scripts/unit_table.tcl
 	INPUT=$(INPUT) UNIT_TABLE=$(OWN_REPORTS)/spare_units.txt REPORT=$(OWN_REPORTS)/spares.rpt \
@@ -156,6 +157,31 @@ check-spares-fails:
 	  echo "SPARE CHECK FAILS AS EXPECTED: exit status $$status, grid point of $$cluster reported"; \
 	else \
 	  echo "CHECK FAIL: the spare check did not fail for the missing cluster $$cluster (exit status $$status)"; \
+	  exit 1; \
+	fi
+
+# The clusters at the centres of four grid points nearest to registers of
+# u_sync are taken out of a copy of the database, which leaves that unit the
+# density of the grid points alone. The check must fail on the copy and name
+# u_sync's density.
+SPARE_DENSITY_FAIL := $(OWN_REPORTS)/spare_density_fail
+
+check-spares-density-fails:
+	@rm -rf $(SPARE_DENSITY_FAIL)
+	@mkdir -p $(SPARE_DENSITY_FAIL)/logs
+	INPUT=$(INPUT) OUTPUT=$(SPARE_DENSITY_FAIL)/dropped.odb DROP_UNIT=u_sync \
+	  $(OPENROAD) -log $(SPARE_DENSITY_FAIL)/logs/spare_drop.log scripts/spare_drop.tcl
+	INPUT=$(SPARE_DENSITY_FAIL)/dropped.odb TABLE=$(SPARE_DENSITY_FAIL)/spare_units.txt \
+	  $(OPENROAD) -log $(SPARE_DENSITY_FAIL)/logs/spare_units.log scripts/unit_table.tcl
+	@INPUT=$(SPARE_DENSITY_FAIL)/dropped.odb UNIT_TABLE=$(SPARE_DENSITY_FAIL)/spare_units.txt \
+	  REPORT=$(SPARE_DENSITY_FAIL)/spares.rpt USED_SPARES=$(USED_SPARES) \
+	  $(OPENROAD) -log $(SPARE_DENSITY_FAIL)/logs/check_spares.log scripts/check_spares.tcl > /dev/null; \
+	status=$$?; \
+	grep '^CHECK FAIL' $(SPARE_DENSITY_FAIL)/spares.rpt; \
+	if [ $$status -ne 0 ] && grep -q "^CHECK FAIL: u_sync has .* clusters per 1000 um2, fewer than" $(SPARE_DENSITY_FAIL)/spares.rpt; then \
+	  echo "SPARE CHECK FAILS AS EXPECTED: exit status $$status, the density of u_sync reported"; \
+	else \
+	  echo "CHECK FAIL: the spare check did not fail for the density of u_sync (exit status $$status)"; \
 	  exit 1; \
 	fi
 
@@ -213,4 +239,4 @@ check-spares-used-fails:
 	if [ $$result -eq 0 ]; then echo "SPARE LIST CHECK FAILS AS EXPECTED"; fi; \
 	exit $$result
 
-.PHONY: slack-pairs clock-figures clock-figures-fails utilization check-spares check-spares-fails check-spares-used-fails spare-map
+.PHONY: slack-pairs clock-figures clock-figures-fails utilization check-spares check-spares-fails check-spares-density-fails check-spares-used-fails spare-map

@@ -1,6 +1,7 @@
 # ============================================================================
 # check_spares.tcl : spare clusters against the spare convention
 # ============================================================================
+source [file join [file dirname [info script]] unit_bins.tcl]
 read_db $::env(INPUT)
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -448,10 +449,7 @@ while {[gets $file line] >= 0} {
       incr table_cells
       lassign [lrange $line 1 5] x0 y0 x1 y1 label
       if {![string match u_* $label]} continue
-      set bin "[expr {int(floor((($x0 + $x1) / 2 - $die_x) / $bin_um))}]\
-               [expr {int(floor((($y0 + $y1) / 2 - $die_y) / $bin_um))}]"
-      dict set bins $bin $label [expr {[dict exists $bins $bin $label] ? [dict get $bins $bin $label] : 0.0} \
-        + ($x1 - $x0) * ($y1 - $y0)]
+      unit_bins_add bins $x0 $y0 $x1 $y1 $label $die_x $die_y $bin_um
     }
     macro {}
     default {
@@ -475,12 +473,7 @@ dict for {bin areas} $bins {
   set centre_x [expr {round(($die_x + ($bin_x + 0.5) * $bin_um) * $dbu)}]
   set centre_y [expr {round(($die_y + ($bin_y + 0.5) * $bin_um) * $dbu)}]
   if {![clear_square $centre_x $centre_y 0 $core $keep_outs]} continue
-  set best ""
-  foreach label [lsort [dict keys $areas]] {
-    if {$best eq "" || [dict get $areas $label] > [dict get $areas $best]} {
-      set best $label
-    }
-  }
+  set best [unit_bins_owner $areas]
   dict set owner $bin $best
   dict incr unit_bins $best
 }
