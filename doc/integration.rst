@@ -126,8 +126,9 @@ aclk          west pin, asynchronous     1777.8 ps   AXI4-Lite slave
 scan_clk      south pin, tester          10 ns       every flop in shift mode only
 ============= ========================== =========== ===========================================
 
-The divider is a 2-bit counter clocked from the ``clk_core`` pin net ahead
-of the trees. It drives only the enables of two ICG cells, whose outputs
+The divider is a 2-bit Johnson counter clocked from the ``clk_core`` pin
+net ahead of the trees; it clears from any start value, X included, while
+the divider is stopped. It drives only the enables of two ICG cells, whose outputs
 ``u_clock_reset/u_half_gate/u_cell/GCLK`` and
 ``u_clock_reset/u_quarter_gate/u_cell/GCLK`` are the generated clocks
 clk_half and clk_quarter (edges 1, 2, 5 and 1, 2, 9 of clk_core), and

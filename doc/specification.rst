@@ -243,8 +243,11 @@ The skew limit of 80 ps holds within each domain and between the launch and
 capture clocks of every crossing among clk_core, clk_half and clk_quarter,
 at SS and at FF.
 
-The divider is a 2-bit counter on the clk_core root net, ahead of the tree.
-It drives only the enables of two ICG cells, so clk_half and clk_quarter are
+The divider is a 2-bit Johnson counter (00, 01, 11, 10) on the clk_core
+root net, ahead of the tree. Each next-state bit is the AND of the run
+signal and one literal of the other bit, so a stopped divider clears from
+any start value, and from X in a four-state gate simulation. It drives
+only the enables of two ICG cells, so clk_half and clk_quarter are
 clk_core high phases passed every second and every fourth cycle. Both gates
 pass the same clk_core pulse once every four cycles, so the common rising
 edge is structural and no runt pulse can occur. clk_core passes a kit buffer
