@@ -155,7 +155,7 @@ reason = "request toggle to clk_core, acknowledge toggle and modem reset back to
 
 [[crossing]]
 scheme = "other"
-from = ["u_axi_regs.s_axi_rdata[3]_reg"]
+from = ["u_axi_regs.request_address[7]_reg"]
 to = ["scan_out[15]"]
 modes = ["func"]
 reason = "chain 15 ends on this aclk register in the order that the tree stage gives the chains, and its scan_out is sampled by the tester in shift mode only, so the functional SDC's clk_core budget on the port carries no data"
