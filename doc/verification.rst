@@ -761,7 +761,17 @@ Target                           Check                                        Li
                                                                               units
 ``check-spares-fails``           the spare check on a copy of the final       the check must fail and name
                                  database with one cluster removed            that cluster's grid point
+``check-spares-density-fails``   the spare check on a copy of the final       the check must fail on the density
+                                 database without the clusters at centres    of u_sync
+                                 of four grid points whose nearest register
+                                 is in u_sync
 ================================ ============================================ =====================================
+
+Before the spare check reads the database, ``scripts/unit_bins_test.tcl``
+runs the bin arithmetic of its density rule on a small table with a known
+answer: the area of a unit in a bin is the sum of its cells' areas, and a
+bin belongs to the unit with the most area. It failed on the expression of
+release 1.4, which kept the area of a unit's first cell in a bin only.
 
 An SRAM clock pin counts in the insertion and skew of clk_half, and in the
 skew of every crossing in which it takes part, that is where a register of
