@@ -2,19 +2,19 @@ name,figure,value
 demod,bench_msym_per_s,32
 demod,bench_window_end_ns,380856
 demod,bench_window_start_ns,78817.9
-demod,cell_area_um2,17611.4
+demod,cell_area_um2,17579
 demod,core_area_um2,39859.5
 demod,die_area_um2,41618
 demod,excepted_endpoints,2346
 demod,exceptions,12
-demod,hold_slack_ns,0.010736
+demod,hold_slack_ns,0.009673
 demod,max_delays_ns,10.8889
 demod,period_ns,0.8889
-demod,power_mw,77.0328
-demod,setup_slack_ns,0.000609
-demod,synth_cells,112214
+demod,power_mw,77.1897
+demod,setup_slack_ns,0.002329
+demod,synth_cells,113257
 demod,timed_endpoints,68270
-demod,wire_length_um,599241
+demod,wire_length_um,598965
 demod_eco,bench_msym_per_s,32
 demod_eco,bench_window_end_ns,380856
 demod_eco,bench_window_start_ns,78817.9
