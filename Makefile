@@ -229,10 +229,8 @@ divider-phase-final: $(INPUT)
 	sh scripts/divider_phase_netlist.sh $(INPUT)
 
 # The same bench under Verilator, where every flop starts from a random
-# value instead of X. Icarus keeps the divider count at X through reset on
-# the release 1.4 netlist, whose next-state logic of divider_count[1]
-# reads the flop twice (S & ~S), so this run shows the phase from known
-# start states.
+# value instead of X (seed 1), so the phase is also shown from one set of
+# known start values.
 divider-phase-final-random: $(INPUT)
 	SIMULATOR=verilator OUTPUT_DIR=build/divider_phase_netlist_random \
 	  sh scripts/divider_phase_netlist.sh $(INPUT)

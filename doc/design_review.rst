@@ -392,3 +392,43 @@ that shows each one closed.
        the register span of clk_half.
      - ``make clock-figures`` and ``make clock-figures-fails``; run record
        "release 1.4: three repairs in one new layout"
+
+5 Faults found in the first layout of release 1.4
+=================================================
+
+Two own checks failed on the first layout of release 1.4, which was
+therefore not signed off. They are given in the next table with the
+change that the second layout carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 9 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - LR-1
+     - In a four-state simulation of the final netlist the divider count
+       stays X through reset, so the clk_quarter pulses are X (1,228
+       errors). Synthesis built the next state of ``divider_count[1]``
+       from the flop's own output on two paths that meet again.
+     - moderate
+     - The count is a two-bit Johnson counter, each next-state bit the
+       AND of the run signal and one literal of the other bit (block
+       specification, section 5). The enables and the phases are those of
+       the binary count.
+     - ``make divider-phase-final`` (Icarus, every flop from X); run
+       record "release 1.4, second layout: divider cleared from X, spare
+       check sum", section 1
+   * - LR-2
+     - The spare check failed u_sync on its cluster density. Its bin sum
+       kept the area of a unit's first cell in each bin only, so a bin
+       went to the unit of its largest first cell.
+     - minor
+     - The sum and the owner of a bin are procs of
+       ``scripts/unit_bins.tcl``. With them the first layout passes the
+       rule, and the placement rule of the spares is unchanged.
+     - ``scripts/unit_bins_test.tcl``, which fails on the old sum, and
+       ``make check-spares-density-fails``

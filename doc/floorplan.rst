@@ -300,8 +300,10 @@ gets a second cluster when at least 30% of the registers in its square
 belong to u_equalizer, u_coherent or u_sync, the units with the densest
 logic, where most fixes are expected. The cells of a cluster are packed in
 rows 3 um long around its point, nearest rows first, on sites clear of tap
-cells, port buffers and the clock generation group. The floorplan holds
-145 clusters, with 1,885 spare cells and 580 tie cells.
+cells, port buffers and the clock generation group. The release 1.4
+layout holds 148 clusters, with 1,924 spare cells and 592 tie cells (run
+record "release 1.4, second layout: divider cleared from X, spare check
+sum").
 
 Every data input of a spare is tied low through TIELOx1 cells of at most
 eight inputs each, three for the logic spares of a cluster and one for the

@@ -8,11 +8,12 @@ Botevgrad-DEMOD Integration Notes
 Botevgrad-DEMOD is delivered as one flat hard block (``demod``) for the
 combo chip, placed next to the modem controller with its long edge facing
 west. It runs at 1.125 GHz on ``clk_core`` with ten SRAM macros inside, and
-every port is on the west or the south edge. Release 1.3 is the last
-signed-off release, and release 1.4 is not signed off (section 9). Unless
-another run is named with a figure, every figure below comes from the
-release 1.4 build of commit 125bab7 or from ``make handoff`` on its final
-database (run record "release 1.4: three repairs in one new layout").
+every port is on the west or the south edge. Release 1.4 is signed off
+(section 9). Unless another run is named with a figure, every figure below
+comes from the release 1.4 build of commit 587d9bb, from ``make signoff``
+of commit 0c7e62e on it, or from ``make handoff`` on its final database
+(run record "release 1.4, second layout: divider cleared from X, spare
+check sum").
 
 ``make handoff`` builds the views below into ``build/demod/handoff/`` from
 the final database of a build (``build/demod/eco``) and the build's own
@@ -101,7 +102,7 @@ table.
 =====================================  ================================
 Quantity                               Sign-off run
 =====================================  ================================
-Power at the bench workload, TT        77.0 mW
+Power at the bench workload, TT        77.2 mW
 Static drop on VDD                     1.70% (11.9 mV) at ``u_delay``
 Static drop on VSS                     1.88% (13.2 mV) at ``u_delay``
 SRAM power assumed for the drop        2.0 mW each 256x64, 2.5 mW the
@@ -151,11 +152,11 @@ SRAM clock pins as sinks beside the registers.
 Clock       Mean   Mean   Reference,      Reference,      Insertion Skew
             at SS  at FF  SS early, late  FF early, late  at SS     at SS
 =========== ====== ====== =============== =============== ========= ======
-clk_core    296.4  194.0  271.3, 321.5    179.0, 209.1    314.5     27.3
-clk_half                                                  321.2     43.3
-clk_quarter                                               303.9     17.1
-aclk        286.3  175.2  266.0, 306.7    163.3, 187.0    288.4     4.3
-scan_clk    341.6  237.3  314.6, 368.6    219.4, 255.2
+clk_core    296.4  194.1  271.3, 321.5    179.0, 209.2    317.6     42.1
+clk_half                                                  306.4     55.7
+clk_quarter                                               312.3     16.0
+aclk        277.6  170.1  257.3, 297.8    158.3, 181.9    279.5     4.5
+scan_clk    338.8  239.0  312.6, 365.1    221.0, 257.1
 =========== ====== ====== =============== =============== ========= ======
 
 5 Resets
@@ -239,19 +240,19 @@ given in the next table, in ps.
 Ports             Clock      Budget Budget SS max  SS min  FF max  FF min
                              max    min
 ================= ========== ====== ====== ======= ======= ======= =======
-``sample_*`` in   clk_core   355    0      676.5   271.3   564.1   179.0
-``sym_*`` out     clk_core   400    0      78.5    -271.3  190.9   -179.0
-``report_*`` out  clk_core   400    0      78.5    -271.3  190.9   -179.0
-``s_axi_*`` in    aclk       890    0      1196.7  266.0   1077.0  163.3
-``s_axi_*`` out   aclk       890    0      583.3   -266.0  703.0   -163.3
-``scan_in`` in    clk_core   355    0      676.5   271.3   564.1   179.0
-``scan_out`` out  clk_core   400    0      78.5    -271.3  190.9   -179.0
+``sample_*`` in   clk_core   355    0      676.5   271.3   564.2   179.0
+``sym_*`` out     clk_core   400    0      78.5    -271.3  190.8   -179.0
+``report_*`` out  clk_core   400    0      78.5    -271.3  190.8   -179.0
+``s_axi_*`` in    aclk       890    0      1187.8  257.3   1071.9  158.3
+``s_axi_*`` out   aclk       890    0      592.2   -257.3  708.1   -158.3
+``scan_in`` in    clk_core   355    0      676.5   271.3   564.2   179.0
+``scan_out`` out  clk_core   400    0      78.5    -271.3  190.8   -179.0
 ================= ========== ====== ====== ======= ======= ======= =======
 
 In shift mode every data and scan port has 2,000 ps outside the block on
-``scan_clk``. This gives 2,368.6 ps and 314.6 ps on the inputs and
-1,631.4 ps and -314.6 ps on the outputs at SS, and 2,255.2 ps, 219.4 ps,
-1,744.8 ps and -219.4 ps at FF. The scan ports carry no data in functional
+``scan_clk``. This gives 2,365.1 ps and 312.6 ps on the inputs and
+1,634.9 ps and -312.6 ps on the outputs at SS, and 2,257.1 ps, 221.0 ps,
+1,742.9 ps and -221.0 ps at FF. The scan ports carry no data in functional
 mode, and their functional budgets are those of the other clk_core ports,
 so that every port is timed in both modes. ``rst_n`` and ``aresetn`` are
 bounded by one period of the mode's clock and have no hold check. Every
@@ -333,25 +334,24 @@ estimate.
 9 Status
 ========
 
-Release 1.3 is the last signed-off release of the block. Release 1.4 is
-not signed off. One ``make signoff`` in a clean clone of commit 125bab7,
-on an empty build folder, built every stage and ran the result through
-``signoff run signoff/demod.toml``, which ended with SIGNOFF PASS on 29
-checks (frozen, antenna, rebuilt, levels and faults are not applicable).
-Every own check passed except the divider-phase simulation of the final
-netlist under Icarus, which is listed as a miss in signoff/pending. The
-synthesized next state of ``divider_count[1]`` is built from the flop's
-own output and stays X through reset in a 4-state simulation, so the
-clk_quarter pulses are X. The same bench passes on the RTL and, under
-Verilator from random start values, on the final netlist.
+Release 1.4 is signed off. Its first layout (the build of commit 125bab7)
+failed two own checks and was not signed off, and none of its views may be
+used. The second layout is a clean build of commit 587d9bb. One ``make
+signoff`` of commit 0c7e62e on that build ran every stage, found each up to
+date, and ran the result through ``signoff run signoff/demod.toml``, which
+ended with SIGNOFF PASS on 29 checks (frozen, antenna, rebuilt, levels and
+faults are not applicable). Every own check of the target then passed, the
+divider-phase simulation of the final netlist under Icarus and the spare
+check among them. ``signoff run --release`` on the same build gave
+SIGNOFF PASS on 29 checks as well.
 
 Points for the top level:
 
-* Hold at FF is +10.7 ps in both modes, and setup at SS +0.6 ps. The
-  sign-off goal keeps at least 6 ps of hold at FF, because flat timing of
-  the block inside the top can read hold 4 to 6 ps worse than the block
-  alone. That figure is an estimate from before release 1.4 and was not
-  measured on the release 1.4 build. The top level should time the block
+* Hold at FF is +10.0 ps in functional mode and +9.7 ps in shift mode, and
+  setup at SS +2.3 ps. The sign-off goal keeps at least 6 ps of hold at
+  FF, because flat timing of the block inside the top can read hold 4 to
+  6 ps worse than the block alone. That figure is an estimate from before
+  release 1.4 and was not measured on the release 1.4 build. The top level should time the block
   flat, with its netlist and SPEF, before it relies on the models.
 * Each hand-off SDC is right at its own corner only, so the SS and FF
   files must be read in sessions of their own corner (section 7).
@@ -362,16 +362,18 @@ Points for the top level:
 with HANDOFF READBACK PASS. It times the flat netlist with the hand-off
 SPEF in both modes at SS and FF, each with its own corner's SDC, and fails
 on any negative slack. Its worst slacks are given in the next table, in
-ps, and each equals the figure of the sign-off run to within 0.1 ps.
+ps. The output and all-endpoint figures each equal those of the sign-off
+run to within 0.1 ps. The sign-off run gives no figure for the inputs
+alone, so the input columns were not compared.
 
 ============ =========== ========== ============ =========== ============= ============
 Mode, corner Input setup Input hold Output setup Output hold All endpoints All endpoints
                                                              setup         hold
 ============ =========== ========== ============ =========== ============= ============
-func, SS     64.3        33.0       100.0        103.1       0.6           33.0
-func, FF     266.8       13.6       192.8        48.2        192.8         10.7
-shift, SS    7,159.3     29.2       7,235.9      91.2        624.0         29.2
-shift, FF    7,405.4     11.9       7,438.7      42.1        739.2         10.7
+func, SS     36.1        42.4       141.7        103.6       2.3           31.6
+func, FF     260.5       16.3       226.5        47.4        226.5         10.0
+shift, SS    7,117.5     17.2       7,311.2      101.8       562.6         17.2
+shift, FF    7,378.1     9.6        7,464.5      47.4        711.1         9.6
 ============ =========== ========== ============ =========== ============= ============
 
 10 Spare cells and metal-only fixes
@@ -428,7 +430,9 @@ section 4), which moves its timing estimate slightly, so for the same
 samples the soft values of a record can differ from those of release 1.3.
 
 Every view of release 1.4 is new, the LEF with its pin shapes and the
-timing models included, and must be taken whole. None of them can be
+timing models included, and must be taken whole. Views made from the first
+layout of release 1.4 (section 9) are not release 1.4 and must not be
+used. None of them can be
 compared with or patched against the views of release 1.3. The views are
 made by ``make handoff`` from the final database of the release build
 (``build/demod/eco``). The outline, the pin order, layers and pitches, and

@@ -762,7 +762,7 @@ Target                           Check                                        Li
 ``check-spares-fails``           the spare check on a copy of the final       the check must fail and name
                                  database with one cluster removed            that cluster's grid point
 ``check-spares-density-fails``   the spare check on a copy of the final       the check must fail on the density
-                                 database without the clusters at centres    of u_sync
+                                 database without the clusters at centres     of u_sync
                                  of four grid points whose nearest register
                                  is in u_sync
 ================================ ============================================ =====================================
@@ -789,42 +789,42 @@ this order they equal them within 1 fs (run record "release 1.3 build").
 The SDCs set no transition limit on clock paths, so no clock slew check is
 made.
 
-The results of ``make signoff`` at commit 125bab7 on the release 1.4
-build (run record "release 1.4: three repairs in one new layout") are
-given in the next table. Those of release 1.3 are in its own run record.
+The results of ``make signoff`` at commit 0c7e62e on the build of commit
+587d9bb, the second layout of release 1.4 (run record "release 1.4, second
+layout: divider cleared from X, spare check sum"), are given in the next
+table. Those of the first layout of release 1.4 and of release 1.3 are in
+their own run records.
 
-=============================== ====================================================== ======
-Target                          Result                                                 Pass
-=============================== ====================================================== ======
-``own-checks``                  divider phase 37 releases, reset, reset window 18      yes
-                                resets, scan exit from 8 states, handoff 9 cycles
-``unit``                        every unit test, the three sync tests among them       yes
-``check-chains``                16,555 scan flops on 16 chains, 296 spare flops left   yes
-                                out
-``check-chains-final``          16,555 scan flops, equal to the tree stage's report    yes
-``scan-shift-final``            16 of 16 chains at their lengths and inversions        yes
-``divider-phase-final``         1,228 errors, ``divider_count[1]`` at X through reset  no
-``divider-phase-final-random``  37 releases, each on clk_core edge 26                  yes
-``vt-share-final``              9.8% of 116,505 cells                                  yes
-``slack-pairs``                 every pair met in both modes at SS and FF: setup       yes
-                                +0.6 ps at SS, hold +10.7 ps at FF in both modes
-``clock-figures``               insertion 314.5, 321.2 and 303.9 ps at SS; skew at     yes
-                                most 43.3 ps, SRAM clock pins included
-``clock-figures-fails``         fails on the moved pin and names it                    yes
-``utilization``                 54.0% starting, 60.8% final                            yes
-``hold-buffers``                1,495 hold buffers                                     yes
-``worst-paths``                 stopped at FF on a two-clock SRAM; passed after the    yes
-                                mend of commit f19549a on the same build
-``spare-map``                   2,516 spare and tie cells in 148 clusters              yes
-``check-spares``                u_sync 4.158 clusters per 1000 um2 against 4.689       no
-                                elsewhere
-``check-spares-fails``          fails on the copy without ``spare_x00y00``             yes
-=============================== ====================================================== ======
-
-The two misses stand in signoff/pending. In the Icarus run of the final
-netlist the next state of ``divider_count[1]``, as synthesis built it, is X
-for a flop at X even while the divider is stopped. Verilator starts every
-flop from a random value, and there the same bench passes.
+================================ ====================================================== ======
+Target                           Result                                                 Pass
+================================ ====================================================== ======
+``own-checks``                   divider phase 37 releases, reset, reset window 18      yes
+                                 resets, scan exit from 8 states, handoff 9 cycles
+``unit``                         every unit test, the three sync tests among them       yes
+``check-chains``                 16,555 scan flops on 16 chains, 296 spare flops left   yes
+                                 out
+``check-chains-final``           16,555 scan flops, equal to the tree stage's report    yes
+``scan-shift-final``             16 of 16 chains at their lengths and inversions        yes
+``divider-phase-final``          37 releases, each on clk_core edge 26 (Icarus)         yes
+``divider-phase-final-random``   37 releases, each on clk_core edge 26 (Verilator)      yes
+``vt-share-final``               9.6% of 116,056 cells                                  yes
+``slack-pairs``                  every pair met in both modes at SS and FF: setup       yes
+                                 +2.3 ps at SS, hold +10.0 ps (func) and +9.7 ps
+                                 (shift) at FF
+``clock-figures``                insertion 317.6, 306.4 and 312.3 ps at SS; skew at     yes
+                                 most 55.7 ps in a domain and 66.9 ps at a crossing,
+                                 SRAM clock pins included
+``clock-figures-fails``          fails on the moved pin and names it                    yes
+``utilization``                  54.1% starting, 60.7% final                            yes
+``hold-buffers``                 1,470 hold buffers                                     yes
+``worst-paths``                  written for both modes                                 yes
+``spare-map``                    2,516 spare and tie cells in 148 clusters              yes
+``check-spares``                 bin-area self-test; u_sync 5.498 clusters per          yes
+                                 1000 um2 against 3.746 elsewhere, 1.65% spares
+``check-spares-fails``           fails on the copy without ``spare_x00y00``             yes
+``check-spares-density-fails``   fails on the copy without u_sync's centre clusters     yes
+                                 (3.223 against 3.625)
+================================ ====================================================== ======
 
 10.1 Handoff latency
 --------------------

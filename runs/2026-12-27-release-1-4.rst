@@ -215,6 +215,12 @@ too few of those squares for its area. The miss stands in signoff/pending
 with the divider-phase run. Neither was mended here, because each needs a
 new layout.
 
+Correction: the check's sum kept the area of a unit's first cell in each
+bin only. With the sum corrected, this database passes the rule (u_sync
+5.607 clusters per 1000 um2 against 3.692 elsewhere), as section 2 of the
+run record "release 1.4, second layout: divider cleared from X, spare
+check sum" gives.
+
 7 CI and what was not run
 =========================
 

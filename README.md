@@ -26,23 +26,15 @@ channels and the dense areas stand out. Its legend names the colours.
 
 ## Status
 
-Release 1.4 is the release for integration. One `make signoff` of commit
-125bab7 on the release build gave SIGNOFF PASS with 29 checks, and
-`signoff run --release` on the same build passed too. Two own checks
-failed and stand in signoff/pending:
-
-- The divider-phase simulation of the final netlist under Icarus, where
-  the divider count stays X through reset because of the way synthesis
-  built its next state (X-pessimism). The same bench passes on that
-  netlist under Verilator from random start values, and on the RTL.
-- The spare check, because u_sync holds fewer spare clusters per area than
-  the units outside the dense ones.
-
-The worst-path report of that run stopped on a 1R1W SRAM's two clock pins.
-The script was mended at commit f19549a and its rerun on the same build
-passed. Release 1.4 is therefore not signed off. Release 1.3 (commit
-254694d) is the last signed-off release, and it carries the faults that
-release 1.4 repairs.
+Release 1.4 is the release for integration. It was laid out twice. The
+first layout (the build of commit 125bab7) failed two own checks and was
+not signed off. The second layout, a clean build of commit 587d9bb, is
+release 1.4. One `make signoff` of commit 0c7e62e on that build gave
+SIGNOFF PASS with 29 checks, and every own check of the target passed
+(run record "release 1.4, second layout: divider cleared from X, spare
+check sum"). `signoff run --release` on the same build passed too, and
+signoff/pending is empty. Release 1.3 (commit 254694d) carries the faults
+that release 1.4 repairs.
 
 Release 1.4 is a new layout of the RTL, built by the whole flow from
 synthesis to the GDS. Against release 1.3 it carries these changes, each
@@ -64,6 +56,10 @@ with its test (design review, section 4):
   insertion, domain skew and the skew of each crossing it takes part in.
   The SRAM clock drivers hang two tree levels above the nearest leaf, which
   puts the pins inside the register span.
+- The divider count is a two-bit Johnson counter whose next state clears
+  from any start value while the divider is stopped, X included, so a
+  four-state simulation of the final netlist resolves the divided clocks
+  (`make divider-phase-final`, block specification, section 5).
 
 The metal-only revision 2 (the same register change delivered on the
 spare cells of the release 1.3 layout) was signed off on a trial and not
@@ -72,66 +68,68 @@ run at commit aa8949d. Release 1.3 (commit 254694d) stays buildable from
 its commit.
 
 The targets of the specification are given in the next table, with the
-figures of each release. The release 1.4 figures come from the build of
-commit 125bab7 (run record "release 1.4: three repairs in one new
-layout").
+figures of each release. The release 1.4 figures come from `make
+signoff` of commit 0c7e62e on the build of commit 587d9bb (run record
+"release 1.4, second layout: divider cleared from X, spare check sum").
+Those of the first layout are in its own run record.
 
-| Target | Limit | Release 1.3 (254694d) | Release 1.4 (125bab7) | Source |
+| Target | Limit | Release 1.3 (254694d) | Release 1.4 (587d9bb) | Source |
 |---|---|---|---|---|
 | Bench, 12 runs against the reference model | all pass | 17 of 17 items | 17 of 17 items | `signoff run`, bench |
 | Sustained throughput (`bench_msym_per_s`) | at least 32.0 | 32.0 | 32.0 | same |
 | Gate-level simulation of the final netlist | all pass | 24 of 24 | 24 of 24 | `signoff run`, gatesim |
 | Equivalence, synthesized and final netlist | proved | 6 of 6 | 6 of 6 | `signoff run`, equiv |
 | Comparison of the final netlist with the RTL | proved | 7 of 7 items | 7 of 7 items | `signoff run`, rtl |
-| Coverage of all runs together | 90% of lines and of branches | 96.7% lines, 93.9% branches | 96.9% lines, 94.1% branches | `signoff run`, coverage |
+| Coverage of all runs together | 90% of lines and of branches | 96.7% lines, 93.9% branches | 96.8% lines, 94.0% branches | `signoff run`, coverage |
 | Mutants caught, all modules and control | at least 85% and 70% | 86.7% (26 of 30) and 75% | 86.7% (26 of 30) and 75% | `signoff run`, mutants |
 | Crossings | every crossing listed | 8 of 8 items | 8 of 8 items | `signoff run`, crossings |
 | Port budgets and SDC limits, both modes | every port with a budget | 22 of 22 items | 22 of 22 items | `signoff run`, sdc |
-| Setup, functional mode, SS | 0 ps or better | +1.7 ps | +0.6 ps | `signoff run`, slack |
-| Hold, functional mode, SS, TT and FF | 0 ps or better | +27.6, +14.9, +7.7 ps | +33.0, +19.9, +10.7 ps | same |
-| Hold, shift mode, SS, TT and FF | 0 ps or better | +20.9, +14.9, +7.7 ps | +29.2, +19.5, +10.7 ps | same |
+| Setup, functional mode, SS | 0 ps or better | +1.7 ps | +2.3 ps | `signoff run`, slack |
+| Hold, functional mode, SS, TT and FF | 0 ps or better | +27.6, +14.9, +7.7 ps | +31.6, +18.9, +10.0 ps | same |
+| Hold, shift mode, SS, TT and FF | 0 ps or better | +20.9, +14.9, +7.7 ps | +17.2, +15.4, +9.7 ps | same |
 | Per-pair slack, both modes, SS and FF | 0 ps or better | every pair met | every pair met | `make slack-pairs` |
-| Slew and capacitance, every corner and mode | 320 ps, Liberty limits | 0 over (worst 288.6 ps) | 0 over (worst 291.7 ps) | `signoff run`, electrical |
-| Clock pin slew at TT | at most 60 ps | 27.5 ps | 25.8 ps | `signoff run`, clocks |
-| Clock insertion at SS, clk_core, clk_half, clk_quarter | at most 350, 420, 420 ps | 330.4, 317.4, 290.7 ps (registers only) | 314.5, 321.2, 303.9 ps (SRAM clock pins with clk_half) | `make clock-figures` |
-| Clock skew in a domain and at a crossing, SS and FF | at most 80 ps | 50.7 and 72.1 ps (registers only) | 43.3 and 43.3 ps (SRAM clock pins included) | same |
+| Slew and capacitance, every corner and mode | 320 ps, Liberty limits | 0 over (worst 288.6 ps) | 0 over (worst 303.0 ps) | `signoff run`, electrical |
+| Clock pin slew at TT | at most 60 ps | 27.5 ps | 26.2 ps | `signoff run`, clocks |
+| Clock insertion at SS, clk_core, clk_half, clk_quarter | at most 350, 420, 420 ps | 330.4, 317.4, 290.7 ps (registers only) | 317.6, 306.4, 312.3 ps (SRAM clock pins with clk_half) | `make clock-figures` |
+| Clock skew in a domain and at a crossing, SS and FF | at most 80 ps | 50.7 and 72.1 ps (registers only) | 55.7 and 66.9 ps (SRAM clock pins included) | same |
 | Static IR drop | at most 2% per rail | 1.88% | 1.88% | `signoff run`, ir |
 | DRC | no class beyond a stock block's | 0 | 0 | `signoff run`, drc |
 | LVS (metal and vias traced to cell pins) | clean | 7 of 7 items | 7 of 7 items | `signoff run`, lvs |
 | Router rules on the database | clean | 0 violations | 0 violations | `signoff run`, routing |
-| Power at the bench workload, TT | reported | 77.2 mW | 77.0 mW | `signoff run`, power |
-| SLVT share | at most 28% of cells | 9.3% | 9.8% | `make vt-share-final` |
-| Standard cells | 104,000 ceiling; 1.5 times at synthesis | 113,597 synthesized, 117,450 final (2,465 spare and tie cells) | 112,214 synthesized, 117,384 final (2,516 spare and tie cells) | `signoff run`, size |
+| Power at the bench workload, TT | reported | 77.2 mW | 77.2 mW | `signoff run`, power |
+| SLVT share | at most 28% of cells | 9.3% | 9.6% | `make vt-share-final` |
+| Standard cells | 104,000 ceiling; 1.5 times at synthesis | 113,597 synthesized, 117,450 final (2,465 spare and tie cells) | 113,257 synthesized, 116,935 final (2,516 spare and tie cells) | `signoff run`, size |
 | Die area | at most 41,618 um2 | 41,618 um2 | 41,618 um2 | `signoff run`, goals |
-| Starting and final utilization | 54% starting | 54.2%, 60.7% | 54.0%, 60.8% | `make utilization` |
+| Starting and final utilization | 54% starting | 54.2%, 60.7% | 54.1%, 60.7% | `make utilization` |
 | Handoff latency | fixed, at most 12 clk_core cycles | 9 cycles | 9 cycles | `make own-checks` |
-| Divider phase, RTL and final netlist | same clk_core edge after every reset and on leaving shift | pass (37 releases) | RTL pass (37 releases); final netlist fails under Icarus (X through reset) and passes under Verilator (37 releases) | `make own-checks`, `make divider-phase-final` |
+| Divider phase, RTL and final netlist | same clk_core edge after every reset and on leaving shift | pass (37 releases) | pass (37 releases) on the RTL and on the final netlist under Icarus and under Verilator | `make own-checks`, `make divider-phase-final` |
 | Scan shift, final netlist | every chain | 16 of 16 chains | 16 of 16 chains | `make scan-shift-final` |
 
 The release's own targets are given in the next table. Those that
 `signoff run` measures are goals in signoff/demod.toml, and
 `make hold-buffers` and `make check-spares` fail outside theirs.
 
-| Release target | Target | Release 1.3 | Release 1.4 (125bab7) | Source |
+| Release target | Target | Release 1.3 | Release 1.4 (587d9bb) | Source |
 |---|---|---|---|---|
 | PACKETS at 0xFFFF | saturates | wraps | saturates | `make unit` (register file) |
 | ID | 0xB07E0D03 from release 1.4 | 0xB07E0D01 | 0xB07E0D03 in every bench and gate-level run | `signoff run`, bench and gatesim |
 | Records and reports when `rst_n` falls | each leaves once | a record and its report leave again 4 edges later at offset 0 | each once at 18 offsets | `make own-checks` (reset window) |
 | Detections in QAM content and silence | none | 10 of 1,024 foreign packets (model, SYNC 160) | 0 of 1,024 | `make unit` (sync tests) |
-| SRAM clock pins in insertion and skew | judged, within the limits | not judged | 13 pins at 285.9 to 302.3 ps at SS, at most 35.3 ps from another clk_half sink; u_history 24.4 ps in clk_core - clk_half | `make clock-figures` |
-| Spare cells | at least 1% of the final standard cells, clusters at most 20 um apart | 1,885 spare cells (1.60%), farthest register 14.0 um from a cluster | 148 clusters, 1,924 spare cells (1.64%), farthest register 14.1 um from a cluster; u_sync 4.158 clusters per 1000 um2 against 4.689 elsewhere, short of the rule | `make check-spares` |
-| Power at the bench workload, TT | at most 79.0 mW | 77.2 mW | 77.0 mW | `signoff run`, goals |
-| Setup at SS, functional mode | 0 ps or better | +1.7 ps | +0.6 ps | same |
-| Hold at FF, both modes | +6.0 ps or better | +7.7 ps | +10.7 ps | same |
-| Hold buffers in the final database | at most 3,750 | 1,457 | 1,495 | `make hold-buffers` |
+| SRAM clock pins in insertion and skew | judged, within the limits | not judged | 13 pins at 262.5 to 281.4 ps at SS, at most 43.9 ps from another clk_half sink; u_history 41.2 ps in clk_core - clk_half | `make clock-figures` |
+| Spare cells | at least 1% of the final standard cells, clusters at most 20 um apart | 1,885 spare cells (1.60%), farthest register 14.0 um from a cluster | 148 clusters, 1,924 spare cells (1.65%), farthest register 14.0 um from a cluster; u_sync 5.498 clusters per 1000 um2 against 3.746 elsewhere | `make check-spares` |
+| Power at the bench workload, TT | at most 79.0 mW | 77.2 mW | 77.2 mW | `signoff run`, goals |
+| Setup at SS, functional mode | 0 ps or better | +1.7 ps | +2.3 ps | same |
+| Hold at FF, both modes | +6.0 ps or better | +7.7 ps | +9.7 ps | same |
+| Hold buffers in the final database | at most 3,750 | 1,457 | 1,470 | `make hold-buffers` |
 | Attempts of the repair-stage route | one | one | one | eco/attempts.txt |
 | CI time, clean clone | 20 min or less, or the best figure with its cause | 23.7 min at d7ee17b on the idle machine | 21.6 min at 4e8a8cd on the idle machine | .ci/run |
 
 ### Closed
 
 - Specification, interface specification, design review table (DR-01 to
-  DR-16, SR-1 to SR-5, ER-1 to ER-5 and RR-1 to RR-3, each with its test
-  or run), floorplan and clocking, integration notes and unit sections.
+  DR-16, SR-1 to SR-5, ER-1 to ER-5, RR-1 to RR-3, LR-1 and LR-2, each
+  with its test or run), floorplan and clocking, integration notes and
+  unit sections.
 - Reference model, case generator, RTL, testbench and unit tests, with
   coverage in CI.
 - The flow from synthesis to GDS, driven by make: synthesis with register
@@ -148,32 +146,23 @@ The release's own targets are given in the next table. Those that
   its record in runs/signoff.csv.
 - Own checks of `make signoff` on that build: chain structure on the
   stitched and final databases, scan shift through 16 of 16 chains, the
-  four-state reset, the reset window, the divider phase on the RTL and
-  under Verilator on the final netlist, per-pair slack in both modes at SS
-  and FF, insertion and skew with the SRAM clock pins and its failing
-  case, utilization, SLVT share, handoff latency, the unit tests, the hold
-  buffer limit, the worst-path report (rerun after its mend) and the
-  failing case of the spare check.
+  four-state reset, the reset window, the divider phase on the RTL and on
+  the final netlist under Icarus and under Verilator, per-pair slack in
+  both modes at SS and FF, insertion and skew with the SRAM clock pins and
+  its failing case, utilization, SLVT share, handoff latency, the unit
+  tests, the hold buffer limit, the worst-path report, the spare map, the
+  spare check with its bin-area self-test, and the two failing cases of
+  the spare check (a missing cluster, and u_sync without its centre
+  clusters).
 - `make handoff` on the release 1.4 build: HANDOFF READBACK PASS.
 - Spare cells with their map and check. The metal-only ECO stage and its
   configuration are kept outside the build (eco/README.rst).
 
 ### Open
 
-- The divider-phase simulation of the final netlist fails under Icarus
-  (1,228 errors). The next state of `divider_count[1]` reads the flop's own
-  QN on two paths that meet again, so it is 0 for either value of the flop
-  while the divider is stopped but X for X (signoff/pending; run record
-  "release 1.4: three repairs in one new layout", section 5). The next
-  layout needs a form that resolves from X, for example an explicit clear
-  of the count by the stopped divider that synthesis keeps as one gate.
-- The spare check fails on the release 1.4 layout: u_sync holds 21
-  clusters in 5,050 um2 of placed area (4.158 per 1000 um2) against 4.689
-  for the units outside the dense ones. The second clusters go to grid
-  squares where at least 30% of the registers belong to a dense unit, and
-  this placement gives u_sync too few of them for its area
-  (signoff/pending). The next layout needs the rule to follow unit area.
-- Setup at SS is +0.6 ps, on clk_core paths of u_sync.
+- Setup at SS is +2.3 ps, on an aclk to clk_core path of the register
+  request (`request_address[2]` to `response_data[28]`, under its
+  maximum delay), and +3.9 ps on clk_core paths of u_sync.
 - CI misses its aim of 20 minutes. A clean clone of 4e8a8cd took 21.6
   minutes on the otherwise idle machine. Synthesis (6.6 min) and placement
   (9.6 min), which every layout check must wait for, take 16.2 minutes of
