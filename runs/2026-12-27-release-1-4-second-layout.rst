@@ -38,9 +38,9 @@ was run on that synthesized netlist before placement, under Icarus:
     2850 clk_core, 1290 clk_half and 659 clk_quarter edges
 
 On the RTL the divider-phase, reset and reset-window benches pass as
-before, and ``signoff run --only lock,design,bench,mutants,coverage`` at
-587d9bb passed: bench 17 of 17, mutants 26 of 30 and 15 of 20, with the
-survivors of release 1.4.
+before, and ``signoff run --only lock,design,bench,mutants,coverage`` on
+the RTL of 587d9bb passed: bench 17 of 17, mutants 26 of 30 and 15 of 20,
+with the survivors of release 1.4.
 
 2 The spare check's area sum
 ============================
@@ -172,7 +172,10 @@ delay-line SRAM (+10.0 ps).
 5 CI and what was not run
 =========================
 
-CI_PARAGRAPH
+CI (``.ci/run`` with an empty HOME) passed in a clean clone of 039e45d on
+an empty build folder in 1,364 s (22.7 min), with nothing else running.
+Synthesis took 7.0 minutes and placement 9.6, so CI still misses its aim
+of 20 minutes.
 
 The flat timing of the block inside a top level, which the sign-off goal
 of 6 ps of hold at FF allows for, was not run on this build.

@@ -60,3 +60,5 @@ date,rtl,stage,cells,cell_area_um2,core_um,utilization_pct,setup_wns_ps,setup_tn
 2026-12-27,release 1.4 RTL; make signoff of 125bab7 on the release build,eco,117384,17611.4,175.12x227.61,60.8,0.6,0.0,10.7,,0,2026-12-27-release-1-4.rst,SIGNOFF PASS (29 checks) and --release PASS; own checks fail on the divider phase of the final netlist under Icarus (X-pessimism) and the u_sync spare density; worst paths passed after its mend
 2026-12-27,release 1.4 RTL; CI trial of 4e8a8cd in a clean clone,place,,,175.12x227.61,,,,,,,2026-12-27-release-1-4.rst,.ci/run EXIT 0 in 1296 s on the idle machine
 2026-12-27,release 1.4 RTL with the Johnson divider count; release build of 587d9bb,eco,116935,17579.0,175.12x227.61,61.1,2.3,0.0,9.3,,0,2026-12-27-release-1-4-second-layout.rst,signoff run --record at 2abcbc5 SIGNOFF PASS (28 checks); own checks all pass (divider phase of the final netlist under Icarus and the spare check among them)
+2026-12-27,release 1.4 RTL with the Johnson divider count; make signoff of 0c7e62e on the release build of 587d9bb,eco,116935,17579.0,175.12x227.61,60.7,2.3,0.0,9.7,,0,2026-12-27-release-1-4-second-layout.rst,SIGNOFF PASS (29 checks) and --release PASS; every own check passes; make handoff HANDOFF READBACK PASS
+2026-12-27,release 1.4 RTL with the Johnson divider count; CI trial of 039e45d in a clean clone,place,,,175.12x227.61,,,,,,,2026-12-27-release-1-4-second-layout.rst,.ci/run EXIT 0 in 1364 s on the idle machine

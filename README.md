@@ -122,7 +122,7 @@ The release's own targets are given in the next table. Those that
 | Hold at FF, both modes | +6.0 ps or better | +7.7 ps | +9.7 ps | same |
 | Hold buffers in the final database | at most 3,750 | 1,457 | 1,470 | `make hold-buffers` |
 | Attempts of the repair-stage route | one | one | one | eco/attempts.txt |
-| CI time, clean clone | 20 min or less, or the best figure with its cause | 23.7 min at d7ee17b on the idle machine | 21.6 min at 4e8a8cd on the idle machine | .ci/run |
+| CI time, clean clone | 20 min or less, or the best figure with its cause | 23.7 min at d7ee17b on the idle machine | 22.7 min at 039e45d on the idle machine | .ci/run |
 
 ### Closed
 
@@ -163,9 +163,9 @@ The release's own targets are given in the next table. Those that
 - Setup at SS is +2.3 ps, on an aclk to clk_core path of the register
   request (`request_address[2]` to `response_data[28]`, under its
   maximum delay), and +3.9 ps on clk_core paths of u_sync.
-- CI misses its aim of 20 minutes. A clean clone of 4e8a8cd took 21.6
-  minutes on the otherwise idle machine. Synthesis (6.6 min) and placement
-  (9.6 min), which every layout check must wait for, take 16.2 minutes of
+- CI misses its aim of 20 minutes. A clean clone of 039e45d took 22.7
+  minutes on the otherwise idle machine. Synthesis (7.0 min) and placement
+  (9.6 min), which every layout check must wait for, take 16.6 minutes of
   it.
 - Four mutants of the all-modules draw survive (the bar of 26 of 30 is met
   with no margin). They change only SRAM pins or when a load reaches them,
